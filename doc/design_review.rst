@@ -1,0 +1,184 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work by working concrete cases
+through it. Each finding below gives the failing case, its severity, the fix
+now in the specification (or the reason for none), and the bench run or flow
+run that covers it. Bench runs are named by their ``+test=`` argument of
+``sbc_tb``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - Offset 100 against a true skew of 103. The peak is at j = 9, and the
+       rule offset + j - LAGS/2 gives 97, so the error doubles every frame and
+       leaves the window.
+     - serious
+     - The update is offset + LAGS/2 - j_peak.
+     - ``tracking``: start errors of +3, -3 and +/-LAGS/2, offset read after
+       one frame, output bit-exact from the next.
+   * - DR2
+     - A 9-bit offset taken mod 512 cannot hold +/-511. A drift from +1 to -2
+       reads as 510 and pairs symbols a lap apart.
+     - serious
+     - Signed offset from -511 to +511, pointers with a lap bit, updates
+       limited to +/-511.
+     - ``skew``: +511, -511, +1 and -2 in both slot phases.
+   * - DR3
+     - At a skew of 300, an ``acm_update`` 100 symbols after carrier 0's frame
+       start makes carrier 1 take the wrong profile for a whole frame.
+     - serious
+     - Each write side takes the profile from its own frame-start tag. The
+       side-band is only compared and counted, and lanes a carrier did not
+       capture read as zero.
+     - ``profiles``: changes up and down at a skew of 300, ``acm_update`` in
+       every phase of the frame, mismatch counters checked.
+   * - DR4
+     - Carrier 1 fades to zero LLRs, every correlator reads 0, the search
+       picks an end lag and the offset walks out of the window.
+     - serious
+     - An update needs C_peak > 0 and 4 C_peak^2 >= S2_0 S2_1. Ties go to the
+       centre. Otherwise the offset holds and loss of lock is counted.
+     - ``fades``: a two-frame fade of each carrier, offset unchanged, output
+       bit-exact after the return.
+   * - DR5
+     - After a fade of carrier 0 the weights are 4 and 252, then carrier 1
+       goes silent (S1 = D = 0). A = B = 0 keeps the old weights and almost
+       every output LLR is 0.
+     - serious
+     - A silent carrier gets weight 0 and the other 255. The old weights stay
+       only when both S1 are 0. (The weight rule itself was changed again by
+       case R1 below.)
+     - ``fades``: S1 = 0 on each carrier, D = 0 with S1 > 0, both silent, with
+       the weights read back.
+   * - DR6
+     - Carrier 0 stops. Every read waits for it, no codeword leaves, and
+       carrier 1 overwrites its unread words.
+     - serious
+     - Absence after a register-set number of live words. The absent carrier's
+       pointer follows the live one and its words read as missing, the weights
+       are forced to 255 and 0, and the live carrier gives the framing.
+     - ``absent``: each carrier stops in mid-codeword and returns, absence
+       status and counter checked, output bit-exact after the return.
+   * - DR7
+     - A configuration reset 1 ns before the core samples held data clears it
+       while it is captured, and the core takes a mix of old and default bits.
+     - serious
+     - Held-data registers have no reset and are loaded only at the start of a
+       transfer. Defaults are sent as a transfer after a configuration reset,
+       and the whole configuration after a core reset.
+     - ``reset_cross``: each reset at 50 ns in each cycle of a configuration
+       and of a status transfer, then every register read back and the output
+       checked.
+   * - DR8
+     - Lags 0 to 23 cover corrections of -12 to +11 only.
+     - minor
+     - LAGS + 1 correlators, window exactly +/-LAGS/2.
+     - ``tracking`` at +LAGS/2 and -LAGS/2.
+   * - DR9
+     - Saturated pilots of -32 on both carriers sum to 131,072, one past the
+       18-bit range.
+     - minor
+     - -32 is clamped to -31 at the bank's inputs, in the RTL and the model.
+     - ``tracking``: saturated pilots, peak at the centre lag.
+   * - DR10
+     - A core reset alone restarts from the stale coarse offset, which is out
+       of the window after a drift of more than LAGS/2.
+     - minor
+     - The last tracked offset is sent after a core reset unless software has
+       written the coarse offset since.
+     - ``resets``: core reset after a tracked drift of more than LAGS/2,
+       output bit-exact after the next frame.
+   * - DR11
+     - At a skew of 511 with the carriers a cycle out of phase, carrier 1's
+       word is written a cycle after carrier 0's entry is overwritten.
+     - minor
+     - A word still in its input register is read from there.
+     - ``skew`` at +511 and -511 in both phases.
+   * - DR12
+     - SRAM input hold is 0.99 to 1.06 ns on A_DIN at the slow corner. A
+       driver beside its pin with a 0.3 ns early clock tap misses hold.
+     - minor
+     - About 0.5 ns of delay cells on each driven DIN, address and control pin,
+       with room kept in the channels.
+     - Routed hold at both corners, with the delay-cell count and channel
+       utilization in the run record.
+   * - DR13
+     - The kit's fast SRAM view is at -55 C while the cells' fast corner is
+       -40 C.
+     - minor
+     - Fast-corner figures at the macro pins are marked as resting on the
+       -55 C view.
+     - Timing run records and the integration notes.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Carrier 0 in a deep fade gives pilot LLRs of +/-1 only (S1 = 128,
+       S2 = 128, D = 0), carrier 1 is good (S1 = 2,560, D = 65,536). The rule
+       S1 / D gives w0 = 255 and w1 = 0, so the output is built from noise.
+     - serious
+     - Weights from S1^2 / max(D, 1365), which does not depend on the LLR
+       scale, with the quantization variance as the floor. The case gives 27
+       and 229.
+     - ``fades``: the deep-fade case, weights read back and output
+       bit-exact.
+   * - R2
+     - Each fade of carrier 1 at full load loses the words missed before
+       detection (8 at a timeout of 16 cycles), so every fade moves the
+       pointer relation. After two fades and a core reset the restored offset
+       is 16 off and outside the window.
+     - serious
+     - Absence is counted in live words, the pointer relation is kept, and at
+       detection the absent pointer is set from it, the skipped words reading
+       as missing. The relation after any number of fades equals the real
+       skew.
+     - ``absent``: repeated fades at a fixed skew, offset unchanged and output
+       bit-exact; ``resets``: a core reset after fades.
+   * - R3
+     - Carrier 0 returns while carrier 1 gives the framing, its frame start is
+       stored 8 words early, and the framing jumps back to it, cutting carrier
+       1's codeword short.
+     - serious
+     - With the relation kept (R2) the returning frame start lands in place.
+       Framing passes back to carrier 0 only at a symbol in which both words
+       are frame starts, and until then carrier 0's pointer is the one moved
+       by tracking.
+     - ``absent``: carrier 0 returning while carrier 1 frames, output
+       bit-exact through the return.
+   * - R4
+     - A coarse offset of +500 followed by the correct -100 leaves a 500-word
+       read backlog that never drains at full load, so carrier 1 is read from
+       overwritten entries.
+     - serious
+     - An offset load moves both read pointers forward by the smaller backlog
+       and discards data up to the next frame start.
+     - ``registers``: load +500, then -100, output bit-exact from the next
+       frame.
+   * - R5
+     - At offset +508 a fade of carrier 1 stalls reads while carrier 0 writes
+       on, so its backlog passes 512 and live words are overwritten.
+     - serious
+     - A read proceeds when waiting longer would overwrite the live carrier's
+       oldest unread word, and the missing word reads as zero.
+     - ``absent``: a fade at offset +508, output bit-exact.

@@ -1,0 +1,418 @@
+Soft-bit combiner specification
+===============================
+
+The soft-bit combiner (SBC) sits between the two carrier demodulators of the
+1+1 frequency-diversity modem and the shared LDPC decoder. Each carrier's words
+are stored in a deskew buffer of their own. Both buffers are read at an offset
+that aligns the carriers, the lag and the noise of each carrier are measured on
+the pilots that open every frame, and the two LLR streams are combined lane by
+lane with one weight per carrier. The combined LLRs are packed into codewords
+of 1,920 LLRs in two ping-pong buffers, from which the decoder reads 60-bit
+words over a valid/ready port.
+
+The block is one flat IHP SG13G2 hard macro (level ``sbc``, top module
+``sbc``) clocked at 120 MHz. Ports, registers and the behaviour seen at them are
+given in the interface document. This document gives the rules inside the
+block that decide what is seen there.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``LAGS``
+     - 24
+     - correlator window is +/- LAGS/2 symbols, LAGS + 1 correlators
+   * - absence limit
+     - 16 (register)
+     - live-carrier words without a word of the other carrier before it is absent
+   * - deskew depth
+     - 512 words
+     - per carrier
+   * - codeword
+     - 1,920 LLRs, 192 words
+     - per codeword buffer
+
+LAGS is even and may lie between 16 and 32. The value above was chosen from the
+cell count of the first synthesis (see Sizing).
+
+Words and frames
+----------------
+
+A carrier word holds lane i in bits 6i+5 to 6i (i = 0 to 9), each a 6-bit
+two's-complement LLR. Bit 60 is the frame-start tag, bit 61 the pilot tag and
+bits 63 and 62 the profile tag. Profile p (0 to 3) carries 4 + 2p LLRs per
+symbol in lanes 0 to 3 + 2p (16-, 64-, 256- and 1024-QAM).
+
+A frame opens with the frame-start word, which is also the first of 64 pilot
+words. A pilot is a QPSK symbol with its two LLRs in lanes 0 and 1. The data
+symbols that follow carry whole codewords, at least one per frame, so a frame
+holds at least 64 + 192 symbols. A frame ends where the next frame-start word
+arrives. A frame-start word without the pilot tag never occurs on the carrier
+ports.
+
+Each carrier delivers at most one word every other core cycle, and both
+carriers run at the same symbol rate.
+
+Deskew write side
+-----------------
+
+Each carrier has an input register at its port, a write pointer and a deskew
+buffer (a 512 x 64 single-port SRAM). The write pointer ``w`` counts the words
+taken into the input register. It has 10 bits, the low 9 of which address the
+SRAM, so the tenth (lap) bit makes "written" and "not yet overwritten" exact
+compares.
+
+The input register always takes the four tag bits. Of the LLR lanes it takes
+lanes 0 and 1 of a pilot word, and lanes 0 to 3 + 2p of a data word, where p is
+the carrier's write profile. The other lanes hold their previous contents. The
+write profile is loaded from the profile tag of the carrier's own frame-start
+word and applies from the next word on. The ACM side-band never changes it.
+
+A word in the input register is written to the SRAM in the next write slot. The
+SRAM alternates write slots and read slots, one cycle each, so a word is written
+within two cycles of its arrival and the next word can never overrun it.
+
+Each carrier keeps a frame-start queue of four entries, into which the write
+pointer of every frame-start word is pushed. The read side uses it to know in
+advance the read slot that reads a frame-start word.
+
+Absence and its compensation
+----------------------------
+
+Carrier c is absent on the write side once the other carrier (the live one)
+has delivered ``absence limit`` words since c's last word. Absence must not be
+taken from a gap of fewer words, so the register has a floor of 4.
+
+Both carriers run at one symbol rate, so the difference of the two write
+pointers is fixed while both deliver. The block keeps that relation for each
+carrier as ``relation_c = w_live - w_c``, sampled at the first word of the live
+carrier that follows each word of c (a word of the live carrier in the same
+cycle as c's word counts as following it). When c becomes absent, its write
+pointer is set to ``w_live - relation_c``. The words that c missed, from its
+old write pointer up to the new one, form c's missing range. While c is absent,
+its write pointer and the end of its missing range advance with every word of
+the live carrier, and nothing is written to its SRAM. The start of the range is
+kept within 512 words of its end.
+
+When c delivers again, its words are written from its write pointer as usual,
+so they take exactly the places that they would have taken without the fade,
+and the missing range stops growing. The range stays in force until the read
+side has read past its end. Every word of c inside the range reads as missing.
+
+A carrier that has never delivered since reset has a relation of 0, so it is
+filled in the same way from the first words of the live carrier on. A gap
+shorter than the absence limit is not compensated. It moves the carrier's
+stream by the number of words missed, which the correlator tracks out at the
+next frame if the move is within +/- LAGS/2.
+
+Deskew read side
+----------------
+
+The read side has a read pointer for each carrier, ``r0`` and ``r1``, with
+``r1 = r0 + offset`` after every change. The offset is a signed value from -511
+to +511, the skew of carrier 1 behind carrier 0 in symbols. In each read slot
+both buffers are read together, once both carriers have written the symbol.
+A word is available to the read side when ``w_c - r_c >= 1``. A word that is
+still in its input register is taken from there, so that the full skew of 511
+symbols holds in both slot phases.
+
+A read slot also proceeds when one carrier's word is not available and the
+other carrier would otherwise overwrite its oldest unread word before the next
+read slot. The unavailable word then reads as missing. This keeps the live
+carrier's data whole while a fade is being detected at a large skew.
+
+A word reads as missing when it lies in the carrier's missing range or was
+forced as above. A missing word has all lanes and tags zero and marks its
+carrier missing for that symbol.
+
+A data word's lanes above 3 + 2p, where p is its carrier's read profile, read
+as zero, and so do lanes 2 to 9 of a pilot word. The read profile of a carrier
+is loaded from the profile tag of its frame-start word when that word is read.
+
+Every read slot that reads is one symbol step. Symbol steps feed the
+correlator bank, the noise estimators and the lanes.
+
+Framing
+-------
+
+One carrier gives the framing. It is carrier 0 unless carrier 0 is absent on
+the read side while carrier 1 is not. A carrier becomes absent on the read side
+when one of its missing words is read, and present again when one of its
+frame-start words is read. Framing passes to carrier 1 from the symbol after
+carrier 0 becomes absent. It passes back to carrier 0 only at a symbol in which
+both words are frame-start words, so that a returning carrier 0 cannot cut into
+carrier 1's frame.
+
+A symbol whose framing word is a frame-start word starts a frame. A symbol
+whose framing word is a pilot is a pilot symbol. Any other symbol in a frame is
+a data symbol, a missing framing word included. The lanes of a data symbol are
+lanes 0 to 3 + 2p of the framing carrier's read profile p. Symbols before the
+first frame start, after a reset or an offset load, are discarded.
+
+Pilot processing
+----------------
+
+Let t count the symbol steps from the start of a frame (t = 0 at the
+frame-start symbol). For carrier c, let x_c(t) be its lane 0 and lane 1 LLRs at
+step t, with -32 clamped to -31, and let p_c(t) be 1 when that word is a pilot
+word that is not missing. Values from before a reset are zero with p = 0.
+Delays count symbol steps and run across frame boundaries and discarded
+symbols.
+
+The frame's epoch covers t = 0 to 63 + LAGS. Correlator j (j = 0 to LAGS)
+accumulates over the epoch
+
+    C_j = sum of p_0(t - LAGS/2) p_1(t - j) (x_0I(t - LAGS/2) x_1I(t - j) + x_0Q(t - LAGS/2) x_1Q(t - j))
+
+in an 18-bit signed accumulator. The largest possible sum is 128 x 961 =
+123,008, so the clamp keeps it in range. Noise estimator c accumulates over the
+same epoch, from the same delayed values,
+
+    S1_c = sum of p_c(t - LAGS/2) (|x_cI| + |x_cQ|),   S2_c = sum of p_c(t - LAGS/2) (x_cI^2 + x_cQ^2)
+
+so S1 has 12 bits and S2 has 17. With |skew error| up to LAGS/2 every pilot of
+both carriers falls inside the epoch.
+
+After the epoch a serial search finds the largest C_j. A tie goes to the j
+nearest LAGS/2, and then to the lower j. If carrier 1's stream is e symbols
+late, the peak lies at j = LAGS/2 - e. The frame is in lock when C_peak > 0 and
+4 C_peak^2 >= S2_0 S2_1 (a normalized correlation of at least 0.5). The
+offset update is then
+
+    offset_next = offset + LAGS/2 - j_peak, limited to -511 .. +511.
+
+Otherwise the offset stays, loss of lock is set and the frame is counted. Loss
+of lock clears at the next frame in lock. A silent or absent carrier has no
+pilots, so its frames are counted as out of lock and the offset holds.
+
+A new frame start inside an epoch abandons the epoch and starts another. An
+offset load abandons the epoch and any result not yet applied.
+
+Weights
+-------
+
+The weight unit runs once per frame after the epoch. For carrier c,
+
+    D_c = 128 S2_c - S1_c^2,    Q_c = max(D_c, 1365)
+
+and
+
+    A = S1_0^2 Q_1,    B = S1_1^2 Q_0,
+    w0 = floor((512 A + A + B) / (2 (A + B))),    w1 = 256 - w0,
+
+each limited to 255. S1^2 / Q is the carrier's squared mean magnitude over its
+variance, which does not change with the LLR scale. The floor of 1,365 (128^2 /
+12) is the variance of quantization alone, so a carrier whose LLRs collapse to
++/-1 in a deep fade is not taken for a clean one. A carrier with S1 = 0 gets
+weight 0 and the other 255. When S1_0 = S1_1 = 0 the previous weights stay.
+
+The weight computation and the lock test finish within 300 cycles of the end of
+the epoch, which is well before the next frame's first symbol (a frame has at
+least 256 symbols, 512 cycles at full load).
+
+Applying updates
+----------------
+
+A frame's offset update and weights apply from the next frame start. The
+offset update takes effect at the read slot that reads the framing carrier's
+next frame-start word, which the read side knows from that carrier's frame-start
+queue. The framing carrier's read pointer runs on, and the other carrier's
+pointer moves by the change, so ``r1 = r0 + offset`` holds again.
+
+The weights in use are loaded at every frame start. They are the override
+weights when the override is enabled, otherwise the last weights that the
+weight unit produced. After a core reset they are 128 and 128 until the first
+load.
+
+While one carrier is absent on the read side and the other is not, the symbol
+is combined with weight 255 for the present carrier and 0 for the absent one,
+whatever the weights in use.
+
+Offset loads
+------------
+
+An offset load comes from the register port (a write of the coarse offset) and
+after every core reset (see Resets). It sets the offset at once. The read
+pointers then move forward together by the smaller of the two carriers'
+backlogs, ``k = max(0, min(w0 - r0, w1 - (r0 + offset)))``, so that the data
+left in the buffers is what the new offset needs and no more. Any partial
+codeword is discarded, and symbols are discarded up to the framing carrier's
+next frame start. A pending tracking update is dropped.
+
+Combining lanes
+---------------
+
+Each of the ten lanes combines its LLR of carrier 0 (L0) and of carrier 1 (L1)
+with the weights w0 and w1 (unsigned, one integer and seven fraction bits):
+
+    s = w0 L0 + w1 L1,  y = sign(s) floor((|s| + 64) / 128), limited to -31 .. +31
+
+so y is s shifted right by 7, rounded half away from zero and saturated. The
+lanes fold the sum onto one 8 x 6 multiplier each, in the manner of the folding
+transformation with a folding factor of 2 (*Optimized Design Platform for High
+Speed Digital Filter using Folding Technique*, section II): w0 L0 is formed in
+the cycle after capture and w1 L1 is added in the next, which the symbol
+spacing of two cycles allows.
+
+Codeword packing
+----------------
+
+The combined LLRs of the data symbols of a frame, each symbol's in lane order,
+form one stream, which is cut into codewords of 1,920 LLRs from the frame's
+first data symbol on. Word n of a codeword holds
+LLRs 10n to 10n + 9, LLR 10n + i in bits 6i+5 to 6i. Because 1,920 is a
+multiple of 4, 6, 8 and 10, a codeword always ends with a symbol.
+
+A frame start discards a partial codeword. So does an offset load.
+
+Each codeword is written into one of the two codeword buffers (256 x 64 SRAMs,
+192 words used). A buffer is free, filling, full or being read. A codeword takes
+a free buffer at its first LLR. When no buffer is free then, the whole codeword
+is dropped and the overflow counter counts it. A buffer becomes free once the
+decoder port has read its last word from the SRAM. Full buffers are read in the
+order in which they were filled.
+
+Decoder port
+------------
+
+The codeword reader reads a full buffer word by word into a two-entry queue and
+presents it on ``dec_data``, ``dec_first`` (word 0) and ``dec_last`` (word 191)
+with ``dec_valid``. A word is transferred at a rising edge where ``dec_valid``
+and ``dec_ready`` are both high. While ``dec_valid`` is high and ``dec_ready``
+low, the outputs hold. Every codeword is exactly 192 words whatever its
+profile. With ``dec_ready`` held high the port delivers one word per cycle, so a
+codeword leaves in 192 cycles, half the time that a full-load codeword takes to
+arrive (384 cycles).
+
+Read-to-write pipeline
+----------------------
+
+The frame timing allows at most 7 cycles from the read of a symbol to the
+codeword-buffer write of the word that it completes. The pipeline takes 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - deskew SRAMs sample the read address
+   * - 1
+     - capture registers take DOUT (or the input register, for a bypassed word)
+   * - 2
+     - lane product w0 L0
+   * - 3
+     - lane sum with w1 L1
+   * - 4
+     - rounded and saturated LLR
+   * - 5
+     - packer rotation into the write word
+   * - 6
+     - codeword SRAM write
+
+The correlator bank and the noise estimators take their inputs from the capture
+registers of lanes 0 and 1. Their latency is free, so the pilot values are
+registered and replicated before they reach the LAGS + 1 correlators.
+
+Configuration and status transfers
+----------------------------------
+
+The register file lives in the configuration domain. Its read-write registers
+are copied to the core as one bundle through ``config_sync`` and the core's
+status is copied back through ``status_sync``. Both are request-toggle
+handshakes with held data: the sender loads its held-data register, toggles its
+request, and the receiver, two flops later, copies the held data and toggles the
+acknowledge back. The held-data registers have no reset and are loaded only
+when a transfer starts, so a reset on the other side can never change data that
+is being sampled.
+
+The configuration bundle holds the weight override enable and values, the
+absence limit, the offset, a load flag and a 4-bit load sequence. A transfer
+starts whenever the register file's copy differs from the one last sent, or an
+offset load is due, and the handshake is idle. The load flag is set when the
+bundle carries an offset load. A later transfer always carries the latest
+values, so back-to-back writes converge on the last one, and several writes of
+the coarse offset during one transfer give one load, of the last value.
+
+The core starts a status snapshot whenever the previous one has been
+acknowledged. Every field of one snapshot is taken in the same core cycle, so a
+snapshot is coherent. A status read is at most about 300 ns old.
+
+Resets
+------
+
+Each domain has an active-low reset port, asserted asynchronously and released
+through a two-flop synchronizer in its own clock. Each reset port is also
+synchronized into the other domain, where it returns that domain's side of
+both handshakes to idle. The minimum assertion of either reset is 50 ns (two
+cfg_clk periods). Assertion reaches every flop asynchronously, so that length
+covers the release of both synchronizers, the handshakes and the pipelines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``core_rst_n``
+     - Clears the core: pointers, frame-start queues, missing ranges, framing,
+       pipelines, correlators, estimators, weights in use (128 and 128), tracked
+       offset (0), commanded profile (3), status and counters, codeword buffer
+       ownership and the decoder queue. Words on the carrier ports, the side-band
+       and ``dec_ready`` are ignored until the release, and ``dec_valid`` is low.
+       The register file keeps its contents. Once the core is out of reset, the
+       whole configuration is sent again with an offset load. The offset sent is
+       the last tracked offset of the status snapshot, unless the coarse offset
+       has been written since that snapshot's load was applied, in which case it
+       is the coarse offset. The core reads no symbol until this transfer has
+       arrived.
+   * - ``cfg_rst_n``
+     - Returns the register file to its reset values and the configuration side
+       of both handshakes to idle, clears the status copy, and drives
+       ``reg_ack`` low. Requests are not taken until the release. The core keeps
+       running. Once the configuration domain is out of reset the default
+       configuration is sent as an ordinary transfer without an offset load, so
+       the core's copy agrees with the register file and the tracked offset
+       holds.
+
+The choice of offset after a core reset is right because the write pointers of
+both carriers restart together, and absence compensation keeps the pointer
+relation equal to the carriers' real skew through every fade. The tracked
+offset is therefore the right start unless software has loaded another since.
+
+Clock gating and power
+----------------------
+
+Each unit's registers sit behind ``clock_gate`` instances (sg13g2_slgcp_1)
+whose enables are registered. The capture registers and each lane are clocked
+only in the cycles after a read, and a lane only when the framing profile uses
+it. The correlator accumulators are clocked only in the epoch, the search only
+while it runs, and the estimators and the weight unit only when they have work.
+The codeword reader is clocked while it has a buffer to read. Every gate's test
+enable is ``scan_en``. With no carrier, only the ungated top of the clock tree,
+the input registers' valid logic and the handshakes toggle.
+
+Scan
+----
+
+Eight scan chains are stitched by placement, balanced to within one flop, with
+every flop of the design on a chain. A chain keeps to one clock domain where it
+can, and a lockup latch (sg13g2_dllrq_1) stands where it passes from one domain
+to the other. No chain ends on the first stage of a synchronizer. In
+``scan_mode`` the internal resets come straight from the reset ports and the
+SRAMs are disabled (A_MEN low).
+
+Known limitations
+-----------------
+
+- A gap of fewer words than the absence limit is not compensated (see Absence
+  and its compensation).
+- The frame-start queue has four entries, enough for frames of at least 128
+  symbols in a 512-word buffer. A fifth unread frame start is dropped.
+- The missing range of a carrier holds one fade. A second fade of the same
+  carrier that is detected before the reads have passed the first range's end
+  replaces it, and the rest of the first range reads the stale words.

@@ -1,0 +1,24 @@
+module reset_sync (
+  input  logic clk,
+  input  logic scan_mode,
+  input  logic rst_in_n,
+  output logic rst_out_n
+);
+
+  logic meta;
+  logic held;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      meta <= 1'b0;
+      held <= 1'b0;
+    end else begin
+      meta <= 1'b1;
+      held <= meta;
+    end
+  end
+
+  // test mode takes the reset straight from the port
+  assign rst_out_n = scan_mode ? rst_in_n : held;
+
+endmodule
