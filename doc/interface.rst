@@ -286,7 +286,9 @@ Counters are 16 bits wide and wrap. They are cleared by a core reset only. The
 status registers read zero after a configuration reset until the first
 snapshot arrives (SNAPSHOT_VALID).
 
-The absent bits are the write side's absence. ``WEIGHTS`` gives the weights in
+PROFILE0 and PROFILE1 read 3 after a core reset until the carrier's first
+frame-start word. The absent bits are the write side's absence, set when the
+carrier becomes absent and cleared by its next word. ``WEIGHTS`` gives the weights in
 use for the current frame, so the weights computed from a frame's pilots appear
 there after the next frame start. ``OFFSET`` changes at the read slot where an
 update is applied.

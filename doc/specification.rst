@@ -63,9 +63,11 @@ Deskew write side
 
 Each carrier has an input register at its port, a write pointer and a deskew
 buffer (a 512 x 64 single-port SRAM). The write pointer ``w`` counts the words
-taken into the input register. It has 10 bits, the low 9 of which address the
-SRAM, so the tenth (lap) bit makes "written" and "not yet overwritten" exact
-compares.
+taken into the input register. It has 11 bits, the low 9 of which address the
+SRAM. At a skew of 511 the distance from a read pointer to its write pointer
+reaches 513 (512 words in the SRAM and one in the input register), and a lagging
+carrier's read pointer can stand 511 behind the other's, so two bits above the
+address are needed to keep "written" and "not yet overwritten" exact compares.
 
 The input register always takes the four tag bits. Of the LLR lanes it takes
 lanes 0 and 1 of a pilot word, and lanes 0 to 3 + 2p of a data word, where p is
@@ -85,7 +87,8 @@ Absence and its compensation
 ----------------------------
 
 Carrier c is absent on the write side once the other carrier (the live one)
-has delivered ``absence limit`` words since c's last word. Absence must not be
+has delivered ``absence limit`` words since c's last word. It is present again
+from its next word. Absence must not be
 taken from a gap of fewer words, so the register has a floor of 4.
 
 Both carriers run at one symbol rate, so the difference of the two write
@@ -231,7 +234,13 @@ load.
 
 While one carrier is absent on the read side and the other is not, the symbol
 is combined with weight 255 for the present carrier and 0 for the absent one,
-whatever the weights in use.
+whatever the weights in use. This starts with the symbol that reads the first
+missing word and ends before the symbol that reads the carrier's next
+frame-start word. The forced weights are not the weights in use, and the
+``WEIGHTS`` register never shows them.
+
+An offset load drops the pending offset update and the pending weights alike,
+so the weights in use stay until a later frame produces new ones.
 
 Offset loads
 ------------
@@ -273,7 +282,10 @@ A frame start discards a partial codeword. So does an offset load.
 Each codeword is written into one of the two codeword buffers (256 x 64 SRAMs,
 192 words used). A buffer is free, filling, full or being read. A codeword takes
 a free buffer at its first LLR. When no buffer is free then, the whole codeword
-is dropped and the overflow counter counts it. A buffer becomes free once the
+is dropped. The overflow counter counts a dropped codeword when its last LLR
+would have been written, so a dropped codeword that a frame start cuts short is
+not counted, and the counter equals the number of codewords missing at the
+decoder port. A buffer becomes free once the
 decoder port has read its last word from the SRAM. Full buffers are read in the
 order in which they were filled.
 
@@ -413,6 +425,15 @@ Known limitations
   and its compensation).
 - The frame-start queue has four entries, enough for frames of at least 128
   symbols in a 512-word buffer. A fifth unread frame start is dropped.
+- After a core reset the missing range of each carrier covers the half lap
+  below pointer 0, so a read of a word from before the reset (a negative offset
+  loaded before the first words) reads as missing rather than as a stale entry.
+- A fade longer than the absence limit leaves the live carrier up to one
+  absence limit of words further behind its write pointer. At full load there
+  are no spare read slots, so this latency stays until an offset load or a
+  lower symbol rate. The forced read keeps it from overwriting unread words.
+- An absence pointer jump inside the three cycles of an offset load's read
+  pointer skip is not counted in the skip.
 - The missing range of a carrier holds one fade. A second fade of the same
   carrier that is detected before the reads have passed the first range's end
   replaces it, and the rest of the first range reads the stale words.

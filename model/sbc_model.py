@@ -1,0 +1,723 @@
+"""Reference model of the soft-bit combiner, bit-exact at symbol level.
+
+Slot s of a carrier is its s-th word since the core reset, or missing where only
+the other carrier delivered. Cycle times only place events against symbols, and
+where an outcome would depend on them the model raises ModelError.
+"""
+
+import math
+from dataclasses import dataclass, field
+
+LAGS = 24
+HALF = LAGS // 2
+PILOTS = 64
+EPOCH = PILOTS + LAGS
+CODEWORD_LLRS = 1920
+CODEWORD_WORDS = 192
+Q_FLOOR = 1365
+DEFAULT_LIMIT = 16
+LANES = 10
+
+UNDEF = None
+
+
+class ModelError(Exception):
+    """A scenario whose outcome the specification leaves open."""
+
+
+class Missing:
+    def __repr__(self):
+        return "MISSING"
+
+
+MISSING = Missing()
+
+
+# words
+
+def signed6(value):
+    value &= 63
+    return value - 64 if value & 32 else value
+
+
+def lanes_of(word):
+    return [signed6(word >> (6 * lane)) for lane in range(LANES)]
+
+
+def make_word(lanes, frame_start=False, pilot=False, profile=3):
+    word = 0
+    for lane, value in enumerate(lanes):
+        word |= (value & 63) << (6 * lane)
+    word |= int(frame_start) << 60
+    word |= int(pilot) << 61
+    word |= (profile & 3) << 62
+    return word
+
+
+def tags_of(word):
+    return bool((word >> 60) & 1), bool((word >> 61) & 1), (word >> 62) & 3
+
+
+def lanes_in_profile(profile):
+    return 4 + 2 * profile
+
+
+def pack_codeword(llrs):
+    words = []
+    for index in range(CODEWORD_WORDS):
+        word = 0
+        for lane in range(LANES):
+            word |= (llrs[10 * index + lane] & 63) << (6 * lane)
+        words.append(word)
+    return words
+
+
+# arithmetic units
+
+def combine(w0, w1, l0, l1):
+    total = w0 * l0 + w1 * l1
+    magnitude = min((abs(total) + 64) // 128, 31)
+    return -magnitude if total < 0 else magnitude
+
+
+def clamp_pilot(value):
+    return -31 if value == -32 else value
+
+
+def compute_weights(s1_0, s2_0, s1_1, s2_1, previous):
+    if s1_0 == 0 and s1_1 == 0:
+        return previous
+    q0 = max(128 * s2_0 - s1_0 * s1_0, Q_FLOOR)
+    q1 = max(128 * s2_1 - s1_1 * s1_1, Q_FLOOR)
+    a = s1_0 * s1_0 * q1
+    b = s1_1 * s1_1 * q0
+    w0 = (512 * a + a + b) // (2 * (a + b))
+    w1 = 256 - w0
+    return min(w0, 255), min(w1, 255)
+
+
+def peak_search(correlations):
+    best = 0
+    for lag in range(1, LAGS + 1):
+        if correlations[lag] > correlations[best]:
+            best = lag
+        elif correlations[lag] == correlations[best]:
+            if abs(lag - HALF) < abs(best - HALF):
+                best = lag
+    return best, correlations[best]
+
+
+def in_lock(peak, s2_0, s2_1):
+    return peak > 0 and 4 * peak * peak >= s2_0 * s2_1
+
+
+def clamp_offset(value):
+    return max(-511, min(511, value))
+
+
+# segment input
+
+@dataclass
+class ConfigArrival:
+    """A configuration bundle as the core receives it.
+
+    t_lo and t_hi bound the cycle of arrival, t the estimate used to place it.
+    """
+    t: int
+    t_lo: int
+    t_hi: int
+    override: bool
+    w0: int
+    w1: int
+    limit: int
+    load: object = None      # None, or (offset, sequence)
+
+
+@dataclass
+class SegmentInput:
+    start: int                       # cycle of the first edge that takes words
+    end: object                      # cycle of the next core reset, or None
+    cycles: list                     # per carrier, per slot: cycle or None
+    words: list                      # per carrier, per slot: word or None
+    configs: list                    # ConfigArrival, in order
+    acm: list = field(default_factory=list)   # (cycle, profile)
+    read_slack: int = 14             # cycles of uncertainty on every read time
+
+
+@dataclass
+class Codeword:
+    words: list
+    frame: int
+    t_done: int
+
+
+@dataclass
+class Change:
+    t_lo: int
+    t_hi: int
+    value: object
+
+
+class Timeline:
+    """Values of one status field with the window in which each change lands."""
+
+    def __init__(self, initial):
+        self.initial = initial
+        self.changes = []
+
+    def set(self, t_lo, t_hi, value):
+        self.changes.append(Change(t_lo, t_hi, value))
+
+    def at(self, t_lo, t_hi):
+        """The values the field can show to a snapshot taken in [t_lo, t_hi]."""
+        value = self.initial
+        possible = []
+        for change in self.changes:
+            if change.t_hi < t_lo:
+                value = change.value
+            elif change.t_lo <= t_hi:
+                if not possible:
+                    possible.append(value)
+                possible.append(change.value)
+                value = change.value
+        if not possible:
+            possible.append(value)
+        unique = []
+        for value in possible:
+            if value not in unique:
+                unique.append(value)
+        return unique
+
+
+STATUS_FIELDS = {
+    "absent0": 0, "absent1": 0, "loss_of_lock": 0, "framing": 0,
+    "commanded": 3, "profile0": UNDEF, "profile1": UNDEF, "load_sequence": 0,
+    "offset": 0, "weights": (128, 128), "estimate0": (0, 0), "estimate1": (0, 0),
+    "correlation": (0, 0), "absence_count0": 0, "absence_count1": 0,
+    "lock_loss_count": 0, "mismatch0": 0, "mismatch1": 0,
+}
+
+
+@dataclass
+class StepRecord:
+    t: int
+    p0: int
+    p1: int
+    critical: bool
+
+
+class Segment:
+    """One core segment: write sides, read side, bank, weights, lanes, packer."""
+
+    def __init__(self, data: SegmentInput):
+        self.data = data
+        self.slots = len(data.cycles[0])
+        self.status = {name: Timeline(value) for name, value in STATUS_FIELDS.items()}
+        self.codewords = []
+        self.steps = []
+        self.loads = []
+        self.frame_starts = []
+        self.epoch_results = []
+        self.frame_counter = 0
+        self._write_side()
+        self._read_side()
+
+    # configuration in force at a cycle
+
+    def config_at(self, t):
+        current = None
+        for config in self.data.configs:
+            if config.t <= t:
+                current = config
+        return current
+
+    def check_config_clear(self, t, what, fields):
+        for config in self.data.configs:
+            if config.t_lo - 4 <= t <= config.t_hi + 4:
+                previous = self.config_before(config)
+                if previous is None:
+                    continue
+                if any(getattr(previous, name) != getattr(config, name) for name in fields):
+                    raise ModelError(f"{what} at cycle {t} meets a configuration arrival "
+                                     f"({config.t_lo}..{config.t_hi})")
+
+    def config_before(self, config):
+        index = self.data.configs.index(config)
+        return self.data.configs[index - 1] if index > 0 else None
+
+    # write side
+
+    def _write_side(self):
+        data = self.data
+        self.stored = [[None] * self.slots, [None] * self.slots]
+        self.arrival = [[math.inf] * self.slots, [math.inf] * self.slots]
+        for carrier in range(2):
+            register = [UNDEF] * LANES
+            profile = UNDEF
+            for slot in range(self.slots):
+                word = data.words[carrier][slot]
+                if word is None:
+                    continue
+                cycle = data.cycles[carrier][slot]
+                frame_start, pilot, tag = tags_of(word)
+                lanes = lanes_of(word)
+                if pilot:
+                    taken = range(2)
+                elif profile is UNDEF:
+                    taken = range(4)
+                    for lane in range(4, LANES):
+                        register[lane] = UNDEF
+                else:
+                    taken = range(lanes_in_profile(profile))
+                for lane in taken:
+                    register[lane] = lanes[lane]
+                self.stored[carrier][slot] = (frame_start, pilot, tag, list(register))
+                self.arrival[carrier][slot] = cycle + 1
+                if frame_start:
+                    profile = tag
+                    self.status[f"profile{carrier}"].set(cycle, cycle, tag)
+                    if tag != self.commanded_before(cycle):
+                        self._count(f"mismatch{carrier}", cycle, cycle)
+        self._commanded_timeline()
+        self._fades()
+
+    def commanded_before(self, cycle):
+        value = 3
+        for when, profile in sorted(self.data.acm):
+            if when < cycle:
+                value = profile
+        return value
+
+    def _commanded_timeline(self):
+        for when, profile in sorted(self.data.acm):
+            self.status["commanded"].set(when, when, profile)
+
+    def _count(self, name, t_lo, t_hi):
+        timeline = self.status[name]
+        value = timeline.changes[-1].value if timeline.changes else timeline.initial
+        timeline.set(t_lo, t_hi, (value + 1) & 0xFFFF)
+
+    def _fades(self):
+        """Missing runs of each carrier, their detection and the absence status."""
+        data = self.data
+        self.fades = [[], []]
+        for carrier in range(2):
+            live = 1 - carrier
+            slot = 0
+            while slot < self.slots:
+                if data.words[carrier][slot] is not None or data.words[live][slot] is None:
+                    slot += 1
+                    continue
+                first = slot
+                while slot < self.slots and data.words[carrier][slot] is None:
+                    if data.words[live][slot] is None:
+                        raise ModelError(f"slot {slot} has no word on either carrier")
+                    slot += 1
+                last = slot
+                if first == 0:
+                    raise ModelError(f"carrier {carrier} is absent from the reset")
+                config = self.config_at(data.cycles[live][first])
+                limit = max(config.limit if config else DEFAULT_LIMIT, 4)
+                returned = last < self.slots
+                if last - first < limit + 2 and returned:
+                    raise ModelError(f"carrier {carrier} gap of {last - first} words at slot "
+                                     f"{first} is shorter than the absence limit {limit}")
+                detect_slot = first - 1 + limit
+                if detect_slot >= self.slots:
+                    detect = math.inf
+                else:
+                    detect = data.cycles[live][detect_slot]
+                    self.check_config_clear(detect, "absence detection", ["limit"])
+                    self.status[f"absent{carrier}"].set(detect - 6, detect + 6, 1)
+                    self._count(f"absence_count{carrier}", detect - 6, detect + 6)
+                back = None
+                if returned:
+                    back = data.cycles[carrier][last]
+                    following = [s for s in range(last, self.slots)
+                                 if data.words[carrier][s] is not None
+                                 and tags_of(data.words[carrier][s])[0]]
+                    settle = data.cycles[carrier][following[0]] + 10 if following else math.inf
+                    self.status[f"absent{carrier}"].set(back, settle, 0)
+                self.fades[carrier].append((first, last, detect))
+                for missing in range(first, last):
+                    self.arrival[carrier][missing] = max(data.cycles[live][missing], detect) + 1
+
+    def written(self, carrier, t):
+        count = 0
+        for slot in range(self.slots):
+            if self.arrival[carrier][slot] - 1 <= t:
+                count = slot + 1
+            else:
+                break
+        return count
+
+    # read side
+
+    def read_word(self, carrier, slot):
+        if slot < 0:
+            return UNDEF
+        if slot >= self.slots:
+            raise ModelError("read beyond the stream")
+        entry = self.stored[carrier][slot]
+        if entry is None:
+            return MISSING
+        return entry
+
+    def available(self, carrier, slot):
+        if slot < 0:
+            return self.data.start
+        if slot >= self.slots:
+            return math.inf
+        return self.arrival[carrier][slot]
+
+    def _read_side(self):
+        data = self.data
+        configs = list(data.configs)
+        if not configs or configs[0].load is None:
+            raise ModelError("a segment starts with a configuration that loads the offset")
+        self.r0 = 0
+        self.offset = 0
+        self.framing = 0
+        self.read_absent = [False, False]
+        self.read_profile = [UNDEF, UNDEF]
+        self.in_frame = False
+        self.epoch = None
+        self.pending = None
+        self.produced = (128, 128)
+        self.computed = (128, 128)
+        self.in_use = (128, 128)
+        self.history = [[], []]
+        self.llrs = []
+        self.t_last = -math.inf
+        self.frame_id = None
+        self.sequence = 0
+        config_index = 0
+        t_ready = configs[0].t
+        while True:
+            p0 = self.r0
+            p1 = self.r0 + self.offset
+            t_read = max(self.available(0, p0), self.available(1, p1), self.t_last + 2, t_ready)
+            # configuration that arrives before this step
+            if config_index < len(configs) and configs[config_index].t <= t_read:
+                self._apply_config(configs[config_index])
+                config_index += 1
+                continue
+            if t_read == math.inf:
+                break
+            if data.end is not None and t_read >= data.end + data.read_slack:
+                break
+            self._step(t_read)
+        self._check_loads()
+
+    def _apply_config(self, config):
+        if config.load is None:
+            return
+        value, sequence = config.load
+        value = clamp_offset(value)
+        old = self.offset
+
+        # symbols that the old pairing may still read before the load lands (none before the
+        # first configuration of a segment, because the core waits for it)
+        bound = max(self.r0, min(self.written(0, config.t_hi), self.written(1, config.t_hi) - old))
+        if not self.loads:
+            bound = self.r0
+        extra = bound - self.r0
+        for carrier, shift in ((0, 0), (1, old)):
+            for slot in range(self.r0 + shift, bound + shift):
+                word = self.read_word(carrier, slot) if 0 <= slot < self.slots else None
+                if word not in (None, UNDEF, MISSING) and word[0]:
+                    raise ModelError(f"offset load at {config.t_lo}..{config.t_hi} may meet a "
+                                     f"frame start of carrier {carrier}")
+        if self.epoch is not None and extra >= EPOCH - 1 - self.epoch["t"]:
+            raise ModelError(f"offset load at {config.t_lo}..{config.t_hi} may meet the end of an epoch")
+        if self.epoch is None and self.in_frame:
+            profile = self.read_profile[self.framing]
+            width = lanes_in_profile(profile) if profile is not UNDEF else LANES
+            if len(self.llrs) + extra * width >= CODEWORD_LLRS:
+                raise ModelError(f"offset load at {config.t_lo}..{config.t_hi} may meet a codeword end")
+
+        # catch-up of the read pointers
+        def resume(t, r0):
+            return max(r0, min(self.written(0, t), self.written(1, t) - value))
+        resume_lo = resume(config.t_lo, self.r0)
+        resume_hi = resume(config.t_hi, bound)
+        self.r0 = resume(config.t, self.r0)
+        self.offset = value
+        self.loads.append((config, resume_lo, resume_hi, value, len(self.steps)))
+        self.status["offset"].set(config.t_lo, config.t_hi, value)
+        self.status["load_sequence"].set(config.t_lo, config.t_hi, sequence)
+        self.epoch = None
+        self.pending = None
+        # weights produced since the last frame start are dropped with the update
+        self.produced = self.computed
+        self.in_frame = False
+        self.llrs = []
+
+    def _step(self, t_read):
+        critical = False
+        framing = self.framing
+        # a pending update applies at the read of the framing carrier's frame start
+        if self.pending is not None:
+            pointer = self.r0 if framing == 0 else self.r0 + self.offset
+            peek = self.read_word(framing, pointer)
+            if peek not in (UNDEF, MISSING) and peek[0]:
+                new_offset = clamp_offset(self.offset + self.pending)
+                if framing == 1:
+                    self.r0 -= new_offset - self.offset
+                self.offset = new_offset
+                self.pending = None
+                self.status["offset"].set(t_read - self.data.read_slack,
+                                          t_read + self.data.read_slack, new_offset)
+                critical = True
+        p0 = self.r0
+        p1 = self.r0 + self.offset
+        words = [self.read_word(0, p0), self.read_word(1, p1)]
+        if self.r0 + self.offset != p1:
+            raise ModelError("pointer relation lost")
+
+        # zeroing of lanes and read-side presence
+        seen = []
+        for carrier in range(2):
+            word = words[carrier]
+            if word is UNDEF:
+                seen.append(None)
+                self.read_profile[carrier] = UNDEF
+                continue
+            if word is MISSING:
+                if not self.read_absent[carrier]:
+                    critical = True
+                self.read_absent[carrier] = True
+                seen.append(("missing", False, False, [0] * LANES))
+                continue
+            frame_start, pilot, tag, lanes = word
+            lanes = list(lanes)
+            if pilot:
+                lanes = lanes[:2] + [0] * 8
+            else:
+                profile = self.read_profile[carrier]
+                count = 4 if profile is UNDEF else lanes_in_profile(profile)
+                for lane in range(count, LANES):
+                    lanes[lane] = UNDEF if profile is UNDEF else 0
+            if frame_start:
+                self.read_profile[carrier] = tag
+                if self.read_absent[carrier]:
+                    critical = True
+                self.read_absent[carrier] = False
+                critical = True
+            seen.append(("word", frame_start, pilot, lanes))
+
+        # framing
+        if framing == 1 and all(item is not None and item[1] for item in seen):
+            framing = 0
+        if seen[framing] is None:
+            if self.in_frame or self.pending is not None:
+                raise ModelError("framing word is undefined")
+            kind = "discard"
+        else:
+            state, frame_start, pilot, lanes = seen[framing]
+            if frame_start:
+                kind = "start"
+            elif pilot:
+                kind = "pilot"
+            else:
+                kind = "data"
+        framing_next = framing
+        if framing == 0 and self.read_absent[0] and not self.read_absent[1]:
+            framing_next = 1
+        if framing_next != self.framing:
+            self.status["framing"].set(t_read - self.data.read_slack,
+                                       t_read + self.data.read_slack, framing_next)
+            critical = True
+        self.framing = framing_next
+
+        # frame start
+        if kind == "start":
+            self.in_frame = True
+            self.t_frame = 0
+            self.epoch = {"t": 0, "c": [0] * (LAGS + 1), "s1": [0, 0], "s2": [0, 0]}
+            self.llrs = []
+            config = self.config_at(t_read)
+            self.check_config_clear(t_read, "frame start", ["override", "w0", "w1"])
+            self.computed = self.produced
+            if config is not None and config.override:
+                weights = (config.w0, config.w1)
+            else:
+                weights = self.produced
+            self.in_use = weights
+            self.status["weights"].set(t_read - self.data.read_slack,
+                                       t_read + self.data.read_slack, weights)
+            self.frame_counter += 1
+            self.frame_id = self.frame_counter
+            self.frame_starts.append((len(self.steps), t_read, p0, p1, framing))
+        elif self.in_frame:
+            self.t_frame += 1
+
+        # bank inputs
+        for carrier in range(2):
+            item = seen[carrier]
+            if item is None:
+                self.history[carrier].append(None)
+            else:
+                state, frame_start, pilot, lanes = item
+                active = state == "word" and pilot
+                self.history[carrier].append((active, clamp_pilot(lanes[0]), clamp_pilot(lanes[1])))
+            if len(self.history[carrier]) > LAGS + 1:
+                self.history[carrier].pop(0)
+        if self.epoch is not None:
+            critical |= self._accumulate(t_read)
+
+        # lanes
+        if kind == "data" and self.in_frame:
+            if self.read_absent[0] != self.read_absent[1]:
+                weights = (0, 255) if self.read_absent[0] else (255, 0)
+            else:
+                weights = self.in_use
+            profile = self.read_profile[framing]
+            if profile is UNDEF:
+                raise ModelError("framing profile is undefined in a frame")
+            for lane in range(lanes_in_profile(profile)):
+                values = []
+                for carrier in range(2):
+                    item = seen[carrier]
+                    if item is None or item[3][lane] is UNDEF:
+                        raise ModelError(f"lane {lane} of carrier {carrier} is undefined")
+                    values.append(item[3][lane])
+                self.llrs.append(combine(weights[0], weights[1], values[0], values[1]))
+            if len(self.llrs) >= CODEWORD_LLRS:
+                words = pack_codeword(self.llrs[:CODEWORD_LLRS])
+                self.llrs = self.llrs[CODEWORD_LLRS:]
+                self.codewords.append(Codeword(words, self.frame_id, t_read + 7))
+                critical = True
+
+        self.steps.append(StepRecord(t_read, p0, p1, critical))
+        self.t_last = t_read
+        self.r0 += 1
+
+    def _accumulate(self, t_read):
+        epoch = self.epoch
+        current0 = self.history[0][-1 - HALF] if len(self.history[0]) > HALF else (False, 0, 0)
+        for lag in range(LAGS + 1):
+            other = self.history[1][-1 - lag] if len(self.history[1]) > lag else (False, 0, 0)
+            if current0 is None or other is None:
+                raise ModelError("undefined value reaches the correlator")
+            if current0[0] and other[0]:
+                epoch["c"][lag] += current0[1] * other[1] + current0[2] * other[2]
+        for carrier in range(2):
+            delayed = self.history[carrier][-1 - HALF] if len(self.history[carrier]) > HALF else (False, 0, 0)
+            if delayed is None:
+                raise ModelError("undefined value reaches an estimator")
+            if delayed[0]:
+                epoch["s1"][carrier] += abs(delayed[1]) + abs(delayed[2])
+                epoch["s2"][carrier] += delayed[1] ** 2 + delayed[2] ** 2
+        if epoch["t"] < EPOCH - 1:
+            epoch["t"] += 1
+            return False
+
+        # end of epoch: search, lock test and weights
+        self.epoch = None
+        lag, peak = peak_search(epoch["c"])
+        s1, s2 = epoch["s1"], epoch["s2"]
+        locked = in_lock(peak, s2[0], s2[1])
+        t_lo, t_hi = t_read - self.data.read_slack, t_read + 320 + self.data.read_slack
+        self.status["estimate0"].set(t_lo, t_hi, (s1[0], s2[0]))
+        self.status["estimate1"].set(t_lo, t_hi, (s1[1], s2[1]))
+        self.status["correlation"].set(t_lo, t_hi, (peak, lag))
+        self.status["loss_of_lock"].set(t_lo, t_hi, 0 if locked else 1)
+        if not locked:
+            self._count("lock_loss_count", t_lo, t_hi)
+        self.pending = HALF - lag if locked else None
+        self.produced = compute_weights(s1[0], s2[0], s1[1], s2[1], self.produced)
+        self.epoch_results.append({
+            "t": t_read, "lag": lag, "peak": peak, "s1": list(s1), "s2": list(s2),
+            "locked": locked, "weights": self.produced, "correlations": list(epoch["c"]),
+        })
+        return True
+
+    def _check_loads(self):
+        """Offset loads must land where the symbol they meet does not matter."""
+        for config, resume_lo, resume_hi, value, index in self.loads:
+            for record in self.steps:
+                if config.t_lo - self.data.read_slack <= record.t <= config.t_hi + self.data.read_slack:
+                    if record.critical:
+                        raise ModelError(f"offset load at {config.t_lo}..{config.t_hi} meets a "
+                                         f"critical symbol at cycle {record.t}")
+            for carrier in range(2):
+                shift = 0 if carrier == 0 else value
+                for slot in range(resume_lo + shift, resume_hi + shift + 1):
+                    word = self.read_word(carrier, slot) if 0 <= slot < self.slots else None
+                    if word not in (None, UNDEF, MISSING) and word[0]:
+                        raise ModelError(f"offset load may skip a frame start of carrier {carrier}")
+            following = [start for start in self.frame_starts if start[0] >= index]
+            if following:
+                step_index, t_start, p0, p1, framing = following[0]
+                if p0 - resume_hi < LAGS + 2:
+                    raise ModelError(f"offset load resumes {p0 - resume_hi} symbols before a frame start")
+
+
+# status register images
+
+def status_word(values):
+    """STATUS image and the mask of its certain bits."""
+    word = values["absent0"] | values["absent1"] << 1 | values["loss_of_lock"] << 2
+    word |= values["framing"] << 3 | values["commanded"] << 4
+    word |= (values["load_sequence"] & 15) << 12 | 1 << 16
+    mask = 0xFFFFFFFF
+    for carrier in range(2):
+        profile = values[f"profile{carrier}"]
+        if profile is UNDEF:
+            mask &= ~(3 << (6 + 2 * carrier))
+        else:
+            word |= profile << (6 + 2 * carrier)
+    return word, mask
+
+
+def register_image(address, values):
+    """Value of a status register from field values, with the mask of its certain bits."""
+    if address == 0x08:
+        return status_word(values)
+    return register_value(address, values), 0xFFFFFFFF
+
+
+def register_value(address, values):
+    if address == 0x09:
+        return values["offset"] & 0x3FF
+    if address == 0x0A:
+        return values["weights"][0] | values["weights"][1] << 8
+    if address in (0x0B, 0x0C):
+        s1, s2 = values["estimate0" if address == 0x0B else "estimate1"]
+        return s1 | s2 << 12
+    if address == 0x0D:
+        peak, lag = values["correlation"]
+        return (peak & 0x3FFFF) | lag << 18
+    if address == 0x11:
+        return values["absence_count0"] | values["absence_count1"] << 16
+    if address == 0x12:
+        return values["lock_loss_count"]
+    if address == 0x13:
+        return values["mismatch0"] | values["mismatch1"] << 16
+    return None
+
+
+REGISTER_FIELDS = {
+    0x08: ["absent0", "absent1", "loss_of_lock", "framing", "commanded", "profile0",
+           "profile1", "load_sequence"],
+    0x09: ["offset"], 0x0A: ["weights"], 0x0B: ["estimate0"], 0x0C: ["estimate1"],
+    0x0D: ["correlation"], 0x11: ["absence_count0", "absence_count1"],
+    0x12: ["lock_loss_count"], 0x13: ["mismatch0", "mismatch1"],
+}
+
+
+def status_register(segment, address, t_lo, t_hi):
+    """Possible values of a status register for a snapshot taken in [t_lo, t_hi]."""
+    names = REGISTER_FIELDS[address]
+    options = [{}]
+    for name in names:
+        possible = segment.status[name].at(t_lo, t_hi)
+        options = [dict(option, **{name: value}) for option in options for value in possible]
+    base = {name: timeline.initial for name, timeline in segment.status.items()}
+    images = []
+    for option in options:
+        image = register_image(address, dict(base, **option))
+        if image not in images:
+            images.append(image)
+    return images

@@ -1,0 +1,52 @@
+module combine_lane (
+  input  logic              clk,
+  input  logic              scan_en,
+  input  logic              gate_enable,
+  input  logic              start,
+  input  logic signed [5:0] llr0,
+  input  logic signed [5:0] llr1,
+  input  logic        [7:0] weight0,
+  input  logic        [7:0] weight1,
+  output logic signed [5:0] result
+);
+
+  logic               lane_clk;
+  logic signed  [8:0] weight;
+  logic signed  [5:0] llr;
+  logic signed [13:0] term;
+  logic signed [13:0] product;
+  logic signed [14:0] sum;
+  logic               sum_phase;
+  logic               round_phase;
+  logic signed  [8:0] scaled;
+  logic signed  [5:0] limited;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  // folded multiplier
+  assign weight = start ? $signed({1'b0, weight0}) : $signed({1'b0, weight1});
+  assign llr = start ? llr0 : llr1;
+  assign term = 14'(weight) * 14'(llr);
+
+  // half away from zero: add 64, or 63 below zero, then shift
+  assign scaled = 9'((16'(sum) + {9'd0, ~sum[14], {6{sum[14]}}}) >> 7);
+  assign limited = (scaled > 9'sd31) ? 6'sd31 : ((scaled < -9'sd31) ? -6'sd31 : scaled[5:0]);
+
+  // the gated clock also runs in the two cycles before the result is due, so the result
+  // register needs its own load enable
+  always_ff @(posedge lane_clk) begin
+    sum_phase <= start;
+    round_phase <= sum_phase;
+    product <= term;
+    sum <= 15'(product) + 15'(term);
+    if (round_phase) begin
+      result <= limited;
+    end
+  end
+
+endmodule

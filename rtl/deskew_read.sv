@@ -1,0 +1,604 @@
+module deskew_read (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic       [10:0] write_pointer0,
+  input  logic       [10:0] write_pointer1,
+  input  logic              rx0_valid,
+  input  logic              rx1_valid,
+  input  logic              absent0,
+  input  logic              absent1,
+  input  logic              bypass_hit0,
+  input  logic              bypass_hit1,
+  input  logic              range_hit0,
+  input  logic              range_hit1,
+  input  logic              start_valid0,
+  input  logic              start_valid1,
+  input  logic       [10:0] start_pointer0,
+  input  logic       [10:0] start_pointer1,
+  input  logic       [63:0] input_word0,
+  input  logic       [63:0] input_word1,
+  input  logic       [63:0] memory_word0,
+  input  logic       [63:0] memory_word1,
+  output logic              read_slot,
+  output logic              read_enable0,
+  output logic              read_enable1,
+  output logic              read_done,
+  output logic       [10:0] read_pointer0,
+  output logic       [10:0] read_pointer1,
+
+  input  logic              load_request,
+  input  logic        [9:0] load_offset,
+  input  logic        [3:0] load_sequence_in,
+  input  logic              override_enable,
+  input  logic        [7:0] override_weight0,
+  input  logic        [7:0] override_weight1,
+
+  input  logic              weights_done,
+  input  logic              weights_valid,
+  input  logic        [7:0] new_weight0,
+  input  logic        [7:0] new_weight1,
+  input  logic              in_lock,
+  input  logic signed [6:0] offset_step,
+
+  output logic              step,
+  output logic              frame_start,
+  output logic              abort,
+  output logic signed [5:0] pilot0_i,
+  output logic signed [5:0] pilot0_q,
+  output logic signed [5:0] pilot1_i,
+  output logic signed [5:0] pilot1_q,
+  output logic              pilot0_valid,
+  output logic              pilot1_valid,
+
+  output logic        [9:0] lane_enable,
+  output logic              lane_start,
+  output logic       [59:0] lane_llr0,
+  output logic       [59:0] lane_llr1,
+  output logic        [7:0] lane_weight0,
+  output logic        [7:0] lane_weight1,
+
+  output logic              symbol_step,
+  output logic              symbol_valid,
+  output logic        [1:0] symbol_profile,
+  output logic              symbol_frame_start,
+  output logic              symbol_flush,
+
+  output logic              framing,
+  output logic              loss_of_lock,
+  output logic        [9:0] offset,
+  output logic        [3:0] load_sequence,
+  output logic       [15:0] weights_in_use,
+  output logic       [15:0] lock_loss_count
+);
+
+  logic        [10:0] distance0;
+  logic        [10:0] distance1;
+  logic               available0;
+  logic               available1;
+  logic               must0;
+  logic               must1;
+  logic               hold;
+  logic               go;
+  logic               drain;
+  logic               configured;
+
+  logic               read_valid;
+  logic               read_memory0;
+  logic               read_memory1;
+  logic               read_bypass0;
+  logic               read_bypass1;
+  logic               read_missing0;
+  logic               read_missing1;
+
+  logic               memory_clk0;
+  logic               memory_clk1;
+  logic               bypass_clk0;
+  logic               bypass_clk1;
+  logic        [63:0] captured0;
+  logic        [63:0] captured1;
+  logic        [63:0] held0;
+  logic        [63:0] held1;
+  logic               capture_valid;
+  logic               capture_bypass0;
+  logic               capture_bypass1;
+  logic               capture_missing0;
+  logic               capture_missing1;
+
+  logic        [63:0] word0;
+  logic        [63:0] word1;
+  logic               gone0;
+  logic               gone1;
+  logic               framing_now;
+  logic               framing_start;
+  logic               framing_pilot;
+  logic               framed;
+  logic               data_now;
+  logic         [1:0] profile_now;
+  logic         [9:0] mask0;
+  logic         [9:0] mask1;
+  logic               read_absent0;
+  logic               read_absent1;
+  logic         [1:0] read_profile0;
+  logic         [1:0] read_profile1;
+  logic               in_frame;
+  logic        [15:0] computed_weights;
+  logic        [15:0] produced_weights;
+  logic               weights_pending;
+  logic        [15:0] next_weights;
+  logic         [1:0] lane_profile;
+
+  logic               stage2_step;
+  logic               stage2_valid;
+  logic         [1:0] stage2_profile;
+  logic               stage2_start;
+  logic               stage2_flush;
+  logic               stage3_valid;
+  logic         [1:0] stage3_profile;
+  logic               stage3_start;
+  logic               stage3_flush;
+
+  logic               load_wanted;
+  logic         [9:0] wanted_offset;
+  logic         [3:0] wanted_sequence;
+  logic         [1:0] load_stage;
+  logic         [9:0] active_offset;
+  logic         [3:0] active_sequence;
+  logic        [10:0] active_offset_wide;
+  logic signed [11:0] backlog0;
+  logic signed [11:0] backlog1;
+  logic signed [11:0] backlog0_plus;
+  logic signed [11:0] backlog1_plus;
+  logic signed [11:0] backlog_difference;
+  logic               arrived0;
+  logic               arrived1;
+  logic               advance0;
+  logic               advance1;
+  logic               below_minus;
+  logic               below_zero;
+  logic               below_plus;
+  logic               first_smaller;
+  logic signed [11:0] final0;
+  logic signed [11:0] final1;
+  logic signed [11:0] smaller;
+  logic        [10:0] skip;
+  logic        [10:0] moved_base;
+
+  logic               update_pending;
+  logic         [9:0] update_target;
+  logic        [10:0] update_delta;
+  logic signed [10:0] tracked_sum;
+  logic         [9:0] tracked_target;
+  logic               update_apply;
+  logic               update_arming;
+  logic        [10:0] pointer0;
+  logic        [10:0] pointer1;
+  logic        [10:0] shifted0;
+  logic        [10:0] shifted1;
+  logic               advance;
+  logic        [10:0] pointer0_plus;
+  logic        [10:0] pointer1_plus;
+  logic        [10:0] shifted0_plus;
+  logic        [10:0] shifted1_plus;
+
+  // A pending tracking update moves the other carrier's pointer in the slot
+  // that reads the framing carrier's frame-start word. The moved pointer is kept
+  // ready in a register, so that the move also works when that word arrives in
+  // the cycle before its read slot.
+  assign update_apply = (load_stage == 2'd0) & !load_wanted & update_pending
+                      & (framing ? (start_valid1 & (pointer1 == start_pointer1))
+                                 : (start_valid0 & (pointer0 == start_pointer0)));
+  assign read_pointer0 = (update_apply & framing) ? shifted0 : pointer0;
+  assign read_pointer1 = (update_apply & !framing) ? shifted1 : pointer1;
+
+  // read slot decision
+  // Pointers have eleven bits, because the distance runs from -511 for a lagging
+  // carrier to 513 for a leading one, a range that ten bits cannot tell apart.
+  assign distance0 = write_pointer0 - read_pointer0;
+  assign distance1 = write_pointer1 - read_pointer1;
+  assign available0 = !distance0[10] & (distance0 != 11'd0);
+  assign available1 = !distance1[10] & (distance1 != 11'd0);
+
+  // A read is forced once the next word of a carrier would overwrite its oldest
+  // unread word before the next read slot. The input register counts as a place,
+  // so the distance can reach 513.
+  assign must0 = (!distance0[10] & (distance0 > 11'd512)) | ((distance0 == 11'd512) & (rx0_valid | (absent0 & rx1_valid)));
+  assign must1 = (!distance1[10] & (distance1 > 11'd512)) | ((distance1 == 11'd512) & (rx1_valid | (absent1 & rx0_valid)));
+
+  assign hold = !configured | load_wanted | (load_stage != 2'd0);
+  assign go = read_slot & !hold & ((available0 & available1) | (available0 & must0) | (available1 & must1));
+  // the sram is read for every available word, and the capture decides later
+  assign read_enable0 = read_slot & !hold & available0;
+  assign read_enable1 = read_slot & !hold & available1;
+  assign read_done = go | drain;
+
+  // Until the first offset load the buffers are only kept from overflowing, so
+  // that both backlogs stay within the range the load arithmetic can hold.
+  assign drain = read_slot & !configured & !load_wanted & (load_stage == 2'd0) & (must0 | must1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_slot <= 1'b0;
+      read_valid <= 1'b0;
+      read_memory0 <= 1'b0;
+      read_memory1 <= 1'b0;
+      read_bypass0 <= 1'b0;
+      read_bypass1 <= 1'b0;
+      read_missing0 <= 1'b0;
+      read_missing1 <= 1'b0;
+    end else begin
+      read_slot <= !read_slot;
+      read_valid <= go;
+      read_memory0 <= go & available0 & !bypass_hit0 & !range_hit0;
+      read_memory1 <= go & available1 & !bypass_hit1 & !range_hit1;
+      read_bypass0 <= go & available0 & bypass_hit0 & !range_hit0;
+      read_bypass1 <= go & available1 & bypass_hit1 & !range_hit1;
+      read_missing0 <= !available0 | range_hit0;
+      read_missing1 <= !available1 | range_hit1;
+    end
+  end
+
+  // capture registers, sram outputs straight into flops
+  clock_gate u_memory_gate0 (
+    .clk         (clk),
+    .enable      (read_memory0),
+    .test_enable (scan_en),
+    .gated_clk   (memory_clk0)
+  );
+
+  clock_gate u_memory_gate1 (
+    .clk         (clk),
+    .enable      (read_memory1),
+    .test_enable (scan_en),
+    .gated_clk   (memory_clk1)
+  );
+
+  clock_gate u_bypass_gate0 (
+    .clk         (clk),
+    .enable      (read_bypass0),
+    .test_enable (scan_en),
+    .gated_clk   (bypass_clk0)
+  );
+
+  clock_gate u_bypass_gate1 (
+    .clk         (clk),
+    .enable      (read_bypass1),
+    .test_enable (scan_en),
+    .gated_clk   (bypass_clk1)
+  );
+
+  always_ff @(posedge memory_clk0) begin
+    captured0 <= memory_word0;
+  end
+
+  always_ff @(posedge memory_clk1) begin
+    captured1 <= memory_word1;
+  end
+
+  always_ff @(posedge bypass_clk0) begin
+    held0 <= input_word0;
+  end
+
+  always_ff @(posedge bypass_clk1) begin
+    held1 <= input_word1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+      capture_bypass0 <= 1'b0;
+      capture_bypass1 <= 1'b0;
+      capture_missing0 <= 1'b1;
+      capture_missing1 <= 1'b1;
+    end else if (read_valid) begin
+      capture_valid <= 1'b1;
+      capture_bypass0 <= read_bypass0;
+      capture_bypass1 <= read_bypass1;
+      capture_missing0 <= read_missing0;
+      capture_missing1 <= read_missing1;
+    end else begin
+      capture_valid <= 1'b0;
+    end
+  end
+
+  // symbol in the capture cycle
+  assign word0 = capture_missing0 ? 64'd0 : (capture_bypass0 ? held0 : captured0);
+  assign word1 = capture_missing1 ? 64'd0 : (capture_bypass1 ? held1 : captured1);
+
+  assign gone0 = capture_missing0 | (read_absent0 & !word0[60]);
+  assign gone1 = capture_missing1 | (read_absent1 & !word1[60]);
+
+  assign framing_now = framing & !(word0[60] & word1[60]);
+  assign framing_start = framing_now ? word1[60] : word0[60];
+  assign framing_pilot = framing_now ? word1[61] : word0[61];
+  assign framed = in_frame | framing_start;
+  assign data_now = capture_valid & framed & !framing_pilot & !framing_start;
+  assign profile_now = framing_now ? read_profile1 : read_profile0;
+
+  always_comb begin
+    for (int lane = 0; lane < 10; lane++) begin
+      mask0[lane] = (lane < 2) | (!word0[61] & (lane < 4 + 2 * int'(read_profile0)));
+      mask1[lane] = (lane < 2) | (!word1[61] & (lane < 4 + 2 * int'(read_profile1)));
+      lane_llr0[6 * lane +: 6] = word0[6 * lane +: 6] & {6{mask0[lane]}};
+      lane_llr1[6 * lane +: 6] = word1[6 * lane +: 6] & {6{mask1[lane]}};
+    end
+  end
+
+  // an absent carrier gets weight 0 and the present one 255
+  always_comb begin
+    if (gone0 & !gone1) begin
+      lane_weight0 = 8'd0;
+      lane_weight1 = 8'd255;
+    end else if (gone1 & !gone0) begin
+      lane_weight0 = 8'd255;
+      lane_weight1 = 8'd0;
+    end else begin
+      lane_weight0 = weights_in_use[7:0];
+      lane_weight1 = weights_in_use[15:8];
+    end
+  end
+
+  assign lane_start = capture_valid;
+
+  assign step = capture_valid;
+  assign frame_start = capture_valid & framing_start;
+  assign pilot0_i = word0[5:0];
+  assign pilot0_q = word0[11:6];
+  assign pilot1_i = word1[5:0];
+  assign pilot1_q = word1[11:6];
+  assign pilot0_valid = capture_valid & word0[61];
+  assign pilot1_valid = capture_valid & word1[61];
+
+  // framing state, updated at the end of the capture cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_absent0 <= 1'b0;
+      read_absent1 <= 1'b0;
+      framing <= 1'b0;
+      in_frame <= 1'b0;
+      read_profile0 <= 2'd3;
+      read_profile1 <= 2'd3;
+      weights_in_use <= 16'h8080;
+      computed_weights <= 16'h8080;
+    end else if (load_stage == 2'd3) begin
+      in_frame <= 1'b0;
+    end else if (capture_valid) begin
+      read_absent0 <= gone0;
+      read_absent1 <= gone1;
+      framing <= framing_now | (gone0 & !gone1);
+      in_frame <= framed;
+      if (word0[60]) begin
+        read_profile0 <= word0[63:62];
+      end
+      if (word1[60]) begin
+        read_profile1 <= word1[63:62];
+      end
+      if (framing_start) begin
+        weights_in_use <= override_enable ? {override_weight1, override_weight0} : next_weights;
+        computed_weights <= next_weights;
+      end
+    end
+  end
+
+  // weights from the weight unit wait for the next frame start, and a load drops them
+  assign next_weights = weights_pending ? produced_weights : computed_weights;
+
+  // lane clock enables for the product, sum and rounding edges
+  assign lane_profile = framing ? read_profile1 : read_profile0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_enable <= '0;
+    end else begin
+      for (int lane = 0; lane < 10; lane++) begin
+        lane_enable[lane] <= ((read_valid | capture_valid) & (lane < 4 + 2 * int'(lane_profile)))
+                           | (stage2_step & (lane < 4 + 2 * int'(stage2_profile)));
+      end
+    end
+  end
+
+  // symbol flags down to the packer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage2_step <= 1'b0;
+      stage2_valid <= 1'b0;
+      stage2_profile <= '0;
+      stage2_start <= 1'b0;
+      stage2_flush <= 1'b0;
+      stage3_valid <= 1'b0;
+      stage3_profile <= '0;
+      stage3_start <= 1'b0;
+      stage3_flush <= 1'b0;
+      symbol_step <= 1'b0;
+      symbol_valid <= 1'b0;
+      symbol_profile <= '0;
+      symbol_frame_start <= 1'b0;
+      symbol_flush <= 1'b0;
+    end else begin
+      stage2_step <= capture_valid;
+      stage2_valid <= data_now;
+      stage2_profile <= profile_now;
+      stage2_start <= frame_start;
+      stage2_flush <= abort;
+      stage3_valid <= stage2_valid;
+      stage3_profile <= stage2_profile;
+      stage3_start <= stage2_start;
+      stage3_flush <= stage2_flush;
+      symbol_step <= stage3_valid | stage3_start | stage3_flush;
+      symbol_valid <= stage3_valid;
+      symbol_profile <= stage3_profile;
+      symbol_frame_start <= stage3_start;
+      symbol_flush <= stage3_flush;
+    end
+  end
+
+  // offset load
+  // Reads stop while the skip is worked out. The backlogs are taken two edges
+  // before the skip is applied and the words taken at those two edges are added,
+  // so the skip is exact for the pointers just before the applying edge. A
+  // stale skip would leave a backlog that full-rate reads never work off.
+  assign active_offset_wide = {active_offset[9], active_offset};
+  assign advance0 = rx0_valid | (absent0 & rx1_valid);
+  assign advance1 = rx1_valid | (absent1 & rx0_valid);
+  assign final0 = arrived0 ? backlog0_plus : backlog0;
+  assign final1 = arrived1 ? backlog1_plus : backlog1;
+
+  always_comb begin
+    case ({arrived0, arrived1})
+      2'b10: first_smaller = below_minus;
+      2'b01: first_smaller = below_plus;
+      default: first_smaller = below_zero;
+    endcase
+  end
+
+  assign smaller = first_smaller ? final0 : final1;
+  assign skip = smaller[11] ? 11'd0 : smaller[10:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_wanted <= 1'b0;
+      wanted_offset <= '0;
+      wanted_sequence <= '0;
+      load_stage <= '0;
+      active_offset <= '0;
+      active_sequence <= '0;
+      backlog0 <= '0;
+      backlog1 <= '0;
+      backlog0_plus <= '0;
+      backlog1_plus <= '0;
+      backlog_difference <= '0;
+      arrived0 <= 1'b0;
+      arrived1 <= 1'b0;
+      moved_base <= '0;
+      configured <= 1'b0;
+      abort <= 1'b0;
+      load_sequence <= '0;
+    end else begin
+      abort <= load_stage == 2'd3;
+      if (load_request) begin
+        load_wanted <= 1'b1;
+        wanted_offset <= load_offset;
+        wanted_sequence <= load_sequence_in;
+      end else if (load_wanted & (load_stage == 2'd0)) begin
+        load_wanted <= 1'b0;
+      end
+      case (load_stage)
+        2'd0: begin
+          if (load_wanted) begin
+            load_stage <= 2'd1;
+            active_offset <= wanted_offset;
+            active_sequence <= wanted_sequence;
+          end
+        end
+        2'd1: begin
+          load_stage <= 2'd2;
+          backlog0 <= 12'($signed(distance0));
+          backlog1 <= 12'($signed(distance1)) + 12'($signed(offset)) - 12'($signed(active_offset));
+          arrived0 <= advance0;
+          arrived1 <= advance1;
+        end
+        2'd2: begin
+          load_stage <= 2'd3;
+          backlog0_plus <= backlog0 + 12'sd1;
+          backlog1_plus <= backlog1 + 12'sd1;
+          backlog_difference <= backlog0 - backlog1;
+          arrived0 <= arrived0 | advance0;
+          arrived1 <= arrived1 | advance1;
+          moved_base <= pointer0 + active_offset_wide;
+        end
+        default: begin
+          load_stage <= 2'd0;
+          configured <= 1'b1;
+          load_sequence <= active_sequence;
+        end
+      endcase
+    end
+  end
+
+  // difference against the small arrival corrections
+  assign below_minus = backlog_difference < -12'sd1;
+  assign below_zero = backlog_difference < 12'sd0;
+  assign below_plus = backlog_difference < 12'sd1;
+
+  // tracking update from the weight unit
+  assign tracked_sum = $signed({offset[9], offset}) + 11'(offset_step);
+  assign tracked_target = (tracked_sum > 11'sd511) ? 10'sd511 : ((tracked_sum < -11'sd511) ? -10'sd511 : tracked_sum[9:0]);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_pending <= 1'b0;
+      update_arming <= 1'b0;
+      update_target <= '0;
+      update_delta <= '0;
+      shifted0 <= '0;
+      shifted1 <= '0;
+      loss_of_lock <= 1'b0;
+      lock_loss_count <= '0;
+      produced_weights <= 16'h8080;
+      weights_pending <= 1'b0;
+    end else begin
+      if (load_stage == 2'd3) begin
+        weights_pending <= 1'b0;
+      end else if (weights_done & weights_valid) begin
+        weights_pending <= 1'b1;
+        produced_weights <= {new_weight1, new_weight0};
+      end else if (frame_start) begin
+        weights_pending <= 1'b0;
+      end
+      if (load_stage == 2'd3) begin
+        update_pending <= 1'b0;
+        update_arming <= 1'b0;
+      end else if (weights_done & in_lock) begin
+        update_pending <= 1'b0;
+        update_arming <= 1'b1;
+        update_target <= tracked_target;
+        update_delta <= {tracked_target[9], tracked_target} - {offset[9], offset};
+      end else if (update_apply) begin
+        update_pending <= 1'b0;
+      end else if (update_arming & !read_slot & (load_stage == 2'd0) & !load_wanted) begin
+        update_pending <= 1'b1;
+        update_arming <= 1'b0;
+      end
+      // no read moves the pointers at a write-slot edge
+      if (update_arming & !read_slot) begin
+        shifted0 <= pointer0 - update_delta;
+        shifted1 <= pointer1 + update_delta;
+      end else if (advance) begin
+        shifted0 <= shifted0_plus;
+        shifted1 <= shifted1_plus;
+      end
+      if (weights_done) begin
+        loss_of_lock <= !in_lock;
+        if (!in_lock) begin
+          lock_loss_count <= lock_loss_count + 16'd1;
+        end
+      end
+    end
+  end
+
+  // read pointers and offset
+  assign advance = go | drain;
+  assign pointer0_plus = read_pointer0 + 11'd1;
+  assign pointer1_plus = read_pointer1 + 11'd1;
+  assign shifted0_plus = shifted0 + 11'd1;
+  assign shifted1_plus = shifted1 + 11'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer0 <= '0;
+      pointer1 <= '0;
+      offset <= '0;
+    end else if (load_stage == 2'd3) begin
+      pointer0 <= pointer0 + skip;
+      pointer1 <= moved_base + skip;
+      offset <= active_offset;
+    end else begin
+      if (update_apply) begin
+        offset <= update_target;
+      end
+      pointer0 <= advance ? pointer0_plus : read_pointer0;
+      pointer1 <= advance ? pointer1_plus : read_pointer1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,1145 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases into tests/cases/, all of them or the runs named.
+
+    python3 tests/gen_cases.py [NAME ...]
+
+Every case comes from fixed seeds, so the files are the same on every run.
+"""
+
+import math
+import os
+import random
+import sys
+from dataclasses import dataclass
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+import sbc_model as model  # noqa: E402
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+CASES = os.path.join(ROOT, "tests", "cases")
+
+CORE_NS = 8.333
+CFG_NS = 25.0
+LAGS = model.LAGS
+HALF = model.HALF
+
+# register map
+ID, PARAMS, CONTROL, WEIGHT_OVERRIDE, COARSE_OFFSET = 0x00, 0x01, 0x02, 0x03, 0x04
+STATUS, OFFSET, WEIGHTS, ESTIMATE0, ESTIMATE1, CORRELATION = 0x08, 0x09, 0x0A, 0x0B, 0x0C, 0x0D
+OVERFLOW_COUNT, ABSENCE_COUNT, LOCK_LOSS_COUNT, PROFILE_MISMATCH_COUNT = 0x10, 0x11, 0x12, 0x13
+ID_VALUE = 0x53424301
+RW_RESET = {CONTROL: 0x00001000, WEIGHT_OVERRIDE: 0x00008080, COARSE_OFFSET: 0}
+RW_MASK = {CONTROL: 0x0000FF01, WEIGHT_OVERRIDE: 0x0000FFFF, COARSE_OFFSET: 0x000003FF}
+STATUS_ADDRESSES = [STATUS, OFFSET, WEIGHTS, ESTIMATE0, ESTIMATE1, CORRELATION,
+                    ABSENCE_COUNT, LOCK_LOSS_COUNT, PROFILE_MISMATCH_COUNT]
+ALL_ADDRESSES = [ID, PARAMS, CONTROL, WEIGHT_OVERRIDE, COARSE_OFFSET] + STATUS_ADDRESSES[:6] + \
+    [OVERFLOW_COUNT] + STATUS_ADDRESSES[6:]
+
+# event records
+OP_WRITE, OP_READ, OP_READ_OVERFLOW, OP_RESET, OP_WRITE_RESET = 1, 2, 3, 4, 5
+OP_CARRIER, OP_ACM, OP_READY, OP_RELEASE, OP_END = 6, 7, 8, 9, 0xFF
+RESET_CORE, RESET_CFG, RESET_ACCESS, RESET_HOLD = 1, 2, 4, 8
+READY_LOW, READY_HIGH, READY_RANDOM = 0, 1, 2
+FLAG_DROPS, FLAG_FIGURE = 1, 2
+
+ACCESS_CYCLES = 12          # one register access of the control process
+SNAPSHOT_BEFORE = 80        # a status read returns a snapshot from this many cycles before
+SNAPSHOT_AFTER = 16         # ... up to this many after the scheduled cycle
+CONFIG_LATENCY = (0, 20, 60)
+RESET_CONFIG_LATENCY = (0, 5, 100)    # sent first, ahead of any write that follows the release
+STATUS_SETTLE = 160         # cycles after a reset release before a snapshot is certain
+POWER_ON_NS = 100.0         # both resets are released here at the start of every run
+
+
+def posedge_ns(cycle):
+    return (cycle - 0.5) * CORE_NS
+
+
+def cycle_at(time_ns):
+    """Number of the last core posedge at or before a time."""
+    return math.floor(time_ns / CORE_NS + 0.5)
+
+
+@dataclass
+class Channel:
+    mode: str = "normal"
+    amplitude: float = 9.0
+    sigma: float = 3.0
+
+
+class Transmitter:
+    """Symbols as the modem sends them, shared by both carriers."""
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.symbols = []
+        self.frames = []
+
+    def preroll(self, count, profile=3):
+        for _ in range(count):
+            self.symbols.append((None, "data", profile, self.rng.getrandbits(10)))
+
+    def frame(self, profile=3, codewords=1, channel0=None, channel1=None):
+        number = len(self.frames)
+        start = len(self.symbols)
+        for _ in range(model.PILOTS):
+            self.symbols.append((number, "pilot", profile, self.rng.getrandbits(2)))
+        data = codewords * model.CODEWORD_LLRS // model.lanes_in_profile(profile)
+        for _ in range(data):
+            self.symbols.append((number, "data", profile, self.rng.getrandbits(10)))
+        self.frames.append({"start": start, "profile": profile, "length": model.PILOTS + data,
+                            "channels": (channel0 or Channel(), channel1 or Channel())})
+        return start
+
+    def tail(self, count):
+        """Symbols after the last frame: the pilots of a frame that is never read to its end.
+
+        Reads stop a few symbols into them, so no data symbol starts a codeword that
+        never completes (such a codeword still takes a buffer or counts as dropped).
+        """
+        self.frame(3, codewords=0)
+        self.preroll(max(count - model.PILOTS, 0))
+
+    def frames_of(self, profiles, codewords=1, channel0=None, channel1=None):
+        return [self.frame(profile, codewords, channel0, channel1) for profile in profiles]
+
+
+class Run:
+    """One bench run: stimulus, events and the expected results."""
+
+    def __init__(self, name, seed, phase=0, spacing=2, junk=False, flags=0):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.tx = Transmitter(self.rng)
+        self.phase = phase
+        self.spacing = spacing
+        self.junk = junk
+        self.flags = flags
+        self.slots = []                   # [cycle0, cycle1, index0, index1]
+        self.cursor = [0, 0]
+        self.now = 0
+        self.events = []                  # dicts with cycle and fields
+        self.control = 0                  # cycle at which the control process is free
+        self.resets = []                  # dicts: kind, assert, release (ns)
+        self.registers = dict(RW_RESET)
+        self.sequence = 0
+        self.writes = []                  # register file history, with resets
+        self._reset(RESET_CORE | RESET_CFG, 0.0, POWER_ON_NS)
+        self.reads = []
+        self.default_channels = (Channel(), Channel())
+        self.words = ([], [])
+        self.delivered = [[], []]
+
+    # carrier words
+
+    def carrier_word(self, carrier, index):
+        frame, kind, profile, bits = self.tx.symbols[index]
+        if frame is None:
+            channel = self.default_channels[carrier]
+        else:
+            channel = self.tx.frames[frame]["channels"][carrier]
+        rng = self.rng
+        first = frame is not None and index == self.tx.frames[frame]["start"]
+        if kind == "pilot":
+            values = [self.llr(channel, (bits >> lane) & 1, True, lane) for lane in range(2)]
+            used = 2
+        else:
+            used = model.lanes_in_profile(profile)
+            values = [self.llr(channel, (bits >> lane) & 1, False, lane) for lane in range(used)]
+        for _ in range(used, model.LANES):
+            values.append(rng.randrange(-32, 32) if self.junk else 0)
+        return model.make_word(values, frame_start=first, pilot=kind == "pilot", profile=profile)
+
+    def llr(self, channel, bit, pilot, lane):
+        sign = 1 if bit else -1
+        mode = channel.mode
+        if mode == "zero":
+            return 0
+        if mode == "deep":
+            return sign
+        if pilot and mode == "saturated":
+            return -32
+        if pilot and mode == "constant":
+            return sign * int(channel.amplitude)
+        if pilot and mode == "nine_eleven":
+            return sign * (9 if lane == 0 else 11)
+        value = round(channel.amplitude * sign + self.rng.gauss(0.0, channel.sigma))
+        return max(-32, min(31, value))
+
+    # traffic
+
+    def set_cursors(self, index0, skew):
+        """Carrier 0 sends symbol index0 next, carrier 1 runs skew symbols behind."""
+        self.cursor = [index0, index0 - skew]
+
+    def shift1(self, delta):
+        """Carrier 1 falls delta symbols further behind (negative: catches up)."""
+        self.cursor[1] -= delta
+
+    def stream(self, count, fade0=(), fade1=()):
+        fades = (fade0, fade1)
+        for number in range(count):
+            cycle0 = self.now
+            cycle1 = self.now + self.phase
+            entry = [cycle0, cycle1, None, None]
+            for carrier in range(2):
+                faded = any(first <= number < last for first, last in fades[carrier])
+                index = self.cursor[carrier]
+                if index < 0:
+                    raise ValueError("carrier cursor before the first symbol")
+                if index >= len(self.tx.symbols):
+                    raise ValueError("stream runs past the transmitted symbols")
+                if not faded:
+                    entry[2 + carrier] = index
+                self.cursor[carrier] += 1
+            self.slots.append(entry)
+            self.now += self.spacing
+
+    def stream_to(self, index0, **fades):
+        """Stream until carrier 0 is about to send symbol index0."""
+        self.stream(index0 - self.cursor[0], **fades)
+
+    def fade(self, carrier, index, length):
+        """Carrier stops before sending symbol index and misses length slots."""
+        self.stream(index - self.cursor[carrier])
+        fades = {"fade0": [(0, length)]} if carrier == 0 else {"fade1": [(0, length)]}
+        self.stream(length, **fades)
+
+    def pause(self, cycles):
+        self.now += cycles
+
+    def slot_cycle(self, carrier, index):
+        """Cycle at which a carrier sends a symbol (the last time it does)."""
+        found = None
+        for entry in self.slots:
+            if entry[2 + carrier] == index:
+                found = entry[carrier]
+        if found is None:
+            raise ValueError(f"carrier {carrier} never sends symbol {index}")
+        return found
+
+    def frame_start(self, number):
+        return self.tx.frames[number]["start"]
+
+    def slot_of(self, carrier, index, after=0):
+        for slot in range(after, len(self.slots)):
+            if self.slots[slot][2 + carrier] == index:
+                return slot
+        raise ValueError(f"carrier {carrier} does not send symbol {index} after slot {after}")
+
+    def read_cycle(self, index0, offset, after=0):
+        """Estimated cycle of the read that pairs carrier 0's symbol index0 at an offset."""
+        slot = self.slot_of(0, index0, after)
+        other = min(slot + offset, len(self.slots) - 1)
+        return max(self.slots[slot][0], self.slots[max(other, 0)][1]) + 2
+
+    def frame_read(self, frame, offset, step=0, after=0):
+        return self.read_cycle(self.frame_start(frame) + step, offset, after)
+
+    # events
+
+    def event(self, cycle, op, sub=0, arg=0, data=0, alt=0, mask=0, **extra):
+        record = {"cycle": int(cycle), "op": op, "sub": sub, "arg": arg, "data": data,
+                  "alt": alt, "mask": mask}
+        record.update(extra)
+        self.events.append(record)
+        return record
+
+    def control_slot(self, cycle, duration=ACCESS_CYCLES):
+        start = max(int(cycle), self.control)
+        self.control = start + duration
+        return start
+
+    def write(self, cycle, address, value):
+        start = self.control_slot(cycle)
+        self.event(start, OP_WRITE, sub=address, data=value & 0xFFFFFFFF)
+        self._register_write(start, address, value)
+        return start
+
+    def _register_write(self, start, address, value):
+        load = None
+        if address == CONTROL:
+            self.registers[CONTROL] = value & RW_MASK[CONTROL]
+        elif address == WEIGHT_OVERRIDE:
+            self.registers[WEIGHT_OVERRIDE] = value & RW_MASK[WEIGHT_OVERRIDE]
+        elif address == COARSE_OFFSET:
+            field = value & 0x3FF
+            if field == 0x200:
+                field = 0x201
+            self.registers[COARSE_OFFSET] = field
+            self.sequence = (self.sequence + 1) & 15
+            load = (signed10(field), self.sequence)
+        else:
+            return
+        self.writes.append({"cycle": start, "registers": dict(self.registers), "load": load,
+                            "kind": "write"})
+
+    def read(self, cycle, address, alternative=False):
+        start = self.control_slot(cycle)
+        record = self.event(start, OP_READ, sub=address, pending=True,
+                            registers=dict(self.registers), alternative=alternative)
+        self.reads.append(record)
+        return start
+
+    def read_all(self, cycle):
+        start = None
+        for address in ALL_ADDRESSES:
+            if address == OVERFLOW_COUNT:
+                begin = self.read_overflow(cycle)
+            else:
+                begin = self.read(cycle, address)
+            start = begin if start is None else start
+        return start
+
+    def read_list(self, cycle, addresses, alternative=False):
+        start = None
+        for address in addresses:
+            begin = self.read(cycle, address, alternative)
+            start = begin if start is None else start
+        return start
+
+    def read_overflow(self, cycle):
+        start = self.control_slot(cycle)
+        self.event(start, OP_READ_OVERFLOW, sub=OVERFLOW_COUNT, mask=0xFFFF)
+        return start
+
+    def reset(self, cycle, kind, delay_ns=2.0, length_ns=50.0, access=None, hold=False):
+        """Reset at delay_ns after posedge cycle; access = (write, address, value) or None."""
+        duration = 2 if hold else int((delay_ns + length_ns) / CORE_NS) + 8
+        duration += 2 * ACCESS_CYCLES if access else 0
+        start = self.control_slot(cycle, duration)
+        sub = kind | (RESET_ACCESS if access else 0) | (RESET_HOLD if hold else 0)
+        self.event(start, OP_RESET, sub=sub, arg=int(length_ns), data=int(delay_ns * 1000))
+        assert_ns = posedge_ns(start) + delay_ns
+        if hold:
+            self.held = (kind, assert_ns)
+            if kind & RESET_CFG:
+                raise ValueError("only the core reset can be held")
+            return start
+        self._reset(kind, assert_ns, assert_ns + length_ns)
+        if access:
+            self._follow(cycle_at(assert_ns + length_ns) + 4, access, kind)
+        return start
+
+    def release(self, cycle, delay_ns=2.0, access=None):
+        kind, assert_ns = self.held
+        start = self.control_slot(cycle, 8 + (2 * ACCESS_CYCLES if access else 0))
+        self.event(start, OP_RELEASE, sub=kind | (RESET_ACCESS if access else 0),
+                   data=int(delay_ns * 1000))
+        release_ns = posedge_ns(start) + delay_ns
+        self._reset(kind, assert_ns, release_ns)
+        if access:
+            self._follow(cycle_at(release_ns) + 4, access, kind)
+        return start
+
+    def _follow(self, cycle, access, kind):
+        write, address, value = access
+        self.event(self.events[-1]["cycle"], OP_WRITE if write else OP_READ, sub=address,
+                   data=value, pending=not write, registers=dict(self.registers),
+                   alternative=False, order=1)
+        if write:
+            self._register_write(cycle, address, value)
+            self.events[-1]["registers"] = dict(self.registers)
+        else:
+            self.reads.append(self.events[-1])
+
+    def write_reset(self, cycle, address, value, kind, delay_ns, length_ns=50.0):
+        """A write, then a reset delay_ns after the edge that performs it."""
+        start = self.control_slot(cycle, int((CFG_NS + delay_ns + length_ns) / CORE_NS) + 12)
+        self.event(start, OP_WRITE_RESET, sub=address, arg=int(length_ns), data=value,
+                   alt=int(delay_ns * 1000), mask=kind)
+        # the write is performed at the first cfg edge after the request, about two core cycles on
+        performed_ns = posedge_ns(start) + CFG_NS * 0.75
+        self._register_write(start + 2, address, value)
+        self._reset(kind, performed_ns + delay_ns, performed_ns + delay_ns + length_ns,
+                    uncertain=CFG_NS)
+        return start
+
+    def _reset(self, kind, assert_ns, release_ns, uncertain=0.0):
+        self.resets.append({"kind": kind, "assert": assert_ns, "release": release_ns,
+                            "uncertain": uncertain, "index": len(self.writes)})
+        if kind & RESET_CFG:
+            self.registers = dict(RW_RESET)
+            self.sequence = 0
+        self.writes.append({"cycle": cycle_at(release_ns) + 1, "registers": dict(self.registers),
+                            "load": None, "kind": "reset", "reset": self.resets[-1]})
+
+    def acm(self, cycle, profile):
+        self.event(cycle, OP_ACM, sub=profile)
+
+    def ready(self, cycle, mode, probability=0, seed=1):
+        self.event(cycle, OP_READY, sub=mode, arg=probability, data=seed)
+
+    # build
+
+    def finish(self, margin=600):
+        self.end_cycle = None
+        self._carrier_events()
+        self._segments()
+        last = max([self.control] + [entry[0] for entry in self.slots] +
+                   [codeword.t_done for segment in self.segments for codeword in segment["model"].codewords])
+        end = self.control_slot(last + margin, 0)
+        self.event(end, OP_END)
+        self.end_cycle = end
+        self._expected_reads()
+        self.events.sort(key=lambda record: (record["cycle"], record.get("order", 0)))
+
+    def _carrier_events(self):
+        for carrier in range(2):
+            deliveries = [(entry[carrier], entry[2 + carrier]) for entry in self.slots
+                          if entry[2 + carrier] is not None]
+            words = []
+            bursts = []
+            for cycle, index in deliveries:
+                words.append(self.carrier_word(carrier, index))
+                if bursts and bursts[-1]["count"] >= 1:
+                    burst = bursts[-1]
+                    step = cycle - burst["last"]
+                    if burst["count"] == 1 and step >= 2:
+                        burst["spacing"] = step
+                    if step == burst["spacing"]:
+                        burst["count"] += 1
+                        burst["last"] = cycle
+                        continue
+                bursts.append({"cycle": cycle, "count": 1, "spacing": 2, "last": cycle})
+            for burst in bursts:
+                if burst["spacing"] < 2:
+                    raise ValueError("carrier words closer than two cycles")
+                self.event(burst["cycle"], OP_CARRIER, sub=carrier, arg=burst["spacing"],
+                           data=burst["count"], order=-1)
+            self.words[carrier].extend(words)
+            self.delivered[carrier] = [(cycle, word) for (cycle, _), word in zip(deliveries, words)]
+
+    def _core_windows(self):
+        """Core segments: (first taking cycle, reset assertion cycle or None, reset)."""
+        core_resets = sorted((r for r in self.resets if r["kind"] & RESET_CORE),
+                             key=lambda r: r["assert"])
+        starts = []
+        for reset in core_resets:
+            release = reset["release"] + reset["uncertain"]
+            starts.append((cycle_at(release) + 3, reset))
+        windows = []
+        for number, (start, reset) in enumerate(starts):
+            end = None
+            if number + 1 < len(starts):
+                following = starts[number + 1][1]
+                end = cycle_at(following["assert"] - following["uncertain"])
+            windows.append((start, end, reset))
+        return windows
+
+    def _segments(self):
+        self.segments = []
+        previous = None
+        for number, (start, end, reset) in enumerate(self._core_windows()):
+            if reset is not None:
+                first = cycle_at(reset["assert"] - reset["uncertain"])
+                for carrier in range(2):
+                    for cycle, _ in self.delivered[carrier]:
+                        if self.phase != 0 and first - 1 <= cycle <= start + 2:
+                            raise ValueError(f"{self.name}: carrier word at {cycle} meets the reset "
+                                             f"window with the carriers out of phase")
+            cycles = [[], []]
+            words = [[], []]
+            lookup = [dict(self.delivered[0]), dict(self.delivered[1])]
+            for entry in self.slots:
+                inside = [entry[c] >= start and (end is None or entry[c] < end)
+                          for c in range(2)]
+                present = [entry[2 + c] is not None for c in range(2)]
+                if not any(inside[c] and present[c] for c in range(2)):
+                    continue
+                if any(present[c] and not inside[c] for c in range(2)):
+                    raise ValueError(f"{self.name}: slot at {entry[0]} split by a core reset")
+                for carrier in range(2):
+                    if present[carrier]:
+                        cycles[carrier].append(entry[carrier])
+                        words[carrier].append(lookup[carrier][entry[carrier]])
+                    else:
+                        cycles[carrier].append(None)
+                        words[carrier].append(None)
+            configs = self._configs(start, end, reset, previous, number)
+            acm = [(event["cycle"], event["sub"]) for event in self.events
+                   if event["op"] == OP_ACM and event["cycle"] >= start
+                   and (end is None or event["cycle"] < end)]
+            data = model.SegmentInput(start=start, end=end, cycles=cycles, words=words,
+                                      configs=configs, acm=acm)
+            try:
+                segment = model.Segment(data)
+            except model.ModelError as error:
+                raise model.ModelError(f"{self.name} segment {number}: {error}") from None
+            self.segments.append({"start": start, "end": end, "model": segment, "reset": reset})
+            previous = self.segments[-1]
+
+    def _history(self):
+        return sorted(self.writes, key=lambda write: write["cycle"])
+
+    def _tracked(self, previous):
+        end = previous["end"]
+        values = previous["model"].status["offset"].at(end - SNAPSHOT_BEFORE, end)
+        if len(values) != 1:
+            raise model.ModelError(f"{self.name}: tracked offset uncertain at the reset {end}")
+        return values[0]
+
+    def _configs(self, start, end, reset, previous, number):
+        """Configuration bundles that reach the core in one segment."""
+        history = self._history()
+        registers = dict(RW_RESET)
+        sequence = 0
+        last_coarse = None
+        cfg_release = None
+        for write in history:
+            if write["cycle"] > start - 3:
+                break
+            registers = write["registers"]
+            if write["kind"] == "reset":
+                if write["reset"]["kind"] & RESET_CFG:
+                    sequence = 0
+                    last_coarse = None
+                    cfg_release = write["cycle"]
+            elif write["load"] is not None:
+                sequence = write["load"][1]
+                last_coarse = write
+
+        # offset of the load that follows the core reset
+        if number == 0:
+            offset = signed10(registers[COARSE_OFFSET]) if last_coarse else 0
+        else:
+            assert_cycle = cycle_at(reset["assert"] - reset["uncertain"])
+            if last_coarse is not None and last_coarse["cycle"] >= assert_cycle - 3:
+                offset = signed10(registers[COARSE_OFFSET])
+            elif last_coarse is not None and last_coarse["cycle"] > assert_cycle - 200 \
+                    and signed10(registers[COARSE_OFFSET]) != self._tracked(previous):
+                raise model.ModelError(f"{self.name}: coarse write too close to the core reset")
+            elif cfg_release is not None and cfg_release + STATUS_SETTLE > assert_cycle:
+                if cfg_release > assert_cycle + 3 or reset["kind"] & RESET_CFG:
+                    offset = 0
+                else:
+                    raise model.ModelError(f"{self.name}: status copy uncertain at the core reset")
+            else:
+                offset = self._tracked(previous)
+        configs = [self._bundle(start + RESET_CONFIG_LATENCY[1], start + RESET_CONFIG_LATENCY[0],
+                                start + RESET_CONFIG_LATENCY[2], registers, (offset, sequence))]
+
+        for write in history:
+            if write["cycle"] <= start - 3:
+                continue
+            if end is not None and write["cycle"] >= end:
+                break
+            if write["kind"] == "reset":
+                if write["reset"]["kind"] & RESET_CORE:
+                    continue
+                lo, mid, hi = RESET_CONFIG_LATENCY
+            else:
+                lo, mid, hi = CONFIG_LATENCY
+            cycle = write["cycle"]
+            estimate = cycle + mid
+            if write["kind"] == "write":
+                # a reset that follows at once cuts the transfer or lets it land first
+                for other in self.resets:
+                    if cycle - 4 <= cycle_at(other["assert"]) <= estimate:
+                        estimate = min(estimate, cycle_at(other["release"]))
+            configs.append(self._bundle(estimate, cycle + lo, cycle + hi, write["registers"],
+                                        write["load"]))
+        configs.sort(key=lambda config: config.t)
+        return configs
+
+    def _bundle(self, t, t_lo, t_hi, registers, load):
+        control = registers[CONTROL]
+        override = registers[WEIGHT_OVERRIDE]
+        return model.ConfigArrival(t=t, t_lo=t_lo, t_hi=t_hi, override=bool(control & 1),
+                                   w0=override & 0xFF, w1=(override >> 8) & 0xFF,
+                                   limit=max((control >> 8) & 0xFF, 4), load=load)
+
+    # expected register values
+
+    def _segment_at(self, cycle):
+        found = None
+        for segment in self.segments:
+            if segment["start"] - 3 <= cycle:
+                found = segment
+        return found
+
+    def _expected_reads(self):
+        for record in self.reads:
+            address = record["sub"]
+            cycle = record["cycle"]
+            if address == ID:
+                values = [ID_VALUE]
+            elif address == PARAMS:
+                values = [LAGS]
+            elif address in RW_RESET:
+                values = [record["registers"][address]]
+            elif address in model.REGISTER_FIELDS:
+                values = self._status_values(record, address, cycle)
+            else:
+                values = [0]
+            images = [value if isinstance(value, tuple) else (value, 0xFFFFFFFF) for value in values]
+            if len(images) > 2 or (len(images) == 2 and not record["alternative"]):
+                raise model.ModelError(f"{self.name}: read of 0x{address:02x} at cycle {cycle} "
+                                       f"is not certain: {images}")
+            mask = images[0][1] & images[-1][1]
+            record["data"] = images[0][0] & mask
+            record["alt"] = images[-1][0] & mask
+            record["arg"] = 1 if len(images) == 2 else 0
+            record["mask"] = mask
+
+    def _status_values(self, record, address, cycle):
+        for reset in self.resets:
+            release = cycle_at(reset["release"])
+            if cycle_at(reset["assert"]) - SNAPSHOT_AFTER - 10 <= cycle <= release + STATUS_SETTLE:
+                raise model.ModelError(f"{self.name}: status read at {cycle} too close to a reset")
+        segment = self._segment_at(cycle)
+        if segment is None or cycle < segment["start"] + STATUS_SETTLE:
+            raise model.ModelError(f"{self.name}: status read at {cycle} before the core settles")
+        return model.status_register(segment["model"], address, cycle - SNAPSHOT_BEFORE,
+                                     cycle + SNAPSHOT_AFTER)
+
+    # files
+
+    def codewords(self):
+        result = []
+        for number, segment in enumerate(self.segments):
+            end = segment["end"]
+            for codeword in segment["model"].codewords:
+                required = end is None or codeword.t_done + model.CODEWORD_WORDS + 80 < end
+                result.append((number, codeword, required))
+        return result
+
+    def write_files(self):
+        folder = os.path.join(CASES, self.name)
+        os.makedirs(folder, exist_ok=True)
+        for stale in os.listdir(folder):
+            os.remove(os.path.join(folder, stale))
+        header = f"// generated by tests/gen_cases.py, regenerate with: python3 tests/gen_cases.py {self.name}\n"
+        events = []
+        for record in self.events:
+            value = (record["cycle"] << 128) | (record["op"] << 120) | (record["sub"] << 112)
+            value |= (record["arg"] & 0xFFFF) << 96 | (record["data"] & 0xFFFFFFFF) << 64
+            value |= (record["alt"] & 0xFFFFFFFF) << 32 | (record["mask"] & 0xFFFFFFFF)
+            events.append(f"{value:040x}")
+        codewords = self.codewords()
+        segments = []
+        first = 0
+        for number, segment in enumerate(self.segments):
+            members = [entry for entry in codewords if entry[0] == number]
+            required = sum(1 for entry in members if entry[2])
+            segments.append(f"{first:08x}{len(members):04x}{required:04x}")
+            first += len(members)
+        words = []
+        info = []
+        for number, codeword, required in codewords:
+            words.extend(f"{word:015x}" for word in codeword.words)
+            info.append(f"{number:02x}{codeword.frame & 0xFFFFFF:06x}")
+        meta = [len(events), len(self.words[0]), len(self.words[1]), len(codewords),
+                len(self.segments), self.flags, self.end_cycle, LAGS]
+        files = {
+            "meta.hex": [f"{value:08x}" for value in meta],
+            "events.hex": events,
+            "rx0.hex": [f"{word:016x}" for word in self.words[0]],
+            "rx1.hex": [f"{word:016x}" for word in self.words[1]],
+            "codewords.hex": words,
+            "codeword_info.hex": info,
+            "segments.hex": segments,
+        }
+        for name, lines in files.items():
+            with open(os.path.join(folder, name), "w") as handle:
+                handle.write(header)
+                handle.write("\n".join(lines) + ("\n" if lines else ""))
+        return {name: len(lines) for name, lines in files.items()}
+
+
+def signed10(field):
+    field &= 0x3FF
+    return field - 1024 if field & 0x200 else field
+
+
+# runs
+
+def workload():
+    run = Run("workload", seed=101, phase=1, flags=FLAG_FIGURE)
+    run.tx.preroll(700)
+    run.tx.frames_of([3] * 6, codewords=3)
+    run.tx.tail(120)
+    run.write(180, COARSE_OFFSET, 37)
+    run.now = 400
+    run.set_cursors(400, 37)
+    run.stream_to(len(run.tx.symbols) - 40)
+    run.read_all(run.now + 600)
+    return run
+
+
+def partial():
+    run = Run("partial", seed=202, phase=0, spacing=4)
+    run.tx.preroll(700)
+    run.tx.frames_of([0] * 4, codewords=1)
+    run.tx.tail(120)
+    run.acm(170, 0)
+    run.write(180, COARSE_OFFSET, -20)
+    run.now = 400
+    run.set_cursors(300, -20)
+    run.stream_to(len(run.tx.symbols) - 60)
+    run.read_all(run.now + 600)
+    return run
+
+
+def idle():
+    run = Run("idle", seed=303)
+    run.read_all(200)
+    cycle = run.control + 40
+    for address, value in ((CONTROL, 0xFFFFFFFF), (WEIGHT_OVERRIDE, 0xFFFFFFFF),
+                           (STATUS, 0xFFFFFFFF), (ID, 0), (0x05, 0xFFFFFFFF), (0x20, 0x12345678),
+                           (0xFF, 0xFFFFFFFF), (OVERFLOW_COUNT, 0xFFFF)):
+        run.write(cycle, address, value)
+    for address in (CONTROL, WEIGHT_OVERRIDE, ID, STATUS, 0x05, 0x07, 0x0E, 0x20, 0xFF):
+        run.read(cycle, address)
+    run.write(run.control, COARSE_OFFSET, 0xFFFFFFFF)
+    run.acm(run.control + 20, 1)
+    run.read(run.control + 300, COARSE_OFFSET)
+    run.read(run.control, OFFSET)
+    run.read(run.control, STATUS)
+    run.write(run.control + 100, COARSE_OFFSET, 0x200)
+    run.read(run.control + 300, COARSE_OFFSET)
+    run.read(run.control, OFFSET)
+    run.read(run.control, STATUS)
+    run.write(run.control + 100, CONTROL, 0x1000)
+    run.write(run.control, WEIGHT_OVERRIDE, 0x8080)
+    run.write(run.control, COARSE_OFFSET, 0)
+    run.now = run.control + 3000
+    run.read_all(run.now)
+    return run
+
+
+def tracking():
+    run = Run("tracking", seed=404, phase=1)
+    skew = 100
+    run.tx.preroll(700)
+    run.tx.frames_of([3] * 11, codewords=2)
+    saturated = Channel("saturated")
+    run.tx.frames_of([3] * 2, codewords=2, channel0=saturated, channel1=saturated)
+    run.tx.frames_of([3], codewords=2)
+    run.tx.tail(300)
+    run.now = 400
+    run.set_cursors(400, skew)
+    run.stream_to(len(run.tx.symbols) - 150)
+    checks = [OFFSET, CORRELATION, STATUS, LOCK_LOSS_COUNT]
+
+    # coarse offset 3 symbols short of the skew; the first frame finds j = 9
+    run.write(180, COARSE_OFFSET, skew - 3)
+    run.read_list(run.frame_read(0, skew - 3, 340), checks)
+    run.read_list(run.frame_read(1, skew, 340), checks)
+
+    # then 3 over, LAGS/2 short and LAGS/2 over, each loaded in the epoch of an aligned frame
+    for frame, error in ((2, -3), (5, HALF), (8, -HALF)):
+        run.write(run.frame_read(frame, skew, 30) - 20, COARSE_OFFSET, skew - error)
+        run.read_list(run.frame_read(frame + 1, skew - error, 340), checks)
+        run.read_list(run.frame_read(frame + 2, skew, 340), checks)
+
+    # pilots at -32 on both carriers: the peak stays at the centre lag
+    run.read_list(run.frame_read(11, skew, 340), [CORRELATION, ESTIMATE0, ESTIMATE1, OFFSET])
+    run.read_list(run.frame_read(12, skew, 340), [WEIGHTS, CORRELATION, OFFSET])
+    run.read_all(run.now + 1200)
+    return run
+
+
+def skew_scenario(run, skew, phase, drift=0):
+    """One core segment at a skew; the coarse offset is written just before the core reset."""
+    start = run.write_reset(run.now + 40, COARSE_OFFSET, skew, RESET_CORE, delay_ns=20.0)
+    run.now = start + 220
+    run.phase = phase
+    base = len(run.tx.symbols)
+    run.tx.preroll(600)
+    frames = 4 if drift else 2
+    first = len(run.tx.frames)
+    run.tx.frames_of([3] * frames, codewords=1)
+    end = len(run.tx.symbols)
+    run.tx.tail(600)
+    lead = max(0, -skew) + LAGS + 40
+    run.set_cursors(base + 600 - lead, skew)
+    if drift:
+        run.stream_to(run.frame_start(first + 2) - 50)
+        run.shift1(drift)
+    run.stream_to(end + max(skew + drift, 0) + 12)
+    run.pause(200)
+    run.read_list(run.now, [OFFSET, CORRELATION, STATUS, LOCK_LOSS_COUNT])
+    run.now = run.control + 20
+
+
+def skew():
+    run = Run("skew", seed=505)
+    run.now = 200
+    for skew, phase in ((511, 0), (511, 1), (511, -1), (-511, 0), (-511, 1), (-511, -1),
+                        (1, 0), (1, 1), (-2, 0), (-2, 1)):
+        skew_scenario(run, skew, phase, drift=-3 if skew == 1 else 0)
+    return run
+
+
+def fades():
+    run = Run("fades", seed=606, phase=0)
+    skew = 40
+    zero = Channel("zero")
+    normal = Channel()
+    plan = [
+        (normal, normal), (normal, normal),
+        (normal, zero), (normal, zero),              # carrier 1 fades to zero LLRs for two frames
+        (normal, normal), (normal, normal),
+        (zero, normal), (zero, normal),              # then carrier 0
+        (normal, normal),
+        (normal, Channel("constant", amplitude=8)),  # D = 0 with S1 > 0 on carrier 1
+        (Channel("constant", amplitude=6), normal),  # and on carrier 0
+        (zero, zero), (zero, zero),                  # both silent: the weights stay
+        (Channel("deep"), Channel("nine_eleven")),   # deep fade: weights 27 and 229
+        (normal, normal), (normal, normal),
+    ]
+    run.tx.preroll(700)
+    for channel0, channel1 in plan:
+        run.tx.frame(3, codewords=2, channel0=channel0, channel1=channel1)
+    run.tx.tail(200)
+    run.write(180, COARSE_OFFSET, skew)
+    run.now = 400
+    run.set_cursors(400, skew)
+    run.stream_to(len(run.tx.symbols) - 100)
+    checks = [WEIGHTS, ESTIMATE0, ESTIMATE1, CORRELATION, OFFSET, STATUS, LOCK_LOSS_COUNT]
+    for frame in range(1, len(plan)):
+        run.read_list(run.frame_read(frame, skew, 340), checks)
+    run.read_all(run.now + 1000)
+    return run
+
+
+def absent():
+    run = Run("absent", seed=707, phase=1)
+    skew = 40
+    run.tx.preroll(700)
+    run.tx.frames_of([3] * 14, codewords=2)
+    run.tx.tail(200)
+    run.write(180, COARSE_OFFSET, skew)
+    run.now = 400
+    run.set_cursors(400, skew)
+    fade_checks = [STATUS, ABSENCE_COUNT, OFFSET]
+    checks = [STATUS, ABSENCE_COUNT, WEIGHTS, OFFSET, LOCK_LOSS_COUNT]
+
+    # carrier 1 stops in mid-codeword and misses the next frame start
+    run.fade(1, run.frame_start(1) + 250, 300)
+    middle = run.slots[-150][0]
+    run.read_list(middle, fade_checks)
+
+    # carrier 0 stops in mid-codeword, carrier 1 frames, carrier 0 returns in the pilots
+    run.fade(0, run.frame_start(5) + 300, 200)
+    middle = run.slots[-60][0]
+    run.read_list(middle, fade_checks)
+
+    # repeated short fades of carrier 1
+    for number in range(3):
+        run.fade(1, run.frame_start(8) + 100 + 420 * number, 40)
+
+    # fades just longer than an absence limit of 4 (written as 2) and of 40
+    run.fade(1, run.frame_start(11) + 300, 8)
+    run.fade(0, run.frame_start(12) + 200, 44)
+    run.stream_to(len(run.tx.symbols) - 100)
+    for frame in (4, 7):
+        run.read_list(run.frame_read(frame, skew, 340), checks)
+    run.write(run.frame_read(11, skew, 150), CONTROL, 0x0200)
+    run.read_list(run.control, [CONTROL])
+    run.write(run.frame_read(12, skew, 100), CONTROL, 0x2800)
+    run.write(run.frame_read(12, skew, 300), CONTROL, 0x1000)
+    run.read_list(run.frame_read(13, skew, 340), checks)
+
+    # fades at offsets near the buffer depth: reads are forced while the fade is detected
+    for skew, carrier in ((508, 1), (-508, 0)):
+        run.pause(300)
+        start = run.write_reset(run.now, COARSE_OFFSET, skew, RESET_CORE, delay_ns=20.0)
+        run.now = start + 220
+        base = len(run.tx.symbols)
+        run.tx.preroll(600)
+        first = len(run.tx.frames)
+        run.tx.frames_of([3] * 4, codewords=1)
+        end = len(run.tx.symbols)
+        run.tx.tail(600)
+        lead = max(0, -skew) + LAGS + 40
+        run.set_cursors(base + 600 - lead, skew)
+        run.fade(carrier, run.frame_start(first + 1) + 100, 60)
+        run.stream_to(end + max(skew, 0) + 12)
+        run.pause(200)
+        run.read_list(run.now, [STATUS, ABSENCE_COUNT, OFFSET, LOCK_LOSS_COUNT])
+        run.now = run.control
+    return run
+
+
+def profiles():
+    run = Run("profiles", seed=808, phase=1, junk=True)
+    skew = 300
+    profiles = [3, 0, 1, 3, 2, 0, 3, 1, 2, 3, 0, 3]
+    run.tx.preroll(700)
+    run.tx.frames_of(profiles, codewords=1)
+    run.tx.tail(400)
+    run.write(180, COARSE_OFFSET, skew)
+    run.now = 400
+    run.set_cursors(400, skew)
+    run.stream_to(len(run.tx.symbols) - 50)
+
+    # commanded profile updates in every phase of the frame, on both carriers' frame starts
+    phases = [(0, 0), (0, -1), (0, 1), (1, 0), (1, -1), (1, 1), (0, 128), (0, 200),
+              (1, 60), (0, -2), (1, 2), (0, 300)]
+    for frame, (carrier, delta) in enumerate(phases):
+        if frame + 1 >= len(profiles):
+            break
+        cycle = run.slot_cycle(carrier, run.frame_start(frame)) + delta
+        commanded = profiles[frame + 1] if frame % 3 else profiles[frame]
+        run.acm(cycle, commanded)
+    for frame in (2, 5, 8):
+        length = run.tx.frames[frame]["length"]
+        step = length - 80
+        run.read_list(run.frame_read(frame, skew, step), [STATUS, PROFILE_MISMATCH_COUNT])
+    run.read_all(run.now + 800)
+    return run
+
+
+def overflow():
+    run = Run("overflow", seed=909, phase=0, flags=FLAG_DROPS)
+    skew = 10
+    run.tx.preroll(700)
+    run.tx.frames_of([3] * 9, codewords=3)
+    run.tx.tail(100)
+    run.write(180, COARSE_OFFSET, skew)
+    run.now = 400
+    run.set_cursors(400, skew)
+    run.stream_to(len(run.tx.symbols) - 60)
+
+    # the decoder stops long enough to fill both buffers, then reads at random
+    first = run.frame_read(1, skew, 100)
+    run.ready(first, READY_LOW)
+    run.ready(first + 3000, READY_RANDOM, probability=150, seed=11)
+    run.ready(first + 5000, READY_RANDOM, probability=100, seed=12)
+    run.ready(first + 7000, READY_LOW)
+    run.ready(first + 7400, READY_RANDOM, probability=200, seed=13)
+    run.ready(first + 9000, READY_RANDOM, probability=40, seed=14)
+    run.ready(first + 10000, READY_HIGH)
+    run.read_list(run.now + 1500, [OFFSET, STATUS, LOCK_LOSS_COUNT])
+    run.read_overflow(run.control)
+    return run
+
+
+def resets():
+    run = Run("resets", seed=1010, phase=0)
+    skew = 100
+    run.tx.preroll(700)
+    run.tx.frames_of([3] * 18, codewords=2)
+    run.tx.tail(300)
+    run.write(180, COARSE_OFFSET, skew)
+    run.now = 400
+    run.set_cursors(400, skew)
+
+    # the skew drifts by 6 symbols a frame for three frames, 18 in all, and each carrier fades
+    for frame in (1, 2, 3):
+        if frame == 1:
+            run.fade(1, run.frame_start(frame) - 200, 40)
+        if frame == 2:
+            run.fade(0, run.frame_start(frame) - 150, 30)
+            run.fade(1, run.frame_start(frame) + 20, 25)
+        run.stream_to(run.frame_start(frame) - 20 + skew)
+        run.shift1(6)
+    run.stream_to(len(run.tx.symbols) - 150)
+    drifted = skew + 18
+    run.read_list(run.frame_read(4, drifted, 340), [OFFSET, STATUS])
+
+    # core reset alone in mid-traffic, a read in the first cfg cycle after it
+    run.reset(run.frame_read(5, drifted, 290), RESET_CORE, delay_ns=3.0, length_ns=50.0,
+              access=(False, COARSE_OFFSET, 0))
+    run.read_list(run.control + STATUS_SETTLE + 20, [OFFSET, STATUS, WEIGHTS])
+    run.read_list(run.frame_read(7, drifted, 340), [OFFSET, WEIGHTS, CORRELATION, LOCK_LOSS_COUNT])
+
+    # configuration reset alone, the override written in the first cfg cycle after it
+    run.reset(run.frame_read(8, drifted, 150), RESET_CFG, delay_ns=6.0, length_ns=50.0,
+              access=(True, CONTROL, 0x1001))
+    run.write(run.control + 12, WEIGHT_OVERRIDE, 0x40C0)
+    run.read_list(run.control + STATUS_SETTLE,
+                  [CONTROL, WEIGHT_OVERRIDE, COARSE_OFFSET, OFFSET, STATUS])
+    run.read_list(run.frame_read(9, drifted, 340), [WEIGHTS, OFFSET])
+
+    # core reset after the configuration reset: the tracked offset is sent again
+    run.reset(run.frame_read(10, drifted, 290), RESET_CORE, delay_ns=4.5, length_ns=60.0,
+              access=(True, WEIGHT_OVERRIDE, 0x6A96))
+    run.read_list(run.control + STATUS_SETTLE + 20, [OFFSET, STATUS])
+    run.read_list(run.frame_read(12, drifted, 340), [WEIGHTS, OFFSET, CORRELATION])
+
+    # core reset with a coarse offset 3 short written in the first cfg cycle after it
+    run.reset(run.frame_read(13, drifted, 290), RESET_CORE, delay_ns=1.0, length_ns=50.0,
+              access=(True, COARSE_OFFSET, drifted - 3))
+    run.read_list(run.control + STATUS_SETTLE + 20, [OFFSET, STATUS])
+    run.read_list(run.frame_read(15, drifted, 340), [OFFSET, CORRELATION, LOCK_LOSS_COUNT])
+    run.read_all(run.now + 1200)
+    return run
+
+
+RESET_READS = [ID, PARAMS, CONTROL, WEIGHT_OVERRIDE, COARSE_OFFSET, STATUS, OFFSET, WEIGHTS,
+               ESTIMATE0, ESTIMATE1, CORRELATION, ABSENCE_COUNT, LOCK_LOSS_COUNT,
+               PROFILE_MISMATCH_COUNT]
+
+
+def reset_cross():
+    run = Run("reset_cross", seed=1111, phase=0)
+    skew = 60
+    frames = 116
+    run.tx.preroll(700)
+    run.tx.frames_of([3] * frames, codewords=1)
+    run.tx.tail(200)
+    run.write(180, COARSE_OFFSET, skew)
+    run.now = 400
+    run.set_cursors(400, skew)
+    run.stream_to(len(run.tx.symbols) - 100)
+    steps = [index * 9.2 for index in range(14)]
+    frame = 1
+
+    def override(frame, value):
+        run.write(run.frame_read(frame, skew, 120), CONTROL, 0x1001)
+        run.write(run.control, WEIGHT_OVERRIDE, value)
+
+    def read_back(cycle):
+        run.read_list(cycle, RESET_READS, alternative=True)
+
+    # configuration reset in each cycle of a configuration transfer
+    for number, delay in enumerate(steps):
+        override(frame, 0x3000 + 0x0B * number + 0x40)
+        run.write_reset(run.frame_read(frame + 1, skew, 20), WEIGHT_OVERRIDE,
+                        0x2000 + 0x0D * number + 0x50, RESET_CFG, delay)
+        read_back(run.control + STATUS_SETTLE + 40)
+        frame += 2
+
+    # core reset in each cycle of a configuration transfer, override on
+    override(frame, 0x5A5A)
+    frame += 1
+    for number, delay in enumerate(steps):
+        run.write_reset(run.frame_read(frame, skew, 100), WEIGHT_OVERRIDE,
+                        0x4000 + 0x13 * number + 0x20, RESET_CORE, delay)
+        read_back(run.control + STATUS_SETTLE + 20)
+        frame += 2
+
+    # both resets together in each cycle of a configuration transfer; the offset is loaded again
+    for number, delay in enumerate(steps[::2]):
+        run.write_reset(run.frame_read(frame, skew, 100), WEIGHT_OVERRIDE, 0x7000 + number,
+                        RESET_CORE | RESET_CFG, delay)
+        run.write(run.control, COARSE_OFFSET, skew)
+        read_back(run.control + STATUS_SETTLE + 20)
+        frame += 2
+
+    # resets in each cycle of the status transfers, which run all the time
+    for number in range(8):
+        delay = 2.0 + number * 7.3
+        override(frame, 0x6000 + number)
+        run.reset(run.frame_read(frame + 1, skew, 20), RESET_CFG, delay_ns=delay)
+        read_back(run.control + STATUS_SETTLE + 40)
+        frame += 2
+    for number in range(8):
+        delay = 2.0 + number * 7.3
+        run.reset(run.frame_read(frame, skew, 100), RESET_CORE, delay_ns=delay)
+        read_back(run.control + STATUS_SETTLE + 20)
+        frame += 2
+    for number in range(4):
+        delay = 3.0 + number * 14.1
+        run.reset(run.frame_read(frame, skew, 100), RESET_CORE | RESET_CFG, delay_ns=delay,
+                  access=(True, COARSE_OFFSET, skew))
+        read_back(run.control + STATUS_SETTLE + 20)
+        frame += 2
+    if frame > frames - 2:
+        raise ValueError("reset_cross needs more frames")
+    run.read_all(run.now + 1000)
+    return run
+
+
+def registers():
+    run = Run("registers", seed=1212, phase=0)
+    skew = -100
+    run.tx.preroll(700)
+    amplitudes = [8, 10, 12, 9, 11, 8, 13, 10, 9, 12, 11, 10, 8, 12]
+    for amplitude in amplitudes:
+        # equal noise-free pilot amplitudes on both carriers keep the weights at 128 and 128
+        channel = Channel("constant", amplitude=amplitude)
+        run.tx.frame(0, codewords=1, channel0=channel, channel1=channel)
+    run.tx.tail(200)
+    run.write(180, COARSE_OFFSET, skew)
+    run.now = 400
+    run.set_cursors(run.frame_start(0) - 250, skew)
+
+    # the skew moves by 3 in frame 4, and frame 5 finds it
+    run.stream_to(run.frame_start(5) - 60)
+    run.shift1(3)
+    run.stream_to(len(run.tx.symbols) - 100)
+    drifted = skew + 3
+
+    # two writes of one register in consecutive transfers, the second stays
+    run.write(run.frame_read(1, skew, 200), CONTROL, 0x1001)
+    run.write(run.control, WEIGHT_OVERRIDE, 0x1234)
+    run.write(run.control, WEIGHT_OVERRIDE, 0x5678)
+    run.read_list(run.frame_read(2, skew, 300), [WEIGHT_OVERRIDE, WEIGHTS])
+
+    # a read of the estimates while the core updates them returns one snapshot, old or new
+    run.read_list(run.frame_read(3, skew, 60), [ESTIMATE0, ESTIMATE1, CORRELATION], alternative=True)
+    run.read_list(run.frame_read(3, skew, 90), [ESTIMATE0, ESTIMATE1, CORRELATION], alternative=True)
+    run.read_list(run.frame_read(3, skew, 150), [ESTIMATE0, ESTIMATE1, CORRELATION], alternative=True)
+
+    # the override goes off in mid-frame, the weights change at the next frame start
+    run.write(run.frame_read(3, skew, 300), CONTROL, 0x1000)
+    run.read_list(run.control + 100, [WEIGHTS])
+    run.read_list(run.frame_read(4, skew, 300), [WEIGHTS])
+
+    # frame 5 finds the move of 3; a coarse load after its search wins over the update
+    run.write(run.frame_read(5, skew, 300), COARSE_OFFSET, drifted)
+    run.read_list(run.frame_read(6, drifted, 300), [OFFSET, CORRELATION, STATUS])
+
+    # a coarse write while a configuration transfer is in flight: one load follows it
+    run.write(run.frame_read(7, drifted, 30) - 30, CONTROL, 0x1400)
+    run.write(run.control, COARSE_OFFSET, drifted - 5)
+    run.read_list(run.frame_read(8, drifted - 5, 300), [OFFSET, CORRELATION, STATUS, CONTROL])
+
+    # a coarse load of +500 stalls the reads, the correct one drains the backlog again
+    run.write(run.frame_read(9, drifted, 30) - 20, COARSE_OFFSET, 500)
+    run.write(run.control + 600, COARSE_OFFSET, drifted)
+    run.read_list(run.frame_read(10, drifted, 300), [OFFSET, STATUS, CORRELATION])
+
+    # several coarse writes while the core is held in reset give one load, of the last
+    run.reset(run.frame_read(11, drifted, 200), RESET_CORE, delay_ns=2.0, hold=True)
+    run.write(run.control + 4, COARSE_OFFSET, 200)
+    run.write(run.control, COARSE_OFFSET, -300)
+    run.write(run.control, COARSE_OFFSET, drifted)
+    run.release(run.control + 4)
+    run.read_list(run.control + STATUS_SETTLE + 20, [OFFSET, STATUS, COARSE_OFFSET])
+
+    # a request in the first cycle after a configuration reset
+    run.reset(run.frame_read(12, drifted, 200), RESET_CFG, delay_ns=9.0, length_ns=75.0,
+              access=(False, PARAMS, 0))
+    run.read_all(run.now + 1000)
+    return run
+
+
+RUNS = {
+    "workload": workload,
+    "partial": partial,
+    "idle": idle,
+    "tracking": tracking,
+    "skew": skew,
+    "fades": fades,
+    "absent": absent,
+    "profiles": profiles,
+    "overflow": overflow,
+    "resets": resets,
+    "reset_cross": reset_cross,
+    "registers": registers,
+}
+
+
+def main(names):
+    os.makedirs(CASES, exist_ok=True)
+    total = 0
+    for name in names or list(RUNS):
+        run = RUNS[name]()
+        run.finish()
+        counts = run.write_files()
+        size = sum(os.path.getsize(os.path.join(CASES, name, f)) for f in os.listdir(os.path.join(CASES, name)))
+        total += size
+        codewords = counts["codeword_info.hex"]
+        print(f"{name:12s} cycles {run.end_cycle:7d}  codewords {codewords:4d}  "
+              f"words {counts['rx0.hex']:6d}/{counts['rx1.hex']:6d}  events {counts['events.hex']:5d}  "
+              f"{size / 1024:7.1f} KiB")
+    print(f"total {total / 1024:.1f} KiB")
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])

@@ -1,0 +1,169 @@
+#!/usr/bin/env python3
+"""Checks of the reference model against figures worked by hand from the specification."""
+
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
+import sbc_model as model  # noqa: E402
+
+
+def pilot_words(values, profile=3):
+    """Pilot words with lane 0 and lane 1 values, the first one a frame start."""
+    return [model.make_word([i, q] + [0] * 8, frame_start=number == 0, pilot=True, profile=profile)
+            for number, (i, q) in enumerate(values)]
+
+
+def data_words(count, value=5, profile=3):
+    return [model.make_word([value] * 10, profile=profile) for _ in range(count)]
+
+
+def segment(words0, words1, offset):
+    """A segment with both carriers in every slot and the offset loaded before the first word."""
+    slots = len(words0)
+    cycles = [100 + 2 * slot for slot in range(slots)]
+    config = model.ConfigArrival(t=20, t_lo=10, t_hi=40, override=False, w0=128, w1=128,
+                                 limit=16, load=(offset, 1))
+    data = model.SegmentInput(start=10, end=None, cycles=[cycles, list(cycles)],
+                              words=[list(words0), list(words1)], configs=[config])
+    return model.Segment(data)
+
+
+def frame(pilots0, pilots1, data=192):
+    return pilot_words(pilots0) + data_words(data), pilot_words(pilots1) + data_words(data)
+
+
+def signs(count, seed):
+    state = seed
+    result = []
+    for _ in range(count):
+        state = (state * 1103515245 + 12345) & 0x7FFFFFFF
+        result.append((1 if state & 0x10000 else -1, 1 if state & 0x20000 else -1))
+    return result
+
+
+class Lanes(unittest.TestCase):
+
+    def test_round_half_away_from_zero(self):
+        self.assertEqual(model.combine(64, 0, 1, 0), 1)        # 64 / 128 = 0.5
+        self.assertEqual(model.combine(64, 0, -1, 0), -1)
+        self.assertEqual(model.combine(63, 0, 1, 0), 0)
+        self.assertEqual(model.combine(63, 0, -1, 0), 0)
+        self.assertEqual(model.combine(192, 64, 1, 0), 2)      # 1.5
+        self.assertEqual(model.combine(192, 64, -1, 0), -2)
+
+    def test_saturation(self):
+        self.assertEqual(model.combine(128, 128, 31, 31), 31)
+        self.assertEqual(model.combine(255, 255, -32, -32), -31)
+        self.assertEqual(model.combine(255, 0, -32, 31), -31)   # 63.75 before the limit
+
+    def test_packing(self):
+        llrs = [(index % 61) - 30 for index in range(model.CODEWORD_LLRS)]
+        words = model.pack_codeword(llrs)
+        self.assertEqual(len(words), 192)
+        self.assertEqual(model.signed6(words[7] >> 18), llrs[73])
+        self.assertEqual(words[0] >> 60, 0)
+
+
+class Weights(unittest.TestCase):
+
+    def test_deep_fade(self):
+        # carrier 0 at +/-1 in a deep fade, carrier 1 at magnitudes 9 and 11
+        s1_0, s2_0 = 128, 128
+        s1_1, s2_1 = 64 * 20, 64 * (81 + 121)
+        self.assertEqual(model.compute_weights(s1_0, s2_0, s1_1, s2_1, (128, 128)), (27, 229))
+
+    def test_deep_fade_against_wide_carrier(self):
+        # the same fade against a carrier with S1 = 2,560 and D = 65,536
+        s1_1 = 2560
+        s2_1 = (65536 + s1_1 * s1_1) // 128
+        self.assertEqual(128 * s2_1 - s1_1 * s1_1, 65536)
+        self.assertEqual(model.compute_weights(128, 128, s1_1, s2_1, (128, 128)), (27, 229))
+
+    def test_silent_carrier(self):
+        self.assertEqual(model.compute_weights(0, 0, 1100, 11000, (4, 252)), (0, 255))
+        self.assertEqual(model.compute_weights(1100, 11000, 0, 0, (4, 252)), (255, 0))
+
+    def test_both_silent_keep_previous(self):
+        self.assertEqual(model.compute_weights(0, 0, 0, 0, (4, 252)), (4, 252))
+
+    def test_noise_free_carrier_gets_more(self):
+        # carrier 1 at exactly +/-8: D = 0 and Q takes the floor
+        w0, w1 = model.compute_weights(1170, 11600, 1024, 8192, (128, 128))
+        self.assertGreater(w1, w0)
+        self.assertEqual((w0, w1), (4, 252))
+
+    def test_equal_carriers(self):
+        self.assertEqual(model.compute_weights(1000, 9000, 1000, 9000, (1, 1)), (128, 128))
+
+
+class Search(unittest.TestCase):
+
+    def test_tie_goes_to_centre(self):
+        self.assertEqual(model.peak_search([0] * (model.LAGS + 1)), (model.HALF, 0))
+
+    def test_tie_equal_distance_goes_low(self):
+        values = [0] * (model.LAGS + 1)
+        values[model.HALF - 2] = values[model.HALF + 2] = 50
+        self.assertEqual(model.peak_search(values), (model.HALF - 2, 50))
+
+    def test_lock_threshold(self):
+        self.assertTrue(model.in_lock(50, 100, 100))     # 4 x 2500 = 10000
+        self.assertFalse(model.in_lock(49, 100, 100))
+        self.assertFalse(model.in_lock(0, 0, 0))
+
+
+class Segments(unittest.TestCase):
+
+    def tracking_case(self, error):
+        pilots = signs(64, 7)
+        first = [(11 * i, 11 * q) for i, q in pilots]
+        words0, words1 = [], []
+        for _ in range(3):
+            frame0, frame1 = frame(first, first)
+            words0 += frame0
+            words1 += frame1
+        skew = 40
+        lead = data_words(60)
+        stream0 = lead + words0 + data_words(60)
+        stream1 = data_words(skew + error) + lead + words1 + data_words(60)
+        stream0 = stream0 + data_words(len(stream1) - len(stream0))
+        return segment(stream0, stream1[:len(stream0)], skew)
+
+    def test_tracking_steps(self):
+        # carrier 1 e symbols later than the offset: the peak lies at LAGS/2 - e (DR1, DR8)
+        for error in (3, -3, model.HALF, -model.HALF):
+            result = self.tracking_case(error).epoch_results[0]
+            self.assertEqual(result["lag"], model.HALF - error)
+            self.assertTrue(result["locked"])
+
+    def test_offset_applied_at_next_frame(self):
+        case = self.tracking_case(3)
+        offsets = [change.value for change in case.status["offset"].changes]
+        self.assertEqual(offsets, [40, 43, 43])
+
+    def test_saturated_pilots(self):
+        # every pilot at -32 on both carriers: the centre lag holds 128 x 961 (DR9)
+        saturated = [(-32, -32)] * 64
+        words0, words1 = frame(saturated, saturated)
+        tail = data_words(40)
+        case = segment(data_words(30) + words0 + tail, data_words(30) + words1 + tail, 0)
+        result = case.epoch_results[0]
+        self.assertEqual((result["lag"], result["peak"]), (model.HALF, 123008))
+        self.assertEqual(result["s1"], [3968, 3968])
+        self.assertLess(result["s2"][0], 1 << 17)
+
+    def test_faded_carrier_holds_offset(self):
+        # carrier 1 at zero LLRs: every accumulator is 0, out of lock (DR4)
+        pilots = [(9 * i, 9 * q) for i, q in signs(64, 3)]
+        words0, words1 = frame(pilots, [(0, 0)] * 64)
+        tail = data_words(40)
+        case = segment(data_words(30) + words0 + tail, data_words(30) + words1 + tail, 0)
+        result = case.epoch_results[0]
+        self.assertEqual((result["lag"], result["peak"], result["locked"]), (model.HALF, 0, False))
+        self.assertEqual(result["weights"], (255, 0))
+
+
+if __name__ == "__main__":
+    unittest.main()
