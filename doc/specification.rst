@@ -351,9 +351,12 @@ bundle carries an offset load. A later transfer always carries the latest
 values, so back-to-back writes converge on the last one, and several writes of
 the coarse offset during one transfer give one load, of the last value.
 
-The core starts a status snapshot whenever the previous one has been
-acknowledged. Every field of one snapshot is taken in the same core cycle, so a
-snapshot is coherent. A status read is at most about 300 ns old.
+The core starts a status snapshot when the previous one has been acknowledged
+and the status differs from it, and once after each reset of either side of
+the handshake. Every field of one snapshot is taken in the same core cycle, so a
+snapshot is coherent. A change starts a snapshot at the latest when the
+transfer in flight is acknowledged, so a status read is at most about 300 ns
+old.
 
 Resets
 ------
@@ -399,14 +402,68 @@ offset is therefore the right start unless software has loaded another since.
 Clock gating and power
 ----------------------
 
-Each unit's registers sit behind ``clock_gate`` instances (sg13g2_slgcp_1)
-whose enables are registered. The capture registers and each lane are clocked
-only in the cycles after a read, and a lane only when the framing profile uses
-it. The correlator accumulators are clocked only in the epoch, the search only
-while it runs, and the estimators and the weight unit only when they have work.
-The codeword reader is clocked while it has a buffer to read. Every gate's test
-enable is ``scan_en``. With no carrier, only the ungated top of the clock tree,
-the input registers' valid logic and the handshakes toggle.
+Each register sits behind a ``clock_gate`` instance (sg13g2_slgcp_1) that is
+open only in the cycles in which the register can change. A gate's enable is the
+load condition of its registers, formed from registers and, where a word is
+taken or a read is forced, from the carrier valids, because a word must be taken
+in the cycle it arrives.
+A gated register holds what it would hold under a free-running clock, with
+three exceptions that never reach a port. The profile that travels with each
+pipeline flag and the missing flags of a read slot are loaded only with their
+flags. The product and sum registers of a lane are loaded only for data symbols.
+Each lag adds the Q product of an epoch step at the first edge of the next step,
+and only the last step has the third edge that adds it and clears the products
+for the search. Every gate's test enable is ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - unit
+     - clocked
+   * - deskew write side
+     - input register at each word of its carrier, lanes 2 to 9 in pairs and only
+       for a data word whose write profile uses the pair; write pointer, absence
+       and pointer relation at words of either carrier; missing range, frame-start
+       queue and counters at their own events
+   * - deskew read side
+     - read-slot flags and capture registers at each read, capture lanes 4 to 9
+       only when the carrier's read profile uses them; framing state at each
+       capture; weights in use at each frame start; read pointers at each read
+       step, offset load and tracking update; each pipeline stage while it holds
+       a symbol
+   * - combining lanes
+     - product, sum and rounding edges of the data symbols of a frame, for the
+       lanes of the framing profile
+   * - pilot correlator
+     - input samples around each step and pilot; delay lines from a pilot sample
+       until LAGS + 1 steps later and in the epoch; lags at the epoch steps and in
+       the search
+   * - noise estimators, weight unit
+     - in the epoch and while the weights are computed, each of the weight unit's
+       registers only in the states that load it
+   * - codeword packer
+     - at each symbol event, the write word only when a symbol completes it
+   * - codeword reader
+     - while a buffer is full or read, or a word is in the output queue
+   * - register file
+     - at a request, its acknowledge and a configuration transfer start
+   * - status snapshot
+     - at the start of a status transfer
+
+The reset synchronizers, both handshakes, the read-slot phase, each carrier's
+word valid and profile mismatch flag, and the commanded profile are clocked in
+every cycle. With no carrier, these, the integrated clock gates and the ungated
+top of the clock tree are all that toggle.
+
+Data driven on a carrier port between words is masked with the port's valid, so
+it toggles nothing behind the port. A deskew buffer's address moves only for a
+write or when the read pointer moves. A lane outside the framing profile keeps
+its multiplier select still, so its inputs do not toggle.
+
+The gates of registers with a nonzero reset value also open while their reset
+is asserted. A reset held from time zero has no falling edge in two-state
+simulation, and such a value is then loaded only by a clock edge.
 
 Scan
 ----

@@ -31,6 +31,12 @@ module codeword_packer (
   localparam logic [7:0] LastWord = 8'd191;
 
   logic        step_clk;
+  logic        word_enable;
+  logic        word_clk;
+  logic        overflow;
+  logic        overflow_clk;
+  logic        buffer_enable;
+  logic        buffer_clk;
   logic        discard;
 
   logic        active;
@@ -143,17 +149,11 @@ module codeword_packer (
       buffer <= 1'b0;
       word <= '0;
       fill <= '0;
-      overflow_count <= '0;
     end else if (discard) begin
       active <= 1'b0;
       word <= '0;
       fill <= '0;
     end else if (symbol_valid) begin
-      // a dropped codeword counts once it is complete, so that a frame start that
-      // cuts it short leaves the count alone
-      if (ends & current_drop) begin
-        overflow_count <= overflow_count + 16'd1;
-      end
       if (complete) begin
         fill <= remainder;
         word <= ends ? 8'd0 : word + 8'd1;
@@ -175,16 +175,56 @@ module codeword_packer (
   always_ff @(posedge step_clk) begin
     if (symbol_valid) begin
       partial <= complete ? leftover_partial : assembled_partial;
-      if (complete) begin
-        write_data <= assembled_word;
-        write_buffer <= current_buffer;
-        write_address <= word;
-        write_last <= ends;
-      end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A dropped codeword counts once it is complete, so that a frame start that
+  // cuts it short leaves the count alone.
+  assign overflow = symbol_valid & !discard & ends & current_drop;
+
+  clock_gate u_overflow_gate (
+    .clk         (clk),
+    .enable      (overflow),
+    .test_enable (scan_en),
+    .gated_clk   (overflow_clk)
+  );
+
+  always_ff @(posedge overflow_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow_count <= '0;
+    end else begin
+      overflow_count <= overflow_count + 16'd1;
+    end
+  end
+
+  // write word, clocked only when a symbol completes one
+  assign word_enable = symbol_valid & complete;
+
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_enable),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    write_data <= assembled_word;
+    write_buffer <= current_buffer;
+    write_address <= word;
+    write_last <= ends;
+  end
+
+  // first_full follows full, so it holds while full does
+  assign buffer_enable = symbol_step | write_valid | release_buffer;
+
+  clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
     end else begin
@@ -200,7 +240,7 @@ module codeword_packer (
   assign full_next = (full | fill_mask) & ~release_mask;
   assign busy_next = (busy | allocate_mask) & ~release_mask & ~discard_mask;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= '0;
       full <= '0;

@@ -21,6 +21,8 @@ module codeword_reader (
 
   localparam logic [7:0] LastWord = 8'd191;
 
+  logic        control_enable;
+  logic        control_clk;
   logic        reading;
   logic        ready_held;
   logic        landing;
@@ -62,7 +64,17 @@ module codeword_reader (
   assign issue = read_enable & (room | pop);
   assign release_buffer = issue & (read_address == LastWord);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // ready_held is used only while reading, and the edge that starts a read is clocked
+  assign control_enable = reading | (full != 2'b00) | landing | land_valid | skid_valid | dec_valid | queue_enable;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       reading <= 1'b0;
       read_buffer <= 1'b0;
@@ -116,7 +128,7 @@ module codeword_reader (
   assign landing_next = issue;
   assign queue_active = land_valid_next | skid_valid_next | out_valid_next | landing_next;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       land_valid <= 1'b0;
       skid_valid <= 1'b0;
@@ -135,7 +147,7 @@ module codeword_reader (
     .gated_clk   (queue_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_enable <= 1'b0;
     end else begin

@@ -3,6 +3,7 @@ module combine_lane (
   input  logic              scan_en,
   input  logic              gate_enable,
   input  logic              start,
+  input  logic              round,
   input  logic signed [5:0] llr0,
   input  logic signed [5:0] llr1,
   input  logic        [7:0] weight0,
@@ -16,8 +17,6 @@ module combine_lane (
   logic signed [13:0] term;
   logic signed [13:0] product;
   logic signed [14:0] sum;
-  logic               sum_phase;
-  logic               round_phase;
   logic signed  [8:0] scaled;
   logic signed  [5:0] limited;
 
@@ -37,14 +36,12 @@ module combine_lane (
   assign scaled = 9'((16'(sum) + {9'd0, ~sum[14], {6{sum[14]}}}) >> 7);
   assign limited = (scaled > 9'sd31) ? 6'sd31 : ((scaled < -9'sd31) ? -6'sd31 : scaled[5:0]);
 
-  // the gated clock also runs in the two cycles before the result is due, so the result
-  // register needs its own load enable
+  // the gated clock also runs for the product and sum edges of the next symbol, so the
+  // result register needs its own load enable
   always_ff @(posedge lane_clk) begin
-    sum_phase <= start;
-    round_phase <= sum_phase;
     product <= term;
     sum <= 15'(product) + 15'(term);
-    if (round_phase) begin
+    if (round) begin
       result <= limited;
     end
   end

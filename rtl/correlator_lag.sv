@@ -1,8 +1,6 @@
 module correlator_lag (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               scan_en,
-  input  logic               enable,
   input  logic               keep,
   input  logic               shift,
   input  logic               select,
@@ -13,18 +11,10 @@ module correlator_lag (
   output logic signed [17:0] accumulator
 );
 
-  logic               lag_clk;
   logic         [5:0] operand;
   logic         [9:0] magnitude;
   logic               negative;
   logic signed [17:0] base;
-
-  clock_gate u_gate (
-    .clk         (clk),
-    .enable      (enable),
-    .test_enable (scan_en),
-    .gated_clk   (lag_clk)
-  );
 
   // I then Q through one multiplier
   assign operand = select ? delayed_q : delayed_i;
@@ -32,7 +22,7 @@ module correlator_lag (
   // clear, accumulate, or shift towards lag 0 for the search
   assign base = ({18{shift}} & neighbor) | ({18{keep}} & accumulator);
 
-  always_ff @(posedge lag_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       magnitude <= '0;
       negative <= 1'b0;

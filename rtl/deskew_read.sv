@@ -27,6 +27,10 @@ module deskew_read (
   output logic              read_done,
   output logic       [10:0] read_pointer0,
   output logic       [10:0] read_pointer1,
+  output logic       [10:0] base_pointer0,
+  output logic       [10:0] base_pointer1,
+  output logic              read_step,
+  output logic              read_jump,
 
   input  logic              load_request,
   input  logic        [9:0] load_offset,
@@ -53,7 +57,8 @@ module deskew_read (
   output logic              pilot1_valid,
 
   output logic        [9:0] lane_enable,
-  output logic              lane_start,
+  output logic        [9:0] lane_start,
+  output logic              lane_round,
   output logic       [59:0] lane_llr0,
   output logic       [59:0] lane_llr1,
   output logic        [7:0] lane_weight0,
@@ -75,6 +80,14 @@ module deskew_read (
 
   logic        [10:0] distance0;
   logic        [10:0] distance1;
+  logic        [10:0] base_distance0;
+  logic        [10:0] base_distance1;
+  logic               base_available0;
+  logic               base_available1;
+  logic               base_must0;
+  logic               base_must1;
+  logic               base_go;
+  logic               base_drain;
   logic               available0;
   logic               available1;
   logic               must0;
@@ -84,6 +97,8 @@ module deskew_read (
   logic               drain;
   logic               configured;
 
+  logic               slot_enable;
+  logic               slot_clk;
   logic               read_valid;
   logic               read_memory0;
   logic               read_memory1;
@@ -96,10 +111,26 @@ module deskew_read (
   logic               memory_clk1;
   logic               bypass_clk0;
   logic               bypass_clk1;
+  logic               memory_wide_clk0;
+  logic               memory_wide_clk1;
+  logic               bypass_wide_clk0;
+  logic               bypass_wide_clk1;
+  logic               wide0;
+  logic               wide1;
+  logic        [27:0] memory_low0;
+  logic        [27:0] memory_low1;
+  logic        [35:0] memory_high0;
+  logic        [35:0] memory_high1;
+  logic        [27:0] bypass_low0;
+  logic        [27:0] bypass_low1;
+  logic        [35:0] bypass_high0;
+  logic        [35:0] bypass_high1;
   logic        [63:0] captured0;
   logic        [63:0] captured1;
   logic        [63:0] held0;
   logic        [63:0] held1;
+  logic               capture_enable;
+  logic               capture_clk;
   logic               capture_valid;
   logic               capture_bypass0;
   logic               capture_bypass1;
@@ -123,13 +154,21 @@ module deskew_read (
   logic         [1:0] read_profile0;
   logic         [1:0] read_profile1;
   logic               in_frame;
+  logic               weights_clk;
   logic        [15:0] computed_weights;
   logic        [15:0] produced_weights;
   logic               weights_pending;
   logic        [15:0] next_weights;
   logic         [1:0] lane_profile;
 
-  logic               stage2_step;
+  logic               lane_control_enable;
+  logic               lane_control_clk;
+  logic               stage2_enable;
+  logic               stage2_clk;
+  logic               stage3_enable;
+  logic               stage3_clk;
+  logic               symbol_enable;
+  logic               symbol_clk;
   logic               stage2_valid;
   logic         [1:0] stage2_profile;
   logic               stage2_start;
@@ -139,6 +178,8 @@ module deskew_read (
   logic               stage3_start;
   logic               stage3_flush;
 
+  logic               load_enable;
+  logic               load_clk;
   logic               load_wanted;
   logic         [9:0] wanted_offset;
   logic         [3:0] wanted_sequence;
@@ -165,6 +206,10 @@ module deskew_read (
   logic        [10:0] skip;
   logic        [10:0] moved_base;
 
+  logic               update_enable;
+  logic               update_clk;
+  logic               pointer_enable;
+  logic               pointer_clk;
   logic               update_pending;
   logic         [9:0] update_target;
   logic        [10:0] update_delta;
@@ -195,8 +240,12 @@ module deskew_read (
   // read slot decision
   // Pointers have eleven bits, because the distance runs from -511 for a lagging
   // carrier to 513 for a leading one, a range that ten bits cannot tell apart.
-  assign distance0 = write_pointer0 - read_pointer0;
-  assign distance1 = write_pointer1 - read_pointer1;
+  // Both distances are formed in parallel and the update selects one, so that the
+  // update's compare is not in series with the subtraction.
+  assign base_distance0 = write_pointer0 - pointer0;
+  assign base_distance1 = write_pointer1 - pointer1;
+  assign distance0 = (update_apply & framing) ? write_pointer0 - shifted0 : base_distance0;
+  assign distance1 = (update_apply & !framing) ? write_pointer1 - shifted1 : base_distance1;
   assign available0 = !distance0[10] & (distance0 != 11'd0);
   assign available1 = !distance1[10] & (distance1 != 11'd0);
 
@@ -217,9 +266,45 @@ module deskew_read (
   // that both backlogs stay within the range the load arithmetic can hold.
   assign drain = read_slot & !configured & !load_wanted & (load_stage == 2'd0) & (must0 | must1);
 
+  // read decision for the clock gates
+  // Clock gate enables have less time than data paths. This decision is formed
+  // from the pointer registers and equals the one above except in the cycle in
+  // which an update is applied, so every enable that uses it also takes the
+  // update itself.
+  assign base_available0 = !base_distance0[10] & (base_distance0 != 11'd0);
+  assign base_available1 = !base_distance1[10] & (base_distance1 != 11'd0);
+  assign base_must0 = (!base_distance0[10] & (base_distance0 > 11'd512))
+                    | ((base_distance0 == 11'd512) & (rx0_valid | (absent0 & rx1_valid)));
+  assign base_must1 = (!base_distance1[10] & (base_distance1 > 11'd512))
+                    | ((base_distance1 == 11'd512) & (rx1_valid | (absent1 & rx0_valid)));
+  assign base_go = read_slot & !hold & ((base_available0 & base_available1) | (base_available0 & base_must0)
+                                      | (base_available1 & base_must1));
+  assign base_drain = read_slot & !configured & !load_wanted & (load_stage == 2'd0) & (base_must0 | base_must1);
+  assign read_step = base_go | base_drain | update_apply;
+  assign read_jump = update_apply;
+  assign base_pointer0 = pointer0;
+  assign base_pointer1 = pointer1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_slot <= 1'b0;
+    end else begin
+      read_slot <= !read_slot;
+    end
+  end
+
+  // The missing flags are loaded with every read and used only with read_valid.
+  assign slot_enable = read_step | read_valid;
+
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (slot_enable),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_valid <= 1'b0;
       read_memory0 <= 1'b0;
       read_memory1 <= 1'b0;
@@ -228,7 +313,6 @@ module deskew_read (
       read_missing0 <= 1'b0;
       read_missing1 <= 1'b0;
     end else begin
-      read_slot <= !read_slot;
       read_valid <= go;
       read_memory0 <= go & available0 & !bypass_hit0 & !range_hit0;
       read_memory1 <= go & available1 & !bypass_hit1 & !range_hit1;
@@ -268,23 +352,90 @@ module deskew_read (
     .gated_clk   (bypass_clk1)
   );
 
+  // Lanes 4 to 9 are captured only when the carrier's read profile uses them. The
+  // profile cannot change between the read and the capture, because reads are at
+  // least two cycles apart.
+  assign wide0 = read_profile0 != 2'd0;
+  assign wide1 = read_profile1 != 2'd0;
+
+  clock_gate u_memory_wide_gate0 (
+    .clk         (clk),
+    .enable      (read_memory0 & wide0),
+    .test_enable (scan_en),
+    .gated_clk   (memory_wide_clk0)
+  );
+
+  clock_gate u_memory_wide_gate1 (
+    .clk         (clk),
+    .enable      (read_memory1 & wide1),
+    .test_enable (scan_en),
+    .gated_clk   (memory_wide_clk1)
+  );
+
+  clock_gate u_bypass_wide_gate0 (
+    .clk         (clk),
+    .enable      (read_bypass0 & wide0),
+    .test_enable (scan_en),
+    .gated_clk   (bypass_wide_clk0)
+  );
+
+  clock_gate u_bypass_wide_gate1 (
+    .clk         (clk),
+    .enable      (read_bypass1 & wide1),
+    .test_enable (scan_en),
+    .gated_clk   (bypass_wide_clk1)
+  );
+
   always_ff @(posedge memory_clk0) begin
-    captured0 <= memory_word0;
+    memory_low0 <= {memory_word0[63:60], memory_word0[23:0]};
+  end
+
+  always_ff @(posedge memory_wide_clk0) begin
+    memory_high0 <= memory_word0[59:24];
   end
 
   always_ff @(posedge memory_clk1) begin
-    captured1 <= memory_word1;
+    memory_low1 <= {memory_word1[63:60], memory_word1[23:0]};
+  end
+
+  always_ff @(posedge memory_wide_clk1) begin
+    memory_high1 <= memory_word1[59:24];
   end
 
   always_ff @(posedge bypass_clk0) begin
-    held0 <= input_word0;
+    bypass_low0 <= {input_word0[63:60], input_word0[23:0]};
+  end
+
+  always_ff @(posedge bypass_wide_clk0) begin
+    bypass_high0 <= input_word0[59:24];
   end
 
   always_ff @(posedge bypass_clk1) begin
-    held1 <= input_word1;
+    bypass_low1 <= {input_word1[63:60], input_word1[23:0]};
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bypass_wide_clk1) begin
+    bypass_high1 <= input_word1[59:24];
+  end
+
+  assign captured0 = {memory_low0[27:24], memory_high0, memory_low0[23:0]};
+  assign captured1 = {memory_low1[27:24], memory_high1, memory_low1[23:0]};
+  assign held0 = {bypass_low0[27:24], bypass_high0, bypass_low0[23:0]};
+  assign held1 = {bypass_low1[27:24], bypass_high1, bypass_low1[23:0]};
+
+  // The gate also opens in reset. A reset held from time zero has no falling edge
+  // in two-state simulation, and the nonzero reset values behind it are then
+  // loaded only by a clock edge.
+  assign capture_enable = read_valid | capture_valid | (load_stage == 2'd3) | !rst_n;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
       capture_bypass0 <= 1'b0;
@@ -339,7 +490,14 @@ module deskew_read (
     end
   end
 
-  assign lane_start = capture_valid;
+  // A lane outside the framing profile keeps its multiplier inputs still.
+  always_comb begin
+    for (int lane = 0; lane < 10; lane++) begin
+      lane_start[lane] = capture_valid & (lane < 4 + 2 * int'(lane_profile));
+    end
+  end
+
+  assign lane_round = stage3_valid;
 
   assign step = capture_valid;
   assign frame_start = capture_valid & framing_start;
@@ -351,7 +509,7 @@ module deskew_read (
   assign pilot1_valid = capture_valid & word1[61];
 
   // framing state, updated at the end of the capture cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_absent0 <= 1'b0;
       read_absent1 <= 1'b0;
@@ -359,8 +517,6 @@ module deskew_read (
       in_frame <= 1'b0;
       read_profile0 <= 2'd3;
       read_profile1 <= 2'd3;
-      weights_in_use <= 16'h8080;
-      computed_weights <= 16'h8080;
     end else if (load_stage == 2'd3) begin
       in_frame <= 1'b0;
     end else if (capture_valid) begin
@@ -374,10 +530,24 @@ module deskew_read (
       if (word1[60]) begin
         read_profile1 <= word1[63:62];
       end
-      if (framing_start) begin
-        weights_in_use <= override_enable ? {override_weight1, override_weight0} : next_weights;
-        computed_weights <= next_weights;
-      end
+    end
+  end
+
+  // weights in use, loaded at each frame start
+  clock_gate u_weights_gate (
+    .clk         (clk),
+    .enable      (frame_start | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (weights_clk)
+  );
+
+  always_ff @(posedge weights_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weights_in_use <= 16'h8080;
+      computed_weights <= 16'h8080;
+    end else if (load_stage != 2'd3) begin
+      weights_in_use <= override_enable ? {override_weight1, override_weight0} : next_weights;
+      computed_weights <= next_weights;
     end
   end
 
@@ -385,46 +555,93 @@ module deskew_read (
   assign next_weights = weights_pending ? produced_weights : computed_weights;
 
   // lane clock enables for the product, sum and rounding edges
+  // Only data symbols are combined. A read outside a frame is never one, and the
+  // frame state is final at the read because reads are at least two cycles apart.
   assign lane_profile = framing ? read_profile1 : read_profile0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign lane_control_enable = (read_valid & in_frame) | data_now | stage2_valid | lane_enable[0];
+
+  clock_gate u_lane_control_gate (
+    .clk         (clk),
+    .enable      (lane_control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (lane_control_clk)
+  );
+
+  always_ff @(posedge lane_control_clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_enable <= '0;
     end else begin
       for (int lane = 0; lane < 10; lane++) begin
-        lane_enable[lane] <= ((read_valid | capture_valid) & (lane < 4 + 2 * int'(lane_profile)))
-                           | (stage2_step & (lane < 4 + 2 * int'(stage2_profile)));
+        lane_enable[lane] <= (((read_valid & in_frame) | data_now) & (lane < 4 + 2 * int'(lane_profile)))
+                           | (stage2_valid & (lane < 4 + 2 * int'(stage2_profile)));
       end
     end
   end
 
-  // symbol flags down to the packer
-  always_ff @(posedge clk or negedge rst_n) begin
+  // symbol flags down to the packer, one gate for each stage
+  // A profile is loaded with every symbol flag and used only with its flag.
+  assign stage2_enable = capture_valid | abort | stage2_valid | stage2_start | stage2_flush;
+  assign stage3_enable = stage2_valid | stage2_start | stage2_flush | stage3_valid | stage3_start | stage3_flush;
+  assign symbol_enable = stage3_valid | stage3_start | stage3_flush | symbol_step;
+
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage2_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (stage3_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_clk)
+  );
+
+  clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (symbol_enable),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_clk)
+  );
+
+  always_ff @(posedge stage2_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage2_step <= 1'b0;
       stage2_valid <= 1'b0;
       stage2_profile <= '0;
       stage2_start <= 1'b0;
       stage2_flush <= 1'b0;
+    end else begin
+      stage2_valid <= data_now;
+      stage2_profile <= profile_now;
+      stage2_start <= frame_start;
+      stage2_flush <= abort;
+    end
+  end
+
+  always_ff @(posedge stage3_clk or negedge rst_n) begin
+    if (!rst_n) begin
       stage3_valid <= 1'b0;
       stage3_profile <= '0;
       stage3_start <= 1'b0;
       stage3_flush <= 1'b0;
+    end else begin
+      stage3_valid <= stage2_valid;
+      stage3_profile <= stage2_profile;
+      stage3_start <= stage2_start;
+      stage3_flush <= stage2_flush;
+    end
+  end
+
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
+    if (!rst_n) begin
       symbol_step <= 1'b0;
       symbol_valid <= 1'b0;
       symbol_profile <= '0;
       symbol_frame_start <= 1'b0;
       symbol_flush <= 1'b0;
     end else begin
-      stage2_step <= capture_valid;
-      stage2_valid <= data_now;
-      stage2_profile <= profile_now;
-      stage2_start <= frame_start;
-      stage2_flush <= abort;
-      stage3_valid <= stage2_valid;
-      stage3_profile <= stage2_profile;
-      stage3_start <= stage2_start;
-      stage3_flush <= stage2_flush;
       symbol_step <= stage3_valid | stage3_start | stage3_flush;
       symbol_valid <= stage3_valid;
       symbol_profile <= stage3_profile;
@@ -455,7 +672,16 @@ module deskew_read (
   assign smaller = first_smaller ? final0 : final1;
   assign skip = smaller[11] ? 11'd0 : smaller[10:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign load_enable = load_request | load_wanted | (load_stage != 2'd0) | abort;
+
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (load_enable),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_wanted <= 1'b0;
       wanted_offset <= '0;
@@ -524,14 +750,22 @@ module deskew_read (
   // tracking update from the weight unit
   assign tracked_sum = $signed({offset[9], offset}) + 11'(offset_step);
   assign tracked_target = (tracked_sum > 11'sd511) ? 10'sd511 : ((tracked_sum < -11'sd511) ? -10'sd511 : tracked_sum[9:0]);
-  always_ff @(posedge clk or negedge rst_n) begin
+
+  assign update_enable = weights_done | (load_stage == 2'd3) | update_apply | update_arming | frame_start | !rst_n;
+
+  clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (update_enable),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
     if (!rst_n) begin
       update_pending <= 1'b0;
       update_arming <= 1'b0;
       update_target <= '0;
       update_delta <= '0;
-      shifted0 <= '0;
-      shifted1 <= '0;
       loss_of_lock <= 1'b0;
       lock_loss_count <= '0;
       produced_weights <= 16'h8080;
@@ -559,14 +793,6 @@ module deskew_read (
         update_pending <= 1'b1;
         update_arming <= 1'b0;
       end
-      // no read moves the pointers at a write-slot edge
-      if (update_arming & !read_slot) begin
-        shifted0 <= pointer0 - update_delta;
-        shifted1 <= pointer1 + update_delta;
-      end else if (advance) begin
-        shifted0 <= shifted0_plus;
-        shifted1 <= shifted1_plus;
-      end
       if (weights_done) begin
         loss_of_lock <= !in_lock;
         if (!in_lock) begin
@@ -583,7 +809,30 @@ module deskew_read (
   assign shifted0_plus = shifted0 + 11'd1;
   assign shifted1_plus = shifted1 + 11'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign pointer_enable = read_step | (load_stage == 2'd3) | update_arming;
+
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (pointer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shifted0 <= '0;
+      shifted1 <= '0;
+    end else if (update_arming & !read_slot) begin
+      // no read moves the pointers at a write-slot edge
+      shifted0 <= pointer0 - update_delta;
+      shifted1 <= pointer1 + update_delta;
+    end else if (advance) begin
+      shifted0 <= shifted0_plus;
+      shifted1 <= shifted1_plus;
+    end
+  end
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       pointer0 <= '0;
       pointer1 <= '0;

@@ -1,6 +1,7 @@
 module deskew_write (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        rx_valid,
   input  logic [63:0] rx_data,
@@ -13,6 +14,9 @@ module deskew_write (
   input  logic        read_enable,
   input  logic        read_done,
   input  logic [10:0] read_pointer,
+  input  logic [10:0] base_pointer,
+  input  logic        read_step,
+  input  logic        read_jump,
 
   output logic        memory_enable,
   output logic        memory_write,
@@ -30,6 +34,21 @@ module deskew_write (
   output logic [15:0] absence_count,
   output logic [15:0] mismatch_count
 );
+
+  logic [63:0] rx_word;
+  logic        word_clk;
+  logic  [3:0] input_tags;
+  logic [11:0] input_first;
+  logic  [4:1] pair_enable;
+  logic  [4:1] pair_clk;
+  logic        pointer_enable;
+  logic        pointer_clk;
+  logic        relation_enable;
+  logic        relation_clk;
+  logic        range_enable;
+  logic        range_clk;
+  logic        event_enable;
+  logic        event_clk;
 
   logic        pending;
   logic [10:0] input_pointer;
@@ -59,58 +78,91 @@ module deskew_write (
   logic [10:0] range_size;
   logic        end_reached;
   logic        mismatch;
-  logic  [9:0] lane_load;
   logic [10:0] queue [4];
   logic  [1:0] queue_head;
   logic  [2:0] queue_count;
   logic        queue_push;
   logic        queue_pop;
   logic [10:0] head_distance;
+  logic [10:0] base_head_distance;
+  logic        pop_possible;
 
   // input register
-  always_comb begin
-    for (int lane = 0; lane < 10; lane++) begin
-      lane_load[lane] = rx_valid & ((lane < 2) | (!rx_data[61] & (lane < 4 + 2 * int'(write_profile))));
+  // The demodulators may drive any data between words. It is masked with the valid,
+  // so that it toggles nothing behind the port.
+  assign rx_word = rx_data & {64{rx_valid}};
+
+  // The port has no backpressure, so the gates of the input register open on the
+  // port's valid itself. Lane pairs outside the write profile, and lanes 2 to 9 of
+  // a pilot word, keep their clock off and hold their previous contents.
+  // The gate also opens in reset. A reset held from time zero has no falling edge
+  // in two-state simulation, and the nonzero reset values behind it are then
+  // loaded only by a clock edge.
+  clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (rx_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  for (genvar pair = 1; pair < 5; pair++) begin : g_pair
+    assign pair_enable[pair] = rx_valid & !rx_word[61] & (pair < 2 + int'(write_profile));
+
+    clock_gate u_pair_gate (
+      .clk         (clk),
+      .enable      (pair_enable[pair]),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk[pair])
+    );
+
+    logic [11:0] lanes;
+
+    always_ff @(posedge pair_clk[pair] or negedge rst_n) begin
+      if (!rst_n) begin
+        lanes <= '0;
+      end else begin
+        lanes <= rx_word[12 * pair +: 12];
+      end
     end
+
+    assign input_word[12 * pair +: 12] = lanes;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
-      input_word <= '0;
+      input_tags <= '0;
+      input_first <= '0;
+      input_pointer <= '0;
+      write_profile <= 2'd3;
     end else begin
-      for (int lane = 0; lane < 10; lane++) begin
-        if (lane_load[lane]) begin
-          input_word[6 * lane +: 6] <= rx_data[6 * lane +: 6];
-        end
-      end
-      if (rx_valid) begin
-        input_word[63:60] <= rx_data[63:60];
+      input_tags <= rx_word[63:60];
+      input_first <= rx_word[11:0];
+      input_pointer <= write_pointer;
+      if (rx_word[60]) begin
+        write_profile <= rx_word[63:62];
       end
     end
   end
 
+  assign input_word[63:60] = input_tags;
+  assign input_word[11:0] = input_first;
+
+  // word valid, always clocked
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
-      input_pointer <= '0;
-      write_profile <= 2'd3;
       mismatch <= 1'b0;
     end else begin
       pending <= rx_valid | (pending & read_slot);
-      mismatch <= rx_valid & rx_data[60] & (rx_data[63:62] != commanded_profile);
-      if (rx_valid) begin
-        input_pointer <= write_pointer;
-      end
-      if (rx_valid & rx_data[60]) begin
-        write_profile <= rx_data[63:62];
-      end
+      mismatch <= rx_valid & rx_word[60] & (rx_word[63:62] != commanded_profile);
     end
   end
 
   // sram port, write slot and read slot
   assign memory_enable = read_slot ? read_enable : pending;
   assign memory_write = !read_slot & pending;
-  assign memory_address = read_slot ? read_pointer[8:0] : input_pointer[8:0];
+  // the address moves only for a write, so that an idle slot leaves it alone
+  assign memory_address = memory_write ? input_pointer[8:0] : read_pointer[8:0];
   assign memory_data = input_word;
 
   assign bypass_hit = pending & (read_pointer == input_pointer);
@@ -134,19 +186,30 @@ module deskew_write (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign pointer_enable = rx_valid | other_valid | became_absent;
+
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (pointer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       silence <= '0;
       absent <= 1'b0;
       became_absent <= 1'b0;
-      absence_count <= '0;
+      relation_armed <= 1'b0;
     end else begin
       became_absent <= trigger;
-      if (became_absent) begin
-        absence_count <= absence_count + 16'd1;
-      end
       write_pointer <= pointer_next;
+      if (other_valid) begin
+        relation_armed <= 1'b0;
+      end else if (rx_valid) begin
+        relation_armed <= 1'b1;
+      end
       if (rx_valid) begin
         silence <= '0;
         absent <= 1'b0;
@@ -161,10 +224,18 @@ module deskew_write (
   // pointer relation, sampled by the first live word after each own word
   // The sample is completed a cycle later from registered values, which is early
   // enough because a jump needs at least four live words.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign relation_enable = other_valid | relation_due;
+
+  clock_gate u_relation_gate (
+    .clk         (clk),
+    .enable      (relation_enable),
+    .test_enable (scan_en),
+    .gated_clk   (relation_clk)
+  );
+
+  always_ff @(posedge relation_clk or negedge rst_n) begin
     if (!rst_n) begin
       relation <= '0;
-      relation_armed <= 1'b0;
       relation_due <= 1'b0;
       relation_own <= 1'b0;
       relation_gap <= '0;
@@ -174,11 +245,6 @@ module deskew_write (
       relation_gap <= pointer_gap;
       if (relation_due) begin
         relation <= relation_own ? relation_gap : relation_gap + 11'd1;
-      end
-      if (other_valid) begin
-        relation_armed <= 1'b0;
-      end else if (rx_valid) begin
-        relation_armed <= 1'b1;
       end
     end
   end
@@ -207,7 +273,16 @@ module deskew_write (
   assign start_on_growth = (range_size == 11'd512) ? range_start + 11'd1 : range_start;
   assign end_on_growth = range_end + 11'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign range_enable = (other_valid & (absent | at_limit)) | (read_step & range_active) | !rst_n;
+
+  clock_gate u_range_gate (
+    .clk         (clk),
+    .enable      (range_enable),
+    .test_enable (scan_en),
+    .gated_clk   (range_clk)
+  );
+
+  always_ff @(posedge range_clk or negedge rst_n) begin
     if (!rst_n) begin
       range_start <= 11'h600;
       range_end <= '0;
@@ -227,13 +302,27 @@ module deskew_write (
   end
 
   // frame-start queue
-  assign queue_push = rx_valid & rx_data[60] & (queue_count != 3'd4);
+  assign queue_push = rx_valid & rx_word[60] & (queue_count != 3'd4);
   assign start_valid = queue_count != 3'd0;
   assign start_pointer = queue[queue_head];
   assign head_distance = read_pointer - start_pointer;
   assign queue_pop = start_valid & !head_distance[10] & (head_distance != 11'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // queue and counters, clocked by their events
+  // The pop is taken from the read pointer register, which differs from the read
+  // pointer only in the cycle of a jump, so that the enable stays short.
+  assign base_head_distance = base_pointer - start_pointer;
+  assign pop_possible = start_valid & !base_head_distance[10] & (base_head_distance != 11'd0);
+  assign event_enable = queue_push | pop_possible | read_jump | became_absent | mismatch;
+
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (event_enable),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_head <= '0;
       queue_count <= '0;
@@ -251,12 +340,17 @@ module deskew_write (
     end
   end
 
-  // profile mismatch against the commanded profile
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
+      absence_count <= '0;
       mismatch_count <= '0;
-    end else if (mismatch) begin
-      mismatch_count <= mismatch_count + 16'd1;
+    end else begin
+      if (became_absent) begin
+        absence_count <= absence_count + 16'd1;
+      end
+      if (mismatch) begin
+        mismatch_count <= mismatch_count + 16'd1;
+      end
     end
   end
 

@@ -11,6 +11,7 @@ module noise_estimator (
   output logic       [16:0] s2
 );
 
+  logic        control_clk;
   logic        sample_clk;
   logic        sum_clk;
   logic  [4:0] magnitude_i;
@@ -56,7 +57,14 @@ module noise_estimator (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (step | clear | pending | restart),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
       restart <= 1'b0;

@@ -30,7 +30,12 @@ module pilot_correlator #(
   localparam int GROUP = 6;
   localparam int GROUPS = (LAGS + GROUP) / GROUP;
   localparam int LAST_STEP = 63 + LAGS;
+  localparam int LINE_WIDTH = $clog2(LAGS + 2);
 
+  logic               front_enable;
+  logic               front_clk;
+  logic               value_enable;
+  logic               value_clk;
   logic               sample_step;
   logic               sample_first;
   logic               sample_abort;
@@ -41,7 +46,9 @@ module pilot_correlator #(
   logic               sample0_valid;
   logic               sample1_valid;
 
+  logic               shift_enable;
   logic               shift_clk;
+  logic [LINE_WIDTH-1:0] line_remaining;
   logic         [5:0] line0_i [0:CENTER];
   logic         [5:0] line0_q [0:CENTER];
   logic               line0_valid [0:CENTER];
@@ -54,14 +61,18 @@ module pilot_correlator #(
   logic               epoch_step;
   logic               last_step;
   logic               epoch_active;
+  logic               epoch_active_next;
   logic         [6:0] epoch_count;
   logic               second_phase;
 
+  logic               bank_enable;
+  logic               bank_clk;
   logic               copy_clk;
   logic               copy_enable;
   logic         [5:0] broadcast_next;
   logic         [5:0] broadcast [0:GROUPS-1];
   logic               lag_enable [0:GROUPS-1];
+  logic               lag_clk [0:GROUPS-1];
   logic               lag_keep [0:GROUPS-1];
   logic               lag_shift [0:GROUPS-1];
   logic               lag_select [0:GROUPS-1];
@@ -101,11 +112,42 @@ module pilot_correlator #(
   endfunction
 
   // input samples
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Without a step or an abort these registers and the epoch flags below settle
+  // to values that hold, so their clock stops two cycles after the last step.
+  assign front_enable = step | abort | sample_step | sample_abort | estimate_step | estimate_clear | second_phase
+                      | copy_enable;
+
+  clock_gate u_front_gate (
+    .clk         (clk),
+    .enable      (front_enable),
+    .test_enable (scan_en),
+    .gated_clk   (front_clk)
+  );
+
+  always_ff @(posedge front_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_step <= 1'b0;
       sample_first <= 1'b0;
       sample_abort <= 1'b0;
+    end else begin
+      sample_step <= step;
+      sample_first <= step & frame_start;
+      sample_abort <= abort;
+    end
+  end
+
+  // pilot values, zero for any other word
+  assign value_enable = pilot0_valid | pilot1_valid | sample0_valid | sample1_valid;
+
+  clock_gate u_value_gate (
+    .clk         (clk),
+    .enable      (value_enable),
+    .test_enable (scan_en),
+    .gated_clk   (value_clk)
+  );
+
+  always_ff @(posedge value_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sample0_i <= '0;
       sample0_q <= '0;
       sample1_i <= '0;
@@ -113,9 +155,6 @@ module pilot_correlator #(
       sample0_valid <= 1'b0;
       sample1_valid <= 1'b0;
     end else begin
-      sample_step <= step;
-      sample_first <= step & frame_start;
-      sample_abort <= abort;
       sample0_i <= sign_magnitude(pilot0_i, pilot0_valid);
       sample0_q <= sign_magnitude(pilot0_q, pilot0_valid);
       sample1_i <= sign_magnitude(pilot1_i, pilot1_valid);
@@ -126,12 +165,27 @@ module pilot_correlator #(
   end
 
   // delay lines
+  // Samples of words that are not pilots are zero. Once the last pilot sample has
+  // left the lines, a shift outside the epoch moves zeros onto zeros, so the lines
+  // shift only from a pilot sample until LAGS + 1 steps later, and in the epoch.
+  assign shift_enable = sample_step & (sample0_valid | sample1_valid | (line_remaining != '0) | sample_first | epoch_active);
+
   clock_gate u_shift_gate (
     .clk         (clk),
-    .enable      (sample_step),
+    .enable      (shift_enable),
     .test_enable (scan_en),
     .gated_clk   (shift_clk)
   );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_remaining <= '0;
+    end else if (sample0_valid | sample1_valid) begin
+      line_remaining <= LINE_WIDTH'(LAGS + 1);
+    end else if (line_remaining != '0) begin
+      line_remaining <= line_remaining - 1'b1;
+    end
+  end
 
   always_ff @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -178,6 +232,7 @@ module pilot_correlator #(
   assign first_step = sample_step & sample_first & ~cancel;
   assign epoch_step = sample_step & (sample_first | epoch_active) & ~cancel;
   assign last_step = epoch_step & ~sample_first & (epoch_count == 7'(LAST_STEP - 1));
+  assign epoch_active_next = first_step | (epoch_active & ~cancel & ~last_step);
 
   always_ff @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -189,7 +244,8 @@ module pilot_correlator #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the broadcast copies load ahead of each epoch step, for its Q and for the zero after it
+  always_ff @(posedge front_clk or negedge rst_n) begin
     if (!rst_n) begin
       epoch_active <= 1'b0;
       estimate_step <= 1'b0;
@@ -197,11 +253,11 @@ module pilot_correlator #(
       second_phase <= 1'b0;
       copy_enable <= 1'b0;
     end else begin
-      epoch_active <= first_step | (epoch_active & ~cancel & ~last_step);
+      epoch_active <= epoch_active_next;
       estimate_step <= epoch_step;
       estimate_clear <= first_step;
       second_phase <= estimate_step;
-      copy_enable <= step | epoch_step | estimate_step;
+      copy_enable <= (step & (frame_start | epoch_active_next)) | epoch_step | estimate_step;
     end
   end
 
@@ -231,8 +287,22 @@ module pilot_correlator #(
     end
   end
 
+  // lag controls and search, clocked from the first epoch step to the result
+  // Between epoch steps each lag keeps its Q product and adds it at the first edge
+  // of the next step. Only the last step gets the third edge, which adds Q and
+  // clears the product for the search.
+  assign bank_enable = epoch_step | estimate_step | estimate_clear | second_phase | (drain != 3'b000) | searching
+                     | search_done | result_valid | lag_enable[0] | ~lag_keep[0];
+
+  clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (bank_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int g = 0; g < GROUPS; g++) begin
         lag_enable[g] <= 1'b0;
@@ -242,7 +312,7 @@ module pilot_correlator #(
       end
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
-        lag_enable[g] <= epoch_step | estimate_step | second_phase | search_next;
+        lag_enable[g] <= epoch_step | estimate_step | (second_phase & drain[1]) | search_next;
         lag_keep[g] <= ~estimate_clear & ~search_next;
         lag_shift[g] <= search_next;
         lag_select[g] <= estimate_step;
@@ -253,12 +323,19 @@ module pilot_correlator #(
   // lags
   assign accumulator[LAGS + 1] = '0;
 
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    clock_gate u_lag_gate (
+      .clk         (clk),
+      .enable      (lag_enable[g]),
+      .test_enable (scan_en),
+      .gated_clk   (lag_clk[g])
+    );
+  end
+
   for (genvar j = 0; j <= LAGS; j++) begin : g_lag
     correlator_lag u_lag (
-      .clk         (clk),
+      .clk         (lag_clk[j / GROUP]),
       .rst_n       (rst_n),
-      .scan_en     (scan_en),
-      .enable      (lag_enable[j / GROUP]),
       .keep        (lag_keep[j / GROUP]),
       .shift       (lag_shift[j / GROUP]),
       .select      (lag_select[j / GROUP]),
@@ -274,7 +351,7 @@ module pilot_correlator #(
   assign search_end = searching & (search_index == 6'(LAGS));
   assign search_next = (drain[2] | (searching & ~search_end)) & ~cancel & ~first_step;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       drain <= '0;
       searching <= 1'b0;

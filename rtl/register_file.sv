@@ -3,6 +3,7 @@ module register_file #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         reg_req,
   input  logic         reg_write,
@@ -25,6 +26,11 @@ module register_file #(
   localparam logic [31:0] Identifier = 32'h5342_4301;
 
   logic        take;
+  logic        write_enable;
+  logic        write_clk;
+  logic        read_enable;
+  logic        read_clk;
+  logic        load_reported;
   logic        write_control;
   logic        write_weights;
   logic        write_coarse;
@@ -47,8 +53,21 @@ module register_file #(
   assign write_weights = take & reg_write & (reg_addr == 8'h03);
   assign write_coarse = take & reg_write & (reg_addr == 8'h04);
 
-  // read-write registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // read-write registers and transfer flags, clocked by writes and transfers
+  assign load_reported = coarse_written & snapshot_valid & !load_due & (snapshot[13:10] == load_sequence);
+  // The gate also opens in reset. A reset held from time zero has no falling edge
+  // in two-state simulation, and the nonzero reset values behind it are then
+  // loaded only by a clock edge.
+  assign write_enable = (take & reg_write) | sent | load_reported | !rst_n;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       override_enable <= 1'b0;
       absence_limit <= 8'h10;
@@ -73,7 +92,7 @@ module register_file #(
   end
 
   // transfers to the core
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       dirty <= 1'b1;
       load_due <= 1'b0;
@@ -91,7 +110,7 @@ module register_file #(
       end
       if (write_coarse) begin
         coarse_written <= 1'b1;
-      end else if (snapshot_valid & !load_due & (snapshot[13:10] == load_sequence)) begin
+      end else if (load_reported) begin
         coarse_written <= 1'b0;
       end
     end
@@ -134,7 +153,17 @@ module register_file #(
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // reg_rdata returns to zero in the acknowledge cycle and holds there
+  assign read_enable = take | reg_ack;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_ack <= 1'b0;
       reg_rdata <= '0;

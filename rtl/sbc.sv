@@ -93,6 +93,10 @@ module sbc #(
   logic               read_done;
   logic        [10:0] read_pointer0;
   logic        [10:0] read_pointer1;
+  logic        [10:0] base_pointer0;
+  logic        [10:0] base_pointer1;
+  logic               read_step;
+  logic               read_jump;
 
   logic               step;
   logic               frame_start;
@@ -131,7 +135,8 @@ module sbc #(
   logic signed  [6:0] offset_step;
 
   logic         [9:0] lane_enable;
-  logic               lane_start;
+  logic         [9:0] lane_start;
+  logic               lane_round;
   logic        [59:0] lane_llr0;
   logic        [59:0] lane_llr1;
   logic         [7:0] lane_weight0;
@@ -217,6 +222,7 @@ module sbc #(
   deskew_write u_write0 (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .rx_valid          (rx0_valid),
     .rx_data           (rx0_data),
     .other_valid       (rx1_valid),
@@ -227,6 +233,9 @@ module sbc #(
     .read_enable       (read_enable0),
     .read_done         (read_done),
     .read_pointer      (read_pointer0),
+    .base_pointer      (base_pointer0),
+    .read_step         (read_step),
+    .read_jump         (read_jump),
     .memory_enable     (memory_enable0),
     .memory_write      (memory_write0),
     .memory_address    (memory_address0),
@@ -246,6 +255,7 @@ module sbc #(
   deskew_write u_write1 (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .rx_valid          (rx1_valid),
     .rx_data           (rx1_data),
     .other_valid       (rx0_valid),
@@ -256,6 +266,9 @@ module sbc #(
     .read_enable       (read_enable1),
     .read_done         (read_done),
     .read_pointer      (read_pointer1),
+    .base_pointer      (base_pointer1),
+    .read_step         (read_step),
+    .read_jump         (read_jump),
     .memory_enable     (memory_enable1),
     .memory_write      (memory_write1),
     .memory_address    (memory_address1),
@@ -320,6 +333,10 @@ module sbc #(
     .read_done          (read_done),
     .read_pointer0      (read_pointer0),
     .read_pointer1      (read_pointer1),
+    .base_pointer0      (base_pointer0),
+    .base_pointer1      (base_pointer1),
+    .read_step          (read_step),
+    .read_jump          (read_jump),
     .load_request       (config_arrived & configuration[35]),
     .load_offset        (configuration[34:25]),
     .load_sequence_in   (configuration[39:36]),
@@ -343,6 +360,7 @@ module sbc #(
     .pilot1_valid       (pilot1_valid),
     .lane_enable        (lane_enable),
     .lane_start         (lane_start),
+    .lane_round         (lane_round),
     .lane_llr0          (lane_llr0),
     .lane_llr1          (lane_llr1),
     .lane_weight0       (lane_weight0),
@@ -465,7 +483,8 @@ module sbc #(
       .clk         (core_clk),
       .scan_en     (scan_en),
       .gate_enable (lane_enable[lane]),
-      .start       (lane_start),
+      .start       (lane_start[lane]),
+      .round       (lane_round),
       .llr0        (lane_llr0[6 * lane +: 6]),
       .llr1        (lane_llr1[6 * lane +: 6]),
       .weight0     (lane_weight0),
@@ -546,6 +565,7 @@ module sbc #(
   ) u_registers (
     .clk            (cfg_clk),
     .rst_n          (cfg_reset_n),
+    .scan_en        (scan_en),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),

@@ -17,6 +17,8 @@ module status_sync #(
   logic             request;
   logic             acknowledge_seen;
   logic             starting;
+  logic             resend;
+  logic             changed;
   logic             held_clk;
   logic [WIDTH-1:0] held;
 
@@ -26,15 +28,20 @@ module status_sync #(
   logic             acknowledge;
   logic             copy_clk;
 
-  // sender, a new snapshot as soon as the last one is acknowledged
+  // sender, a new snapshot once the last one is acknowledged and the status has
+  // changed since it was taken, and one after each reset of the handshake
+  assign changed = status != held;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       request <= 1'b0;
       starting <= 1'b0;
+      resend <= 1'b1;
     end else begin
-      starting <= !starting & (request == acknowledge_seen);
+      starting <= !starting & (request == acknowledge_seen) & (resend | changed);
       if (starting) begin
         request <= !request;
+        resend <= 1'b0;
       end
     end
   end

@@ -49,6 +49,12 @@ module weight_unit #(
   logic   [4:0] next_state;
   logic         busy;
   logic         busy_clk;
+  logic         control_clk;
+  logic         divisor_load;
+  logic         divisor_clk;
+  logic         factor_load;
+  logic         factor_clk;
+  logic         result_clk;
   logic   [4:0] count;
   logic         multiplying;
 
@@ -112,7 +118,14 @@ module weight_unit #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (start | abort | busy | done),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       busy <= 1'b0;
@@ -187,13 +200,29 @@ module weight_unit #(
   assign wide_sum = operand_x + (operand_y ^ {50{invert}}) + 50'(carry);
 
   // The registers are reused. divisor holds the power product, a deviation and A before it
-  // holds the divisor A + B, and factor takes the quotient bits once B is formed.
+  // holds the divisor A + B, and factor takes the quotient bits once B is formed. Each is
+  // clocked only in the states that load it.
+  assign divisor_load = (state == LOAD_PEAK) | (state == DEVIATION1) | (state == DEVIATION0) | (state == SWAP) |
+                        (state == TOTAL);
+  assign factor_load = (state == TEST_LOCK) | (state == LOAD_SQUARE0) | (state == SWAP) | (state == DIVIDE);
+
+  clock_gate u_divisor_gate (
+    .clk         (clk),
+    .enable      (divisor_load),
+    .test_enable (scan_en),
+    .gated_clk   (divisor_clk)
+  );
+
+  clock_gate u_factor_gate (
+    .clk         (clk),
+    .enable      (factor_load),
+    .test_enable (scan_en),
+    .gated_clk   (factor_clk)
+  );
+
   always_ff @(posedge busy_clk or negedge rst_n) begin
     if (!rst_n) begin
       partial <= '0;
-      divisor <= '0;
-      factor <= '0;
-      lock <= 1'b0;
     end else if (multiplying) begin
       partial <= {1'b0, shift_sum, partial[24:1]};
     end else begin
@@ -203,40 +232,50 @@ module weight_unit #(
         end
         LOAD_PEAK: begin
           partial <= 50'({peak_magnitude, 2'b00});
-          divisor <= partial;
         end
         TEST_LOCK: begin
-          lock <= peak_positive & wide_sum[49];
           partial <= 50'(s1_1);
-        end
-        DEVIATION1: begin
-          divisor <= wide_sum;
         end
         LOAD_SQUARE0: begin
-          factor <= floored(divisor[24:0]);
           partial <= 50'(s1_0);
         end
-        DEVIATION0: begin
-          divisor <= wide_sum;
-        end
         SWAP: begin
-          factor <= floored(divisor[24:0]);
-          divisor <= partial;
           partial <= 50'(s1_1);
-        end
-        TOTAL: begin
-          divisor <= wide_sum;
         end
         NEGATE: begin
           partial <= wide_sum;
         end
         DIVIDE: begin
           partial <= wide_sum;
-          factor <= {factor[22:0], ~negative};
         end
         default: begin
         end
       endcase
+    end
+  end
+
+  always_ff @(posedge divisor_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divisor <= '0;
+    end else if (state == LOAD_PEAK) begin
+      divisor <= partial;
+    end else if (state == SWAP) begin
+      divisor <= partial;
+    end else begin
+      divisor <= wide_sum;
+    end
+  end
+
+  always_ff @(posedge factor_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      factor <= '0;
+      lock <= 1'b0;
+    end else if (state == TEST_LOCK) begin
+      lock <= peak_positive & wide_sum[49];
+    end else if (state == DIVIDE) begin
+      factor <= {factor[22:0], ~negative};
+    end else begin
+      factor <= floored(divisor[24:0]);
     end
   end
 
@@ -260,14 +299,21 @@ module weight_unit #(
   assign share0 = 9'((11'(quotient) + 11'd1) >> 1);
   assign share1 = 9'd256 - share0;
 
-  always_ff @(posedge busy_clk or negedge rst_n) begin
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (state == FINISH),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       weights_valid <= 1'b0;
       weight0 <= '0;
       weight1 <= '0;
       in_lock <= 1'b0;
       offset_step <= '0;
-    end else if ((state == FINISH) & ~abort) begin
+    end else if (~abort) begin
       weights_valid <= (s1_0 != 12'd0) | (s1_1 != 12'd0);
       weight0 <= share0[8] ? 8'd255 : share0[7:0];
       weight1 <= share1[8] ? 8'd255 : share1[7:0];

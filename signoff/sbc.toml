@@ -22,3 +22,51 @@ reason = "scan chains and lockup latches are stitched by the flow after global p
 
 [power]
 workload = "test=workload"
+
+# scan ports in functional mode carry no data; the flow still times them to the core clock
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# shift mode: every port against the 40 ns test clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
+
+# drive and load at every port in both modes
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.request", "u_config_sync.acknowledge", "u_status_sync.request", "u_status_sync.acknowledge"]
+reason = "request and acknowledge toggles of the configuration and status handshakes, each into a sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.held", "u_status_sync.held"]
+reason = "held data, loaded only at the start of a transfer and copied after the synchronized request toggles"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "both reset ports are asserted asynchronously and released through reset_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in scan mode the reset synchronizers are bypassed and the tester holds both resets inactive"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between scan chain segments of core_clk and cfg_clk"
