@@ -1,8 +1,11 @@
 """Reference model of the soft-bit combiner, bit-exact at symbol level.
 
-Slot s of a carrier is its s-th word since the core reset, or missing where only
-the other carrier delivered. Cycle times only place events against symbols, and
-where an outcome would depend on them the model raises ModelError.
+Slot s is the s-th symbol time since the core reset, in which either carrier or
+both delivered a word. Place p of a carrier is the place of its write pointer:
+the slots of a carrier follow each other in its places, missing where only the
+other carrier delivered, except that a gap shorter than the absence limit takes
+no places. Cycle times only place events against symbols, and where an outcome
+would depend on them the model raises ModelError.
 """
 
 import math
@@ -281,6 +284,13 @@ class Segment:
         self._commanded_timeline()
         self._fades()
 
+        # an uncompensated gap takes no places, so the carrier's later words move up
+        for carrier in range(2):
+            kept = [slot for slot in range(self.slots) if slot not in self.skipped[carrier]]
+            self.stored[carrier] = [self.stored[carrier][slot] for slot in kept]
+            self.arrival[carrier] = [self.arrival[carrier][slot] for slot in kept]
+        self.places = [len(self.stored[0]), len(self.stored[1])]
+
     def commanded_before(self, cycle):
         value = 3
         for when, profile in sorted(self.data.acm):
@@ -301,6 +311,7 @@ class Segment:
         """Missing runs of each carrier, their detection and the absence status."""
         data = self.data
         self.fades = [[], []]
+        self.skipped = [set(), set()]
         for carrier in range(2):
             live = 1 - carrier
             slot = 0
@@ -314,14 +325,20 @@ class Segment:
                         raise ModelError(f"slot {slot} has no word on either carrier")
                     slot += 1
                 last = slot
-                if first == 0:
-                    raise ModelError(f"carrier {carrier} is absent from the reset")
                 config = self.config_at(data.cycles[live][first])
                 limit = max(config.limit if config else DEFAULT_LIMIT, 4)
                 returned = last < self.slots
+                if returned and last - first <= limit - 2:
+                    for missing in range(first, last):
+                        self.check_config_clear(data.cycles[live][missing], "uncompensated gap",
+                                                ["limit"])
+                    self.skipped[carrier].update(range(first, last))
+                    continue
+                if first == 0:
+                    raise ModelError(f"carrier {carrier} is absent from the reset")
                 if last - first < limit + 2 and returned:
                     raise ModelError(f"carrier {carrier} gap of {last - first} words at slot "
-                                     f"{first} is shorter than the absence limit {limit}")
+                                     f"{first} is too close to the absence limit {limit}")
                 detect_slot = first - 1 + limit
                 if detect_slot >= self.slots:
                     detect = math.inf
@@ -344,31 +361,31 @@ class Segment:
 
     def written(self, carrier, t):
         count = 0
-        for slot in range(self.slots):
-            if self.arrival[carrier][slot] - 1 <= t:
-                count = slot + 1
+        for place in range(self.places[carrier]):
+            if self.arrival[carrier][place] - 1 <= t:
+                count = place + 1
             else:
                 break
         return count
 
     # read side
 
-    def read_word(self, carrier, slot):
-        if slot < 0:
+    def read_word(self, carrier, place):
+        if place < 0:
             return UNDEF
-        if slot >= self.slots:
+        if place >= self.places[carrier]:
             raise ModelError("read beyond the stream")
-        entry = self.stored[carrier][slot]
+        entry = self.stored[carrier][place]
         if entry is None:
             return MISSING
         return entry
 
-    def available(self, carrier, slot):
-        if slot < 0:
+    def available(self, carrier, place):
+        if place < 0:
             return self.data.start
-        if slot >= self.slots:
+        if place >= self.places[carrier]:
             return math.inf
-        return self.arrival[carrier][slot]
+        return self.arrival[carrier][place]
 
     def _read_side(self):
         data = self.data
@@ -423,8 +440,8 @@ class Segment:
             bound = self.r0
         extra = bound - self.r0
         for carrier, shift in ((0, 0), (1, old)):
-            for slot in range(self.r0 + shift, bound + shift):
-                word = self.read_word(carrier, slot) if 0 <= slot < self.slots else None
+            for place in range(self.r0 + shift, bound + shift):
+                word = self.read_word(carrier, place) if 0 <= place < self.places[carrier] else None
                 if word not in (None, UNDEF, MISSING) and word[0]:
                     raise ModelError(f"offset load at {config.t_lo}..{config.t_hi} may meet a "
                                      f"frame start of carrier {carrier}")
@@ -643,8 +660,8 @@ class Segment:
                                          f"critical symbol at cycle {record.t}")
             for carrier in range(2):
                 shift = 0 if carrier == 0 else value
-                for slot in range(resume_lo + shift, resume_hi + shift + 1):
-                    word = self.read_word(carrier, slot) if 0 <= slot < self.slots else None
+                for place in range(resume_lo + shift, resume_hi + shift + 1):
+                    word = self.read_word(carrier, place) if 0 <= place < self.places[carrier] else None
                     if word not in (None, UNDEF, MISSING) and word[0]:
                         raise ModelError(f"offset load may skip a frame start of carrier {carrier}")
             following = [start for start in self.frame_starts if start[0] >= index]

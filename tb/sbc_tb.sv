@@ -198,12 +198,16 @@ module sbc_tb;
     end
   endtask
 
+  // both resets start released for two cfg_clk edges, so that the reset synchronizers
+  // leave their random start state and every flop then sees the asynchronous edge
   initial begin
-    core_resets = 0;
+    core_resets = 1;
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    #45.0;
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
-    core_resets = 1;
-    #100.0;
+    #55.0;
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
   end
@@ -305,6 +309,11 @@ module sbc_tb;
   int          word_index;
   int          skipped;
   int          seen_resets;
+  logic        power_on_reset = 1'b0;
+
+  always @(negedge core_rst_n) begin
+    power_on_reset = 1'b1;
+  end
   logic        holding;
   logic [62:0] held;
   int          previous_first_cycle;
@@ -410,6 +419,12 @@ module sbc_tb;
     open_segment(0);
     forever begin
       @(negedge core_clk);
+
+      // the design's state means nothing before the power-on reset
+      if (!power_on_reset) begin
+        dec_ready = 1'b0;
+        continue;
+      end
       while (ready_index < event_count && (events[ready_index][127:120] != OpReady ||
              events[ready_index][159:128] < cycle + 1)) begin
         ready_index = ready_index + 1;

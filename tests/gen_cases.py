@@ -350,7 +350,12 @@ class Run:
                    alt=int(delay_ns * 1000), mask=kind)
         # the write is performed at the first cfg edge after the request, about two core cycles on
         performed_ns = posedge_ns(start) + CFG_NS * 0.75
+        count = len(self.writes)
         self._register_write(start + 2, address, value)
+        # The request toggles at the second cfg edge after the write and the core needs two
+        # more of its own edges to see it, so a configuration reset by then loses the transfer.
+        if kind & RESET_CFG and delay_ns <= 2 * CFG_NS + 2.0 and len(self.writes) > count:
+            self.writes[-1]["lost"] = True
         self._reset(kind, performed_ns + delay_ns, performed_ns + delay_ns + length_ns,
                     uncertain=CFG_NS)
         return start
@@ -528,6 +533,8 @@ class Run:
                 if write["reset"]["kind"] & RESET_CORE:
                     continue
                 lo, mid, hi = RESET_CONFIG_LATENCY
+            elif write.get("lost"):
+                continue
             else:
                 lo, mid, hi = CONFIG_LATENCY
             cycle = write["cycle"]
@@ -716,9 +723,21 @@ def tracking():
     saturated = Channel("saturated")
     run.tx.frames_of([3] * 2, codewords=2, channel0=saturated, channel1=saturated)
     run.tx.frames_of([3], codewords=2)
+    sweep = [-7, 7, -9, 9, -6, 6, -8, 8, -10, 10, -11, 11, -5, 5, -4, 4, -2, 2, -1, 1]
+    first = len(run.tx.frames)
+    run.tx.frames_of([3] * len(sweep), codewords=2)
     run.tx.tail(300)
     run.now = 400
     run.set_cursors(400, skew)
+
+    # carrier 1 moves before each frame of the sweep, so that the peaks visit every lag
+    moved = []
+    current = skew
+    for number, delta in enumerate(sweep):
+        run.stream_to(run.frame_start(first + number) - 20 + current)
+        run.shift1(delta)
+        current += delta
+        moved.append(current)
     run.stream_to(len(run.tx.symbols) - 150)
     checks = [OFFSET, CORRELATION, STATUS, LOCK_LOSS_COUNT]
 
@@ -736,18 +755,22 @@ def tracking():
     # pilots at -32 on both carriers: the peak stays at the centre lag
     run.read_list(run.frame_read(11, skew, 340), [CORRELATION, ESTIMATE0, ESTIMATE1, OFFSET])
     run.read_list(run.frame_read(12, skew, 340), [WEIGHTS, CORRELATION, OFFSET])
+
+    # each frame of the sweep finds its move at lag LAGS/2 - move
+    for number, current in enumerate(moved):
+        run.read_list(run.frame_read(first + number, current, 340), [CORRELATION, OFFSET])
     run.read_all(run.now + 1200)
     return run
 
 
-def skew_scenario(run, skew, phase, drift=0):
+def skew_scenario(run, skew, phase, drift=0, reload=False):
     """One core segment at a skew; the coarse offset is written just before the core reset."""
     start = run.write_reset(run.now + 40, COARSE_OFFSET, skew, RESET_CORE, delay_ns=20.0)
     run.now = start + 220
     run.phase = phase
     base = len(run.tx.symbols)
     run.tx.preroll(600)
-    frames = 4 if drift else 2
+    frames = 4 if drift or reload else 2
     first = len(run.tx.frames)
     run.tx.frames_of([3] * frames, codewords=1)
     end = len(run.tx.symbols)
@@ -758,6 +781,9 @@ def skew_scenario(run, skew, phase, drift=0):
         run.stream_to(run.frame_start(first + 2) - 50)
         run.shift1(drift)
     run.stream_to(end + max(skew + drift, 0) + 12)
+    if reload:
+        # the same offset again in mid-traffic, where the skip must leave the backlogs exact
+        run.write(run.frame_read(first + 1, skew, 30) - 20, COARSE_OFFSET, skew)
     run.pause(200)
     run.read_list(run.now, [OFFSET, CORRELATION, STATUS, LOCK_LOSS_COUNT])
     run.now = run.control + 20
@@ -768,7 +794,7 @@ def skew():
     run.now = 200
     for skew, phase in ((511, 0), (511, 1), (511, -1), (-511, 0), (-511, 1), (-511, -1),
                         (1, 0), (1, 1), (-2, 0), (-2, 1)):
-        skew_scenario(run, skew, phase, drift=-3 if skew == 1 else 0)
+        skew_scenario(run, skew, phase, drift=-3 if skew == 1 else 0, reload=skew == -511)
     return run
 
 
@@ -842,8 +868,9 @@ def absent():
     run.write(run.frame_read(12, skew, 300), CONTROL, 0x1000)
     run.read_list(run.frame_read(13, skew, 340), checks)
 
-    # fades at offsets near the buffer depth: reads are forced while the fade is detected
-    for skew, carrier in ((508, 1), (-508, 0)):
+    # fades at offsets near the buffer depth: reads are forced while the fade is detected on the
+    # late carrier, and the early one is read about 500 words behind its missing range
+    for skew, carrier in ((508, 1), (-508, 0), (-508, 1)):
         run.pause(300)
         start = run.write_reset(run.now, COARSE_OFFSET, skew, RESET_CORE, delay_ns=20.0)
         run.now = start + 220
@@ -860,6 +887,25 @@ def absent():
         run.pause(200)
         run.read_list(run.now, [STATUS, ABSENCE_COUNT, OFFSET, LOCK_LOSS_COUNT])
         run.now = run.control
+
+    # carrier 1 starts 20 words late under a limit of 40, so its pointer relation is 20 when it fades
+    skew = 60
+    run.write(run.now + 40, CONTROL, 0x2800)
+    start = run.write_reset(run.control + 40, COARSE_OFFSET, skew, RESET_CORE, delay_ns=20.0)
+    run.now = start + 220
+    base = len(run.tx.symbols)
+    run.tx.preroll(600)
+    first = len(run.tx.frames)
+    run.tx.frames_of([3] * 4, codewords=1)
+    end = len(run.tx.symbols)
+    run.tx.tail(600)
+    run.set_cursors(base + 600 - LAGS - 40, skew)
+    run.stream(20, fade1=[(0, 20)])
+    run.shift1(20)
+    run.fade(1, run.frame_start(first + 1) + 100, 60)
+    run.stream_to(end + skew + 12)
+    run.pause(200)
+    run.read_list(run.now, [STATUS, ABSENCE_COUNT, OFFSET, LOCK_LOSS_COUNT, CONTROL])
     return run
 
 
@@ -889,6 +935,24 @@ def profiles():
         step = length - 80
         run.read_list(run.frame_read(frame, skew, step), [STATUS, PROFILE_MISMATCH_COUNT])
     run.read_all(run.now + 800)
+
+    # A load of -440 in a profile 2 frame pairs carrier 0 with carrier 1 words 420 symbols older.
+    # Carrier 1 then reads profile 0 data with its read profile of 2, which shows the lanes 4 to 7
+    # that its input register held.
+    skew = -20
+    start = run.write_reset(run.control + 40, COARSE_OFFSET, skew, RESET_CORE, delay_ns=20.0)
+    run.now = start + 220
+    base = len(run.tx.symbols)
+    run.tx.preroll(600)
+    first = len(run.tx.frames)
+    run.tx.frames_of([3, 0, 2, 3], codewords=1)
+    end = len(run.tx.symbols)
+    run.tx.tail(600)
+    run.set_cursors(base + 600 - LAGS - 60, skew)
+    run.stream_to(end + 12)
+    run.write(run.frame_read(first + 2, skew, 30) - 20, COARSE_OFFSET, skew - 420)
+    run.pause(200)
+    run.read_list(run.now, [OFFSET, STATUS, CORRELATION, PROFILE_MISMATCH_COUNT])
     return run
 
 
@@ -977,7 +1041,7 @@ RESET_READS = [ID, PARAMS, CONTROL, WEIGHT_OVERRIDE, COARSE_OFFSET, STATUS, OFFS
 def reset_cross():
     run = Run("reset_cross", seed=1111, phase=0)
     skew = 60
-    frames = 116
+    frames = 120
     run.tx.preroll(700)
     run.tx.frames_of([3] * frames, codewords=1)
     run.tx.tail(200)
@@ -1000,6 +1064,12 @@ def reset_cross():
         override(frame, 0x3000 + 0x0B * number + 0x40)
         run.write_reset(run.frame_read(frame + 1, skew, 20), WEIGHT_OVERRIDE,
                         0x2000 + 0x0D * number + 0x50, RESET_CFG, delay)
+        read_back(run.control + STATUS_SETTLE + 40)
+        frame += 2
+
+    # a coarse write whose request has just toggled when a configuration reset cuts it never loads
+    for delay in (2 * CFG_NS + 1.0, 2 * CFG_NS + 1.5):
+        run.write_reset(run.frame_read(frame, skew, 150), COARSE_OFFSET, skew, RESET_CFG, delay)
         read_back(run.control + STATUS_SETTLE + 40)
         frame += 2
 
@@ -1106,6 +1176,13 @@ def registers():
     run.reset(run.frame_read(12, drifted, 200), RESET_CFG, delay_ns=9.0, length_ns=75.0,
               access=(False, PARAMS, 0))
     run.read_all(run.now + 1000)
+
+    # The configuration reset returns the load sequence to 0, so the load that follows the core
+    # reset changes OFFSET bit 6 and nothing else in the status.
+    run.write(run.control + 100, COARSE_OFFSET, 64)
+    run.reset(run.control + 300, RESET_CFG)
+    run.reset(run.control + STATUS_SETTLE + 60, RESET_CORE)
+    run.read_list(run.control + STATUS_SETTLE + 20, [OFFSET, STATUS])
     return run
 
 

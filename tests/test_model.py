@@ -20,12 +20,15 @@ def data_words(count, value=5, profile=3):
 
 
 def segment(words0, words1, offset):
-    """A segment with both carriers in every slot and the offset loaded before the first word."""
+    """A segment with a word of each carrier in every slot, except where a word is None, and the
+    offset loaded before the first word."""
     slots = len(words0)
     cycles = [100 + 2 * slot for slot in range(slots)]
+    cycles0 = [cycle if word is not None else None for cycle, word in zip(cycles, words0)]
+    cycles1 = [cycle if word is not None else None for cycle, word in zip(cycles, words1)]
     config = model.ConfigArrival(t=20, t_lo=10, t_hi=40, override=False, w0=128, w1=128,
                                  limit=16, load=(offset, 1))
-    data = model.SegmentInput(start=10, end=None, cycles=[cycles, list(cycles)],
+    data = model.SegmentInput(start=10, end=None, cycles=[cycles0, cycles1],
                               words=[list(words0), list(words1)], configs=[config])
     return model.Segment(data)
 
@@ -153,6 +156,22 @@ class Segments(unittest.TestCase):
         self.assertEqual((result["lag"], result["peak"]), (model.HALF, 123008))
         self.assertEqual(result["s1"], [3968, 3968])
         self.assertLess(result["s2"][0], 1 << 17)
+
+    def test_short_gap_moves_the_stream(self):
+        # five words of carrier 1 lost under a limit of 16 take no places, so the rest of its
+        # stream moves five symbols earlier and the next frame finds it at LAGS/2 + 5
+        pilots = [(11 * i, 11 * q) for i, q in signs(64, 7)]
+        words0, words1 = frame(pilots, pilots)
+        lead = data_words(60)
+        tail = data_words(60)
+        stream1 = lead + words1 + tail
+        stream1[20:25] = [None] * 5
+        case = segment(lead + words0 + tail, stream1, 0)
+        self.assertEqual(case.places, [len(stream1), len(stream1) - 5])
+        self.assertTrue(case.stored[0][60][0] and case.stored[1][55][0])
+        result = case.epoch_results[0]
+        self.assertEqual((result["lag"], result["locked"]), (model.HALF + 5, True))
+        self.assertEqual(case.status["absence_count1"].changes, [])
 
     def test_faded_carrier_holds_offset(self):
         # carrier 1 at zero LLRs: every accumulator is 0, out of lock (DR4)
