@@ -1,5 +1,5 @@
 module sbc #(
-  parameter int LAGS = 24
+  parameter int LAGS = 20
 ) (
   input  logic        core_clk,
   input  logic        cfg_clk,

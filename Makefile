@@ -1,0 +1,130 @@
+BUILD ?= build
+DESIGN := sbc
+B := $(BUILD)/$(DESIGN)
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := constraints/func.sdc constraints/shift.sdc
+COMMON := flow/common.tcl
+
+YOSYS := env TMPDIR=/tmp DESIGN_DIR=$(B) RTL_FILES="$(RTL)" yosys
+OPENROAD := env DESIGN_DIR=$(B) openroad -no_splash -exit
+PYTHON_EXE ?= python3
+KLAYOUT := env DESIGN_DIR=$(B) $(PYTHON_EXE)
+
+.PHONY: all synth floorplan place cts route final gds views place-image ci-flow check-flow check-floorplan check-floorplan-fault clean FORCE
+.PHONY: ci ci-model ci-function ci-early cases signoff signoff-run
+.DELETE_ON_ERROR:
+
+all: gds views
+
+synth: $(B)/synth.v
+floorplan: $(B)/2_3_pdn.odb
+place: $(B)/3_place.odb
+cts: $(B)/4_cts.odb
+route: $(B)/5_3_route.odb
+final: $(B)/final.odb
+gds: $(B)/final.gds
+views: $(B)/views.done
+
+# Each stage depends on a stamp that holds the hash of its inputs. The stamp is
+# rewritten only when that hash changes, so a stage reruns on new content and not on
+# a new date.
+define stage
+$(B)/stamps/$(1).sha1: $(2) FORCE
+	@mkdir -p $$(@D) $(B)/logs
+	@sha1sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stage,synth,$(RTL) flow/synth.tcl flow/abc_area.script $(COMMON) constraints/func.sdc))
+$(B)/synth.v: $(B)/stamps/synth.sha1
+	$(YOSYS) -c flow/synth.tcl > $(B)/logs/synth.log 2>&1 || (tail -20 $(B)/logs/synth.log; exit 1)
+
+# openroad stages: name, script, input checkpoint, output checkpoint
+define openroad_stage
+$(eval $(call stage,$(1),$(3) flow/$(2).tcl $(COMMON) $(SDC) $(4)))
+$(B)/$(5): $(B)/stamps/$(1).sha1
+	$(OPENROAD) flow/$(2).tcl > $(B)/logs/$(1).log 2>&1 || (tail -20 $(B)/logs/$(1).log; exit 1)
+endef
+
+$(eval $(call openroad_stage,floorplan,floorplan,$(B)/synth.v,,2_1_floorplan.odb))
+$(eval $(call openroad_stage,scan,scan,$(B)/2_1_floorplan.odb,,2_2_scan.odb))
+$(eval $(call openroad_stage,pdn,pdn,$(B)/2_2_scan.odb,,2_3_pdn.odb))
+$(eval $(call openroad_stage,place_global,place_global,$(B)/2_3_pdn.odb,,3_1_global.odb))
+$(eval $(call openroad_stage,scan_stitch,scan_stitch,$(B)/3_1_global.odb,,3_2_stitch.odb))
+$(eval $(call openroad_stage,place_detail,place_detail,$(B)/3_2_stitch.odb,,3_place.odb))
+$(eval $(call openroad_stage,cts,cts,$(B)/3_place.odb,,4_cts.odb))
+$(eval $(call openroad_stage,route_global,route_global,$(B)/4_cts.odb,,5_1_global_route.odb))
+$(eval $(call openroad_stage,fill,fill,$(B)/5_1_global_route.odb,,5_2_fill.odb))
+$(eval $(call openroad_stage,route_detail,route_detail,$(B)/5_2_fill.odb,,5_3_route.odb))
+$(eval $(call openroad_stage,final,final,$(B)/5_3_route.odb,,final.odb))
+$(eval $(call stage,views,$(B)/final.odb $(B)/final.spef flow/views.tcl $(COMMON) $(SDC)))
+$(B)/final.def $(B)/final.spef: $(B)/final.odb ;
+$(B)/views.done: $(B)/stamps/views.sha1
+	for corner in slow typ fast; do \
+	  env VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(B)/logs/views_$$corner.log 2>&1 || { tail -20 $(B)/logs/views_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+$(eval $(call stage,gds,$(B)/final.odb flow/gds.py $(B)/final.def))
+$(B)/final.gds: $(B)/stamps/gds.sha1
+	$(KLAYOUT) flow/gds.py > $(B)/logs/gds.log 2>&1 || (tail -20 $(B)/logs/gds.log; exit 1)
+
+# layout picture of the placed design
+place-image: $(B)/3_place.odb
+	mkdir -p runs/place
+	env QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(B)/3_place.odb IMAGE_PNG=runs/place/sbc_placed.png \
+	  $(OPENROAD) flow/image.tcl > $(B)/logs/place_image.log 2>&1 || (tail -20 $(B)/logs/place_image.log; exit 1)
+
+# continuous integration: the flow through placement and its checks
+ci-flow: check-flow check-floorplan check-floorplan-fault
+
+check-flow: $(B)/3_place.odb
+	@for sdc in $(SDC); do \
+	  mode=$$(basename $$sdc .sdc); log=$(B)/logs/flow_check_$$mode.log; \
+	  env CHECK_SDC=$$sdc $(OPENROAD) tests/flow_check.tcl > $$log 2>&1; status=$$?; \
+	  grep -E 'flow check|STA-[0-9]+' $$log; \
+	  if grep -q -E 'STA-[0-9]+.* not found' $$log; then echo "flow check: $$sdc names an object that does not exist"; exit 1; fi; \
+	  if [ $$status -ne 0 ]; then exit $$status; fi; \
+	done
+
+check-floorplan: $(B)/3_place.odb
+	$(OPENROAD) tests/floorplan_check.tcl > $(B)/logs/floorplan_check.log 2>&1; status=$$?; \
+	  grep 'floorplan check' $(B)/logs/floorplan_check.log; exit $$status
+
+# The check must fail on a copy of the placed design with one macro flipped and one
+# pin moved to the wrong edge.
+check-floorplan-fault: $(B)/3_place.odb
+	$(OPENROAD) tests/floorplan_fault.tcl > $(B)/logs/floorplan_fault.log 2>&1 || (tail -20 $(B)/logs/floorplan_fault.log; exit 1)
+	if env CHECK_ODB=$(B)/fault/3_place.odb $(OPENROAD) tests/floorplan_check.tcl > $(B)/logs/floorplan_check_fault.log 2>&1; then \
+	  echo "floorplan check passed a faulty floorplan"; exit 1; fi
+	grep 'floorplan check' $(B)/logs/floorplan_check_fault.log
+
+# continuous integration: model, bench with coverage and mutants, flow through placement
+ci: ci-model ci-function ci-flow ci-early
+
+ci-model:
+	python3 tests/test_model.py
+
+ci-function:
+	signoff run signoff/sbc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci -j 8
+
+ci-early: $(B)/3_place.odb
+	signoff run signoff/sbc.toml --early $(B)/3_place.odb --out $(BUILD)/signoff-early -j 8
+
+# test inputs from the reference model
+cases:
+	python3 tests/gen_cases.py
+
+# sign-off: every level from a clean build to GDS, the sign-off command and the own scripts
+signoff: all signoff-run own-checks own-checks-faults
+
+signoff-run: $(B)/final.gds
+	signoff run signoff/sbc.toml -j 10
+
+clean:
+	rm -rf $(B)
+
+include tests/Makefile.inc
+
+FORCE:

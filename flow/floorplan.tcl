@@ -1,0 +1,154 @@
+source flow/common.tcl
+set_thread_count 8
+
+read_views
+read_verilog $design_dir/synth.v
+link_design $design
+set_rc
+read_sdc $func_sdc
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# ties and synthesis buffers
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
+remove_buffers
+
+# core area
+# Standard cells are counted with their scan twins, because the flops are swapped
+# before placement and the utilization must hold for the scan netlist.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    continue
+  }
+  set name [$master getName]
+  if {[dict exists $scan_twins $name]} {
+    set master [$db findMaster [dict get $scan_twins $name]]
+  }
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+set utilization 0.56
+set aspect 1.5
+set site [[$db findLib sg13g2_stdcell] findSite CoreSite]
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
+set core_area [expr {($cell_area * $area_growth + $macro_area) / $utilization}]
+set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+
+# The margins are whole numbers of sites and rows, so the rows and the pins stay on
+# the track grid.
+set margin_x [expr {21 * $site_width}]
+set margin_y [expr {3 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, planned routed utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area * $area_growth + $macro_area) / ($core_width * $core_height)}]]
+
+# routing tracks on the cell grid
+make_tracks Metal1 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal2 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal3 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal4 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal5 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# macro column
+# The four SRAMs stand in one column east of centre, the west region taking the larger
+# share of the remaining width for the input, correlator and estimator logic. Channel A
+# (deskew read and lanes) gets the larger share of the free height, channel B the rest.
+proc sram_of {pattern} {
+  set found [lmap inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} { set inst } else { continue }
+  }]
+  if {[llength $found] != 1} {
+    error "expected one SRAM matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+set deskew0 [sram_of *u_deskew0*]
+set deskew1 [sram_of *u_deskew1*]
+set cwbuf0 [sram_of *u_cwbuf0*]
+set cwbuf1 [sram_of *u_cwbuf1*]
+set macro_width [um [[$deskew0 getMaster] getWidth]]
+set deskew_height [um [[$deskew0 getMaster] getHeight]]
+set cwbuf_height [um [[$cwbuf0 getMaster] getHeight]]
+
+set halo 10.0
+set west_share 0.6
+set channel_a_share 0.6
+set back_gap [expr {2 * $row_height}]
+
+set column_x [expr {$margin_x + round($west_share * ($core_width - $macro_width) / $site_width) * $site_width}]
+set free_height [expr {$core_height - 2 * $deskew_height - 2 * $cwbuf_height - $back_gap}]
+set channel_b [expr {round((1.0 - $channel_a_share) * $free_height / $row_height) * $row_height}]
+set channel_a [expr {$free_height - $channel_b}]
+
+# The edge SRAMs are flush with the core, and the inner two start on a row boundary.
+proc on_row {y} {
+  global margin_y row_height
+  return [expr {$margin_y + ceil(($y - $margin_y) / $row_height - 1e-6) * $row_height}]
+}
+set cwbuf1_y $margin_y
+set cwbuf0_y [on_row [expr {$cwbuf1_y + $cwbuf_height + $channel_b}]]
+set deskew1_y [on_row [expr {$cwbuf0_y + $cwbuf_height + $back_gap}]]
+set deskew0_y [expr {$margin_y + $core_height - $deskew_height}]
+set channel_b [expr {$cwbuf0_y - $cwbuf1_y - $cwbuf_height}]
+set channel_a [expr {$deskew0_y - $deskew1_y - $deskew_height}]
+puts [format "floorplan: column at x %.2f, channel A %.2f um, channel B %.2f um" $column_x $channel_a $channel_b]
+
+foreach {inst y orient} [list $cwbuf1 $cwbuf1_y MX $cwbuf0 $cwbuf0_y R0 $deskew1 $deskew1_y MX $deskew0 $deskew0_y R0] {
+  place_macro -macro_name [$inst getName] -location [list $column_x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+# tapless rows, cut around the macros and their halos
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# pins
+# Carrier 0 enters above the middle of channel A and carrier 1 below it, so each
+# carrier's input registers sit between its pins and its deskew SRAM. The decoder port
+# faces channel B, clocks, resets and side-band stand at the north-west corner of the
+# column, and the register port over the east region.
+set channel_a_mid [expr {$deskew1_y + $deskew_height + $channel_a / 2}]
+set channel_b_mid [expr {$cwbuf1_y + $cwbuf_height + $channel_b / 2}]
+set bus_span 320.0
+set east_x [expr {$column_x + $macro_width + $halo}]
+
+proc port_names {pattern} {
+  return [lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]]
+}
+
+proc span {low high} {
+  global die_height margin_y
+  return [format "%.2f-%.2f" [expr {max($low, $margin_y)}] [expr {min($high, $die_height - $margin_y)}]]
+}
+
+set_io_pin_constraint -group -order -region left:[span $channel_a_mid [expr {$channel_a_mid + $bus_span}]] \
+  -pin_names [concat [port_names rx0_data*] rx0_valid]
+set_io_pin_constraint -group -order -region left:[span [expr {$channel_a_mid - $bus_span}] $channel_a_mid] \
+  -pin_names [concat [port_names rx1_data*] rx1_valid]
+set_io_pin_constraint -region right:[span [expr {$channel_b_mid - $bus_span / 2}] [expr {$channel_b_mid + $bus_span / 2}]] \
+  -pin_names [port_names dec_*]
+set_io_pin_constraint -region top:[format "%.2f-%.2f" [expr {$column_x - $halo - 120.0}] [expr {$column_x - $halo}]] \
+  -pin_names [concat core_clk core_rst_n cfg_rst_n [port_names acm_*]]
+set_io_pin_constraint -region top:[format "%.2f-%.2f" $east_x [expr {$die_width - $margin_x}]] \
+  -pin_names [concat cfg_clk [port_names reg_*]]
+set_io_pin_constraint -region bottom:[format "%.2f-%.2f" [expr {$column_x - $halo - 200.0}] [expr {$column_x - $halo}]] \
+  -pin_names [port_names scan_*]
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 6 -min_distance_in_tracks
+
+write_db $design_dir/2_1_floorplan.odb

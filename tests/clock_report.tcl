@@ -1,0 +1,128 @@
+set pdk $::env(PDK_ROOT)/ihp-sg13g2
+set corner $::env(CLOCK_CORNER)
+foreach path [list $::env(CLOCK_ODB) $::env(CLOCK_SPEF) {*}$::env(CLOCK_SDC)] {
+  if {![file readable $path]} {
+    puts "clock_report: $path is missing"
+    exit 1
+  }
+}
+
+# the SRAMs ship their fast view at -55 C only
+read_liberty $pdk/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+set sram_corner [string map {fast_1p32V_m40C fast_1p32V_m55C} $corner]
+foreach macro $::env(CLOCK_MACROS) {
+  read_liberty $pdk/libs.ref/sg13g2_sram/lib/${macro}_$sram_corner.lib
+}
+read_db $::env(CLOCK_ODB)
+read_spef $::env(CLOCK_SPEF)
+
+# a SPEF of another layout leaves nets bare, with warnings only
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+set nets [llength [get_nets *]]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
+  puts "clock_report: no parasitic annotation report"
+  exit 1
+}
+if {$bare > 0.02 * $nets} {
+  puts "clock_report: $::env(CLOCK_SPEF) leaves $bare of $nets nets without parasitics"
+  exit 1
+}
+
+# record clock-path slew limits as the SDC sets them
+set slew_limits {}
+rename set_max_transition sdc_set_max_transition
+proc set_max_transition {args} {
+  global slew_limits
+  set words [lsearch -all -inline -not -glob $args -*]
+  if {[llength $words] == 2 && ("-clock_path" in $args || "-data_path" ni $args)} {
+    sta::parse_clk_cell_port_args [lindex $words 1] clocks cells ports
+    foreach clock $clocks {
+      set name [sta::get_name $clock]
+      set value [lindex $words 0]
+      if {![dict exists $slew_limits $name] || $value < [dict get $slew_limits $name]} {
+        dict set slew_limits $name $value
+      }
+    }
+  }
+  sdc_set_max_transition {*}$args
+}
+
+set ::clock_tree_built 1
+foreach sdc $::env(CLOCK_SDC) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+
+# clock pins of the SRAMs apart from those of the registers
+set register_pins {}
+set macro_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    lappend macro_pins $pin
+  } else {
+    lappend register_pins $pin
+  }
+}
+
+# latency is the mean of the early and late arrival of the rising edge
+proc latency {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set latencies {}
+  foreach pin $register_pins {
+    if {$name ni [lmap item [get_property $pin clocks] { get_name $item }]} continue
+    lappend latencies [latency $pin]
+  }
+  if {![llength $latencies]} {
+    puts "clock_report: $name reaches no register"
+    exit 1
+  }
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  set low [tcl::mathfunc::min {*}$latencies]
+  set high [tcl::mathfunc::max {*}$latencies]
+  puts [format "CLOCK %s registers %d min %.4f mean %.4f max %.4f skew %.4f" \
+    $name [llength $latencies] $low $mean $high [expr {$high - $low}]]
+
+  foreach pin $macro_pins {
+    if {$name ni [lmap item [get_property $pin clocks] { get_name $item }]} continue
+    set value [latency $pin]
+    puts [format "MACRO %s %s latency %.4f early %.4f" $name [get_full_name $pin] $value [expr {$mean - $value}]]
+  }
+}
+
+# slew at every pin of each clock net
+if {[dict size $slew_limits]} {
+  set clock_nets {}
+  foreach net [sta::find_all_clk_nets] {
+    dict set clock_nets [$net getName] 1
+  }
+  foreach net [get_nets *] {
+    if {![dict exists $clock_nets [[sta::sta_to_db_net $net] getName]]} continue
+    foreach pin [get_pins -of_objects $net] {
+      set clocks [get_property $pin clocks]
+
+      # a pin that no clock is traced to still gets the tightest limit
+      if {![llength $clocks]} {
+        set clocks [all_clocks]
+      }
+      set limit ""
+      foreach clock $clocks {
+        set name [get_name $clock]
+        if {[dict exists $slew_limits $name] && ($limit eq "" || [dict get $slew_limits $name] < $limit)} {
+          set limit [dict get $slew_limits $name]
+        }
+      }
+      if {$limit eq ""} continue
+      puts [format "SLEW %s %.4f limit %.4f" [get_full_name $pin] [get_property $pin slew_max] $limit]
+    }
+  }
+}
+dict for {name limit} $slew_limits {
+  puts [format "LIMIT %s %.4f" $name $limit]
+}
+puts "DONE"

@@ -1,0 +1,354 @@
+source flow/common.tcl
+
+set odb $design_dir/3_place.odb
+if {[info exists ::env(CHECK_ODB)]} {
+  set odb $::env(CHECK_ODB)
+}
+
+set failures 0
+proc result {ok message} {
+  global failures
+  if {$ok} {
+    puts "floorplan check: pass $message"
+  } else {
+    puts "floorplan check: FAIL $message"
+    incr failures
+  }
+}
+
+proc area_of {inst} {
+  set master [$inst getMaster]
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# planned routed utilization: the scan netlist at the floorplan, with the growth allowance
+# OpenROAD can not read a second database into one session, so the floorplan is
+# measured by this script in a session of its own.
+if {[info exists ::env(MEASURE_UTILIZATION)]} {
+  read_views
+  read_db $design_dir/2_2_scan.odb
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set used 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set used [expr {$used + [area_of $inst]}]
+    } else {
+      set used [expr {$used + [area_of $inst] * $::area_growth}]
+    }
+  }
+  puts [format "utilization %.3f" [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]]
+  exit 0
+}
+set measured [exec env MEASURE_UTILIZATION=1 openroad -no_splash -exit [info script]]
+if {![regexp {utilization ([0-9.]+)} $measured -> utilization]} {
+  error "floorplan check: no utilization measured"
+}
+result [expr {abs($utilization - 56.0) <= 2.0}] [format "planned routed utilization %.1f%% (56 +/- 2)" $utilization]
+
+read_views
+read_db $odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+# outline
+set ratio [expr {double([$core dx]) / [$core dy]}]
+result [expr {abs($ratio - 1.5) <= 0.015}] [format "core outline %.2f x %.2f um, width to height %.3f (3:2)" [um [$core dx]] [um [$core dy]] $ratio]
+
+# macros
+set orient {u_deskew0 R0 u_deskew1 MX u_cwbuf0 R0 u_cwbuf1 MX}
+set sram [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  dict for {name want} $orient {
+    if {[string match ${name}* [$inst getName]]} {
+      dict set sram $name $inst
+      result [expr {[$inst getOrient] eq $want}] "[$inst getName] orientation [$inst getOrient] ($want)"
+    }
+  }
+}
+result [expr {[dict size $sram] == 4}] "four SRAMs found by name"
+if {[dict size $sram] == 4} {
+  set boxes [dict map {name inst} $sram { $inst getBBox }]
+  set column [dict get $boxes u_deskew0]
+  set same_column 1
+  dict for {name box} $boxes {
+    if {[$box xMin] != [$column xMin]} {
+      set same_column 0
+    }
+  }
+  result $same_column "SRAMs stand in one column"
+  set centre [expr {([$column xMin] + [$column xMax]) / 2}]
+  set core_centre [expr {([$core xMin] + [$core xMax]) / 2}]
+  result [expr {$centre > $core_centre}] [format "column centre %.1f um east of the core centre" [um [expr {$centre - $core_centre}]]]
+  result [expr {[[dict get $boxes u_deskew0] yMax] == [$core yMax]}] "u_deskew0 flush with the north core edge"
+  result [expr {[[dict get $boxes u_cwbuf1] yMin] == [$core yMin]}] "u_cwbuf1 flush with the south core edge"
+  set order [expr {[[dict get $boxes u_deskew0] yMin] > [[dict get $boxes u_deskew1] yMax]
+    && [[dict get $boxes u_deskew1] yMin] > [[dict get $boxes u_cwbuf0] yMax]
+    && [[dict get $boxes u_cwbuf0] yMin] > [[dict get $boxes u_cwbuf1] yMax]}]
+  result $order "column order north to south: u_deskew0, u_deskew1, u_cwbuf0, u_cwbuf1"
+}
+
+# keep-outs
+# No row and no standard cell may come within 10 um of an SRAM.
+set halo [ord::microns_to_dbu 10.0]
+proc touches {box keepout} {
+  lassign $keepout x0 y0 x1 y1
+  return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
+}
+set intruders 0
+foreach inst [dict values $sram] {
+  set box [$inst getBBox]
+  set keepout [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  foreach row [$block getRows] {
+    if {[touches [$row getBBox] $keepout]} {
+      incr intruders
+    }
+  }
+  foreach cell [$block getInsts] {
+    if {![[$cell getMaster] isBlock] && [touches [$cell getBBox] $keepout]} {
+      incr intruders
+    }
+  }
+}
+result [expr {$intruders == 0}] "10 um keep-out around every SRAM ($intruders rows or cells inside)"
+
+# pins
+proc side_of {box} {
+  global die
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  return inside
+}
+
+set sides {
+  rx* west
+  dec_* east
+  reg_* north acm_* north core_clk north cfg_clk north core_rst_n north cfg_rst_n north
+  scan_* south
+}
+set layers {west Metal3 east Metal3 north Metal2 south Metal2}
+set misplaced {}
+set west_of_column {core_clk core_rst_n cfg_rst_n acm_*}
+set east_of_column {cfg_clk reg_*}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set want ""
+  foreach {pattern side} $sides {
+    if {[string match $pattern $name]} {
+      set want $side
+      break
+    }
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set side [side_of $box]
+      set layer [[$box getTechLayer] getName]
+      if {$side ne $want || $layer ne [dict get $layers $want]} {
+        lappend misplaced "$name ($side, $layer)"
+      }
+      if {[dict size $sram] == 4} {
+        foreach pattern $west_of_column {
+          if {[string match $pattern $name] && [$box xMax] > [$column xMin]} {
+            lappend misplaced "$name (not west of the column)"
+          }
+        }
+        foreach pattern $east_of_column {
+          if {[string match $pattern $name] && [$box xMin] < [$column xMax]} {
+            lappend misplaced "$name (not east of the column)"
+          }
+        }
+      }
+    }
+  }
+}
+result [expr {[llength $misplaced] == 0}] "signal pins on their edges and layers [lrange $misplaced 0 9]"
+
+# supplies on TopMetal1, nothing on TopMetal2
+set supply_layers {}
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    lappend supply_layers "$name missing"
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend supply_layers [[$box getTechLayer] getName]
+    }
+  }
+}
+set supply_layers [lsort -unique $supply_layers]
+result [expr {$supply_layers eq "TopMetal1"}] "supply pins on TopMetal1 ($supply_layers)"
+set top2 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+        incr top2
+      }
+    }
+  }
+}
+result [expr {$top2 == 0}] "TopMetal2 left unused ($top2 shapes)"
+
+# signal layers
+set top_level [[$tech findLayer Metal5] getRoutingLevel]
+set max_layer [$block getMaxRoutingLayer]
+result [expr {$max_layer > 0 && $max_layer <= $top_level}] "routing layers end at Metal5 (level $max_layer)"
+set high 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layers {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    lappend layers [[$decoder getLayer] getRoutingLevel]
+  }
+  if {[tcl::mathfunc::max 0 {*}$layers] > $top_level} {
+    incr high
+  }
+}
+result [expr {$high == 0}] "no signal wire above Metal5 ($high nets)"
+
+# scan chains
+# Each chain is traced from its scan_in port over buffers, flops (SCD to Q) and lockup
+# latches (D to Q) to its scan_out port.
+set scan_masters [dict values $scan_twins]
+set domain [dict create]
+foreach clock {core_clk cfg_clk} {
+  set nets [list [[$block findBTerm $clock] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {$master in $scan_masters || $master eq $lockup_cell} {
+        dict set domain [$inst getName] $clock
+      } elseif {[regexp {^sg13g2_(buf|inv|slgcp)_} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+}
+
+proc scan_loads {net} {
+  global scan_masters lockup_cell
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {($master in $scan_masters && $pin eq "SCD") || ($master eq $lockup_cell && $pin eq "D")} {
+        lappend found [list pin $iterm]
+      } elseif {[regexp {^sg13g2_(buf_|dlygate)} $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set lengths {}
+set on_chain [dict create]
+set chain_faults {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend chain_faults "scan_in\[$chain\] unconnected"
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set first ""
+  set last ""
+  set pending_lockup 0
+  while 1 {
+    set next [scan_loads $net]
+    if {[llength $next] != 1} {
+      lappend chain_faults "chain $chain forks or stops after $length flops ([llength $next] successors)"
+      break
+    }
+    lassign [lindex $next 0] kind item
+    if {$kind eq "port"} {
+      if {[$item getName] ne "scan_out\[$chain\]"} {
+        lappend chain_faults "chain $chain ends on [$item getName]"
+      }
+      break
+    }
+    set inst [$item getInst]
+    if {[[$inst getMaster] getName] eq $lockup_cell} {
+      set pending_lockup 1
+      set net [[$inst findITerm Q] getNet]
+      continue
+    }
+    set name [$inst getName]
+    if {[dict exists $on_chain $name]} {
+      lappend chain_faults "$name on chains [dict get $on_chain $name] and $chain"
+      break
+    }
+    dict set on_chain $name $chain
+    if {$last ne "" && [dict get $domain $last] ne [dict get $domain $name] && !$pending_lockup} {
+      lappend chain_faults "chain $chain changes domain at $name without a lockup latch"
+    }
+    set pending_lockup 0
+    if {$first eq ""} {
+      set first $name
+    }
+    set last $name
+    incr length
+    set net [[$inst findITerm Q] getNet]
+  }
+  if {$first ne "" && ([dict get $domain $first] ne "core_clk" || [dict get $domain $last] ne "core_clk")} {
+    lappend chain_faults "chain $chain does not start and end in the core domain"
+  }
+  if {[string match *meta_reg $last]} {
+    lappend chain_faults "chain $chain ends on the synchronizer stage $last"
+  }
+  lappend lengths $length
+}
+set flops [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] in $scan_masters} { $inst getName } else { continue } }]
+set off_chain [llength [lmap name $flops { if {![dict exists $on_chain $name]} { set name } else { continue } }]]
+set plain [llength [lmap inst [$block getInsts] { if {[dict exists $scan_twins [[$inst getMaster] getName]]} { set inst } else { continue } }]]
+puts "floorplan check: chain lengths $lengths"
+result [expr {[llength $chain_faults] == 0}] "chains traced from scan_in to scan_out [lrange $chain_faults 0 9]"
+result [expr {[llength $lengths] == 8 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] "eight chains balanced within one flop"
+result [expr {$off_chain == 0 && $plain == 0}] "every flop is a scan flop on a chain ($off_chain off chain, $plain without scan)"
+
+puts "floorplan check: $failures failures"
+if {$failures} {
+  exit 1
+}
