@@ -25,7 +25,7 @@ Parameters
      - value
      - meaning
    * - ``LAGS``
-     - 24
+     - 16
      - correlator window is +/- LAGS/2 symbols, LAGS + 1 correlators
    * - absence limit
      - 16 (register)
@@ -38,7 +38,7 @@ Parameters
      - per codeword buffer
 
 LAGS is even and may lie between 16 and 32. The value above was chosen from the
-cell count of the first synthesis (see Sizing).
+cell count of the first synthesis and the first routed design (see Sizing).
 
 Words and frames
 ----------------
@@ -474,6 +474,82 @@ can, and a lockup latch (sg13g2_dllrq_1) stands where it passes from one domain
 to the other. No chain ends on the first stage of a synchronizer. In
 ``scan_mode`` the internal resets come straight from the reset ports and the
 SRAMs are disabled (A_MEN low).
+
+Sizing
+------
+
+The first synthesis at LAGS 24 gave 34,724 cells, of which 25,888 are logic
+cells without buffers and tie cells, and the first routed design held 36,169
+placed cells: the clock tree, 1,679 hold delay cells, timing repair and 2,007
+tie cells (every flop of the kit has a reset pin, and flops without a reset tie
+it high) come on top of the logic. Without ABC's buffers, which the flow removes
+before placement, each correlator lag costs about 300 cells. Reaching 32,000
+placed cells would take LAGS 12, below the accepted range, so LAGS is 16, the
+nearest accepted value. The window is then +/- 8 symbols.
+
+Floorplan and clocking
+----------------------
+
+The four SRAMs take 486,566 um2. They stand in one column slightly east of the
+centre of the core, from north to south ``u_deskew0`` (R0, flush with the north
+edge), ``u_deskew1`` (MX), ``u_cwbuf0`` (R0, back to back with ``u_deskew1``)
+and ``u_cwbuf1`` (MX, flush with the south edge), so that the pins of each pair
+face a channel between them. Channel A between the deskew buffers holds the
+capture registers and lanes, channel B between the codeword buffers holds their
+drivers and the ping-pong select. West of the column lie the input registers,
+the write side and the correlator bank, east of it the packer, the codeword
+reader and the register file.
+
+The core is sized from the standard-cell area of the scan netlist A_scan at the
+floorplan, times a growth of 1.24 measured from the scan netlist to the first
+routed design (476,289 to 592,478 um2), so that the routed utilization is 56%:
+
+    core area = (1.24 A_scan + 486,566) / 0.56,  width = 1.5 height
+
+The column's x position and the two channel heights are derived from the core
+height and the macro heights in the floorplan script. The carrier ports are on
+the west edge, the decoder port on the east edge, the register port, clocks,
+resets and side-band on the north edge and the scan ports on the south edge.
+
+``core_clk`` has one tree from its north pin. The SRAM clock pins are taken off
+before the tree is built and then tapped from a net of the register tree that
+arrives about 0.4 ns before the registers' mean arrival, which gives the SRAM
+read path that margin and the SRAM input hold (0.85 to 1.06 ns at the slow
+corner) that much less to make up with delay cells. Clock gates (sg13g2_slgcp_1)
+sit in the tree, and every clock driver has a fanout of at most 8.
+
+The supply grid has Metal1 follow-pin rails and vertical TopMetal1 straps, which
+are the block's VDD and VSS pins, with horizontal Metal5 straps over each SRAM
+crossing its Metal4 supply pins. Metal5 straps over the standard-cell rows could
+not be joined to the rails next to the Metal5 to TopMetal1 vias by the grid
+generator, so the rails join TopMetal1 directly.
+
+Timing budgets
+--------------
+
+Timing is signed off at the slow corner (slow_1p08V_125C) with 5% OCV on cells
+and nets, and hold also at the fast corner (fast_1p32V_m40C). Port delays count
+from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path, slow corner
+     - budget
+   * - register to register, core_clk
+     - 8.333 - 0.25 = 8.08 ns before derating
+   * - carrier port to input register
+     - 8.333 - 3.75 - 0.25 = 4.33 ns
+   * - ``dec_ready`` to its first register, output register to ``dec_*``
+     - 8.333 - 3.3 - 0.25 = 4.78 ns
+   * - ``acm_*`` to its register
+     - 8.333 - 4.5 - 0.25 = 3.58 ns
+   * - register port, in and out
+     - 25 - 10 - 0.75 = 14.25 ns
+   * - deskew SRAM read (6.42 to 6.59 ns) to the capture flop
+     - about 1.5 ns with the SRAM clock tapped 0.4 ns early
+   * - crossings between core_clk and cfg_clk
+     - bounded at one core period (8.333 ns), no hold check
 
 Known limitations
 -----------------

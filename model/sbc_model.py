@@ -11,7 +11,7 @@ would depend on them the model raises ModelError.
 import math
 from dataclasses import dataclass, field
 
-LAGS = 20
+LAGS = 16
 HALF = LAGS // 2
 PILOTS = 64
 EPOCH = PILOTS + LAGS

@@ -1,5 +1,5 @@
 module sbc #(
-  parameter int LAGS = 20
+  parameter int LAGS = 16
 ) (
   input  logic        core_clk,
   input  logic        cfg_clk,
