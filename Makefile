@@ -11,7 +11,7 @@ OPENROAD := env DESIGN_DIR=$(B) openroad -no_splash -exit
 PYTHON_EXE ?= python3
 KLAYOUT := env DESIGN_DIR=$(B) $(PYTHON_EXE)
 
-.PHONY: all synth floorplan place cts route final gds views place-image ci-flow check-flow check-floorplan check-floorplan-fault clean FORCE
+.PHONY: all synth floorplan place cts route eco final gds views place-image layout-image ci-flow check-flow check-floorplan check-floorplan-fault clean FORCE
 .PHONY: ci ci-model ci-function ci-early cases signoff signoff-run
 .DELETE_ON_ERROR:
 
@@ -22,6 +22,7 @@ floorplan: $(B)/2_3_pdn.odb
 place: $(B)/3_place.odb
 cts: $(B)/4_cts.odb
 route: $(B)/5_3_route.odb
+eco: $(B)/5_4_eco.odb
 final: $(B)/final.odb
 gds: $(B)/final.gds
 views: $(B)/views.done
@@ -57,7 +58,11 @@ $(eval $(call openroad_stage,cts,cts,$(B)/3_place.odb,,4_cts.odb))
 $(eval $(call openroad_stage,route_global,route_global,$(B)/4_cts.odb,,5_1_global_route.odb))
 $(eval $(call openroad_stage,fill,fill,$(B)/5_1_global_route.odb,,5_2_fill.odb))
 $(eval $(call openroad_stage,route_detail,route_detail,$(B)/5_2_fill.odb,,5_3_route.odb))
-$(eval $(call openroad_stage,final,final,$(B)/5_3_route.odb,,final.odb))
+$(eval $(call stage,eco,$(B)/5_3_route.odb flow/eco_extract.tcl flow/eco.tcl $(COMMON) $(SDC)))
+$(B)/5_4_eco.odb: $(B)/stamps/eco.sha1
+	$(OPENROAD) flow/eco_extract.tcl > $(B)/logs/eco_extract.log 2>&1 || (tail -20 $(B)/logs/eco_extract.log; exit 1)
+	$(OPENROAD) flow/eco.tcl > $(B)/logs/eco.log 2>&1 || (tail -20 $(B)/logs/eco.log; exit 1)
+$(eval $(call openroad_stage,final,final,$(B)/5_4_eco.odb,,final.odb))
 $(eval $(call stage,views,$(B)/final.odb $(B)/final.spef flow/views.tcl $(COMMON) $(SDC)))
 $(B)/final.def $(B)/final.spef: $(B)/final.odb ;
 $(B)/views.done: $(B)/stamps/views.sha1
@@ -75,6 +80,12 @@ place-image: $(B)/3_place.odb
 	mkdir -p runs/place
 	env QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(B)/3_place.odb IMAGE_PNG=runs/place/sbc_placed.png \
 	  $(OPENROAD) flow/image.tcl > $(B)/logs/place_image.log 2>&1 || (tail -20 $(B)/logs/place_image.log; exit 1)
+
+# layout picture of the routed design, for the README
+layout-image: $(B)/final.odb
+	mkdir -p runs/latest
+	env QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=4 IMAGE_ODB=$(B)/final.odb IMAGE_PNG=runs/latest/sbc_routed.png \
+	  $(OPENROAD) flow/image.tcl > $(B)/logs/layout_image.log 2>&1 || (tail -20 $(B)/logs/layout_image.log; exit 1)
 
 # continuous integration: the flow through placement and its checks
 ci-flow: check-flow check-floorplan check-floorplan-fault

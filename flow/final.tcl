@@ -1,6 +1,6 @@
 source flow/common.tcl
 set_thread_count 8
-load_stage $design_dir/5_3_route.odb
+load_stage $design_dir/5_4_eco.odb
 set_layers
 
 # The database and DEF are written ahead of extraction, which drops the router's patches.

@@ -8,4 +8,5 @@ gui::set_display_controls "Layers/TopMetal1" visible false
 gui::set_display_controls "Layers/TopMetal2" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution 2.5 $::env(IMAGE_PNG)
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 2.5}]
+save_image -resolution $resolution $::env(IMAGE_PNG)

@@ -1,0 +1,60 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is the flow's
+own report at the stage reached, or the sign-off figure where a sign-off run
+followed. Hold is the worst of both corners. Area is the placed standard-cell
+area without fill. The records beside this file give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 10 10 10 8 8 14
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - first placement (``place/``)
+     - c6eb52b
+     - placed
+     - +0.030
+     - 0
+     - -0.576 (before the tree)
+     - 
+     - 
+     - 476,289 at floorplan
+   * - first full pass, LAGS 24 (``first-pass/``)
+     - c6eb52b
+     - GDS, sign-off
+     - +0.000
+     - 0
+     - -0.050
+     - 0
+     - 0
+     - 592,478
+   * - clock slew trial (``first-pass/``)
+     - a463396
+     - clock tree
+     - -0.018
+     - -0.038
+     - +0.047
+     - 
+     - 
+     - 
+   * - second full pass, LAGS 16 (``second-pass/``)
+     - ad22dba
+     - see its record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
+The power-gating record (``power-gating/``) measured three clock-tree
+databases of the RTL as it was gated step by step.
