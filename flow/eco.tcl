@@ -19,6 +19,51 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
+
+# SRAM pins near their own limits
+# repair_design leaves the SRAM pins alone. An input whose slew is over 0.5 ns
+# (the macro allows 0.595 ns at the slow corner, and sign-off's capacitance is 1.12
+# times this extraction) and an output whose load lies over 150 um away get a buffer
+# beside the pin.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {[$iterm isInputSignal]} {
+      if {[get_property $pin slew_max] <= 0.5} {
+        continue
+      }
+      set loads [list $pin]
+    } else {
+      set far 0
+      set loads {}
+      foreach other [$net getITerms] {
+        if {$other eq $iterm} {
+          continue
+        }
+        lassign [$other getAvgXY] found x y
+        set far [expr {max($far, [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]])}]
+        lappend loads [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
+      }
+      if {$far <= 150} {
+        continue
+      }
+    }
+    incr sram_buffers
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -load_pins $loads \
+      -location [list [um $pin_x] [um $pin_y]] \
+      -buffer_name eco_sram_buffer_$sram_buffers -net_name eco_sram_net_$sram_buffers
+  }
+}
+puts "eco: $sram_buffers buffers at SRAM pins"
 repair_timing -setup -setup_margin 0.08 -skip_buffering -skip_gate_cloning -max_utilization 80
 repair_timing -hold -hold_margin 0.04 -max_utilization 80
 detailed_placement
@@ -46,6 +91,13 @@ puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# antennas of the rerouted nets
+if {[check_antennas]} {
+  repair_antennas
+  detailed_placement
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_antennas -report_file $report_dir/eco_antennas.rpt
 check_placement -verbose

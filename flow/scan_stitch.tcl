@@ -149,6 +149,39 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 if {[llength $sequence]} {
   error "scan: [llength $sequence] units left over after the cut"
 }
+# chain ends with a reset
+# A flop without a reset holds an unknown value after reset until it is first
+# loaded, and at the end of a chain that value would reach scan_out in functional
+# mode. The last core flop of each chain that has a reset, and is no synchronizer
+# stage, is moved to the end.
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  return [expr {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
+set ordered {}
+foreach members $chains {
+  if {![has_reset [lindex $members end]]} {
+    for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+      set inst [lindex $members $index]
+      if {[has_reset $inst] && [dict get $domain [$inst getName]] eq "core_clk"
+          && [$inst getName] ni $second_stages && ![dict exists $followers [$inst getName]]} {
+        break
+      }
+    }
+    if {$index < 0} {
+      error "scan: no flop with a reset to end a chain on"
+    }
+    set members [concat [lreplace $members $index $index] [list $inst]]
+  }
+  lappend ordered $members
+}
+set chains $ordered
+
 foreach members $chains {
   foreach end [list [lindex $members 0] [lindex $members end]] {
     if {[dict get $domain [$end getName]] ne "core_clk"} {
