@@ -15,6 +15,9 @@ The block is one flat IHP SG13G2 hard macro (level ``sbc``, top module
 given in the interface document. This document gives the rules inside the
 block that decide what is seen there.
 
+The RTL was frozen at commit ``ad22dba``. A later change to it needs a reason
+from a report, a review or a failing test.
+
 Parameters
 ----------
 
