@@ -13,12 +13,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Slew and capacitance at the SRAM pins, then setup by sizing alone and hold by
-# delay cells. Sign-off extracts the slow corner with 1.12 times the nominal
-# capacitance and the fast corner with 0.88 times, so the margins cover that.
+# Slew and capacitance, then setup by sizing alone and hold by delay cells.
+# Sign-off extracts the slow corner with 1.12 times the nominal capacitance and
+# the fast corner with 0.88 times, and an antenna diode added after this repair
+# loads its net further, so the capacitance margin is 30%.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin 20 -cap_margin 30
 
 # SRAM pins near their own limits
 # repair_design leaves the SRAM pins alone. An input whose slew is over 0.5 ns
