@@ -8,7 +8,8 @@ and time it. Ports and registers are specified in the interface document.
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/sbc/views/``.
+``make`` writes the layout to ``build/sbc/final.gds`` and the hand-off views
+under ``build/sbc/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -16,23 +17,24 @@ Views
    * - view
      - file
    * - layout
-     - ``sbc.gds``
+     - ``final.gds`` (in ``build/sbc/``)
    * - abstract
      - ``sbc.lef``
-   * - netlist (with scan, for the chip's netlist and equivalence)
+   * - netlist with scan
      - ``sbc.v``
-   * - parasitics, slow and fast extraction
-     - ``sbc_slow.spef``, ``sbc_fast.spef``
+   * - parasitics, nominal extraction
+     - ``sbc.spef``
    * - timing models
-     - ``sbc_slow_1p08V_125C.lib``, ``sbc_fast_1p32V_m40C.lib``
+     - ``sbc_slow.lib``, ``sbc_typ.lib``, ``sbc_fast.lib``
    * - constraints by mode
      - ``func.sdc``, ``shift.sdc``
 
 Each timing model is written in an OpenROAD session of its own with only that
 corner loaded, because with several corners loaded the fast view takes the
 slow corner's clock-to-output and hides hold misses at the chip level. The
-models are written from constraints without a port driving cell, so that the
-chip's own drivers are not counted twice.
+models are written from the functional constraints, which include the port
+driving cell (sg13g2_buf_4), so the chip's own drivers are counted twice in
+them. The models were not compared with flat timing of the chip.
 
 The fast-corner figures of paths that start or end at an SRAM pin rest on the
 kit's fast SRAM view, which is characterized at -55 C, not at the -40 C of the

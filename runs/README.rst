@@ -48,13 +48,32 @@ area without fill. The records beside this file give the cause and the fix.
      - 
    * - second full pass, LAGS 16 (``second-pass/``)
      - ad22dba
-     - see its record
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - GDS, sign-off
+     - +0.205
+     - 0
+     - -0.044
+     - 0
+     - 0
+     - 546,011
+   * - third full pass, with ECO (``third-pass/``)
+     - 2dfd48b
+     - GDS, sign-off
+     - +0.203
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 546,107
+   * - fourth full pass (``fourth-pass/``)
+     - 6d8ac35
+     - GDS, sign-off
+     - +0.079
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 546,782
 
-The power-gating record (``power-gating/``) measured three clock-tree
+Sign-off's own figures of the last recorded run are in ``signoff.csv``, which
+``signoff run --record`` writes. The power-gating record (``power-gating/``) measured three clock-tree
 databases of the RTL as it was gated step by step.
