@@ -24,6 +24,12 @@ set_load 0.010 [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_max_fanout 8 [current_design]
 
+# clock paths
+# Sign-off allows 150 ps at register clock pins at the typical corner, and the tree's
+# buffers switch 1.54 times slower at the slow corner, so every clock-path pin is held
+# to 0.23 ns at every corner.
+set_max_transition -clock_path 0.23 [all_clocks]
+
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -438,12 +438,16 @@ load condition of its registers, formed from registers and, where a word is
 taken or a read is forced, from the carrier valids, because a word must be taken
 in the cycle it arrives.
 A gated register holds what it would hold under a free-running clock, with
-three exceptions that never reach a port. The profile that travels with each
+five exceptions that never reach a port. The profile that travels with each
 pipeline flag and the missing flags of a read slot are loaded only with their
 flags. The product and sum registers of a lane are loaded only for data symbols.
 Each lag adds the Q product of an epoch step at the first edge of the next step,
 and only the last step has the third edge that adds it and clears the products
-for the search. Every gate's test enable is ``scan_en``.
+for the search. The correlator samples its step and frame-start flags only at
+steps that shift its delay lines. Its broadcast and lag select keep the Q value
+of an epoch step until the next step and return to zero only after the last one,
+so the lag multipliers switch twice per step at any symbol rate. Every gate's
+test enable is ``scan_en``.
 
 .. list-table::
    :header-rows: 1
@@ -468,9 +472,10 @@ for the search. Every gate's test enable is ``scan_en``.
        rounding edge, of the data symbols of a frame, for the lanes of the
        framing profile
    * - pilot correlator
-     - input samples around each step and pilot; delay lines from a pilot sample
-       until LAGS + 1 steps later and in the epoch; lags at the epoch steps and in
-       the search
+     - step flags at the steps that shift the delay lines, pilot samples around
+       each pilot; delay lines from a pilot sample until LAGS + 1 steps later and
+       in the epoch; broadcast and select at each epoch step and after the last;
+       lags at the epoch steps and in the search
    * - noise estimators, weight unit
      - in the epoch and while the weights are computed, each of the weight unit's
        registers only in the states that load it
@@ -489,7 +494,9 @@ every cycle. With no carrier, these, the integrated clock gates and the ungated
 top of the clock tree are all that toggle.
 
 Data driven on a carrier port between words is masked with the port's valid, so
-it toggles nothing behind the port. A deskew buffer's address moves only for a
+it toggles nothing behind the port. Ahead of the mask each data bit passes only
+its input buffer (sg13g2_buf_1), and hold delay on these paths is placed behind
+the mask. A deskew buffer's address moves only for a
 write or when the read pointer moves. A lane outside the framing profile keeps
 its multiplier select still, so its inputs do not toggle. Outside a frame every
 lane gets zero inputs, since no symbol is combined there.
@@ -633,6 +640,16 @@ skew, on a clock gate or register at another depth than the others, and on a
 buffer ahead of the gates whose only load is another buffer within 20 um. In
 ``shift`` the scan enable opens every gate and clone, so the shift clock reaches
 every register through the same cells.
+
+Every pin of both clock trees (buffer and gate pins, register, latch and SRAM
+clock pins) is held to a slew of 0.23 ns in both modes and at every corner
+(``set_max_transition -clock_path``). Sign-off allows 150 ps at register clock
+pins at the typical corner, and the tree's buffers switch 1.54 times slower at
+the slow corner (sg13g2_buf_8 output transition at 0.31 pF in the kit's Liberty,
+0.258 against 0.168 ns), which gives 0.23 ns there. The limit binds at the slow
+corner, where the tree is built to meet it. The project's clock report reads the
+slew at every clock-tree pin of the final layout for each mode and corner, and
+fails where one is over the limit or where the constraints set none.
 
 The supply grid has Metal1 follow-pin rails and vertical TopMetal1 straps, which
 are the block's VDD and VSS pins, with horizontal Metal5 straps over each SRAM

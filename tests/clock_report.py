@@ -12,9 +12,10 @@ CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 
 def measure(corner, mode, sdc, args, build):
+    sdc = list(sdc) + list(args.extra_sdc)
     env = dict(os.environ, CLOCK_CORNER=corner, CLOCK_ODB=str(Path(args.odb).resolve()),
                CLOCK_SPEF=str(Path(args.spef_dir).resolve() / f"{corner}.spef"),
-               CLOCK_SDC=" ".join(str(ROOT / path) for path in sdc),
+               CLOCK_SDC=" ".join(str((ROOT / path).resolve()) for path in sdc),
                CLOCK_MACROS=" ".join(json.loads((ROOT / "design.json").read_text())["macros"]))
     log = build / f"{mode}_{corner}.log"
     with open(log, "w") as out:
@@ -61,6 +62,7 @@ def main():
     parser.add_argument("--max-insertion", type=float, help="ns, latest register")
     parser.add_argument("--tap-early", type=float, nargs=2, default=[0.3, 0.5], metavar=("LEAST", "MOST"),
                         help="ns that each SRAM clock pin leads the mean register arrival")
+    parser.add_argument("--extra-sdc", nargs="*", default=[], help="read after each mode's SDC files")
     parser.add_argument("--tap-corner", default="slow_1p08V_125C")
     parser.add_argument("--tap-mode", default="func")
     args = parser.parse_args()
@@ -107,8 +109,10 @@ def main():
 
     for (mode, corner), (_, slews, limits, *_) in results.items():
         if not limits:
-            print(f"\n{mode} {corner}: the SDC sets no clock-path slew limit")
+            failures.append(f"{mode} {corner}: the SDC sets no clock-path slew limit")
             continue
+        for name in sorted(set(next(iter(results.values()))[0]) - set(limits)):
+            failures.append(f"{mode} {corner}: the SDC sets no clock-path slew limit on {name}")
         over = [(pin, slew, limit) for pin, slew, limit in slews if slew > limit]
         worst = max(slews, key=lambda item: item[1] - item[2])
         print(f"\n{mode} {corner}: {len(slews)} clock-tree pins, limits {limits}, worst {worst[0]} {worst[1]:.3f} ns")
