@@ -382,3 +382,185 @@ def gate_text(loads, gate_of, branch, domain, power, activity):
     for clock in CLOCKS:
         lines.append(f"{clock} edges: " + ", ".join(f"{load} {activity[load][0][clock]}" for load in loads))
     return "\n".join(lines) + "\n"
+
+
+DELAY_CLASSES = ("carrier ports", "other ports", "SRAM inputs", "scan links", "register to register")
+SCAN_PORTS = ("scan_in", "scan_out", "scan_en", "scan_mode")
+
+
+def is_delay_cell(cell_type):
+    return cell_type.startswith("sg13g2_dlygate")
+
+
+def is_chain_cell(cell_type):
+    return bool(re.match(r"sg13g2_(buf_|dlygate)", cell_type))
+
+
+def port_bits(netlist):
+    bits = {}
+    for name, info in netlist.ports.items():
+        for index, bit in enumerate(info["bits"]):
+            if not isinstance(bit, str):
+                bits[bit] = name if len(info["bits"]) == 1 else f"{name}[{index + info.get('offset', 0)}]"
+    return bits
+
+
+def port_kind(name):
+    if re.match(r"rx[01]_", name):
+        return "carrier port"
+    if name.split("[")[0] in SCAN_PORTS:
+        return "scan port"
+    return "port"
+
+
+# what a cell's inputs come from and what its output reaches, through logic,
+# stopping at ports, flops, latches, clock gates and SRAMs
+def cone_kinds(netlist, ports):
+    sources = {}
+    ends = {}
+
+    def source_of(bit):
+        if bit in ports and netlist.ports[ports[bit].split("[")[0]]["direction"] == "input":
+            return {port_kind(ports[bit])}, None
+        if bit not in netlist.driver:
+            return {"nowhere"}, None
+        cell, pin = netlist.driver[bit]
+        if kind(netlist.types[cell]) != "logic":
+            return {"register"}, None
+        if not netlist.inputs[cell]:
+            return {"constant"}, None
+        return None, cell
+
+    def end_of(cell, pin):
+        cell_kind = kind(netlist.types[cell])
+        if cell_kind == "macro":
+            return {"SRAM"}
+        if cell_kind in ("flop", "gate"):
+            return {"scan pin" if pin in ("SCD", "SCE") else "register"}
+        return None
+
+    def fill(start, memo, step):
+        stack = [start]
+        while stack:
+            cell = stack[-1]
+            found, pending = step(cell, memo)
+            if pending:
+                memo.setdefault(cell, None)
+                stack += pending
+                continue
+            memo[cell] = frozenset(found)
+            stack.pop()
+        return memo[start]
+
+    def step_back(cell, memo):
+        found = set()
+        pending = []
+        for pin, bit in netlist.inputs[cell]:
+            direct, driver = source_of(bit)
+            if direct:
+                found |= direct
+            elif memo.get(driver) is not None:
+                found |= memo[driver]
+            elif driver not in memo:
+                pending.append(driver)
+        return found, pending
+
+    def step_forward(cell, memo):
+        found = set()
+        pending = []
+        for _, bit in netlist.outputs[cell]:
+            reached = bit in ports
+            if reached:
+                found.add("scan port" if port_kind(ports[bit]) == "scan port" else "port")
+            for load, pin in netlist.loads[bit]:
+                if netlist.types[load] == "sg13g2_antennanp":
+                    continue
+                reached = True
+                direct = end_of(load, pin)
+                if direct:
+                    found |= direct
+                elif memo.get(load) is not None:
+                    found |= memo[load]
+                elif load not in memo:
+                    pending.append(load)
+            if not reached:
+                found.add("nowhere")
+        return found, pending
+
+    def cones(cell):
+        return fill(cell, sources, step_back), fill(cell, ends, step_forward)
+
+    return cones
+
+
+# The classes are tried in the order of DELAY_CLASSES. A port in the fan-in decides
+# first, because the cell then toggles with the port whatever the load. A scan pin
+# in the fan-out outranks only register to register, since a scan link often shares
+# the first net after its flop with functional paths.
+def delay_classes(netlist):
+    ports = port_bits(netlist)
+    cones = cone_kinds(netlist, ports)
+    classes = {}
+    for cell in sorted(cell for cell, cell_type in netlist.types.items() if is_delay_cell(cell_type)):
+        sources, ends = cones(cell)
+        if not sources or not ends or "nowhere" in sources | ends:
+            side = "fan-in" if not sources or "nowhere" in sources else "fan-out"
+            raise GroupsFailed(f"delay cell {cell}: a path through its {side} ends nowhere")
+        if "carrier port" in sources:
+            classes[cell] = "carrier ports"
+        elif "port" in sources:
+            classes[cell] = "other ports"
+        elif "SRAM" in ends:
+            classes[cell] = "SRAM inputs"
+        elif "scan pin" in ends or "scan port" in sources | ends:
+            classes[cell] = "scan links"
+        else:
+            classes[cell] = "register to register"
+    return classes
+
+
+# the port bit ahead of a chain of buffers and delay cells, or None behind logic
+def chain_port(netlist, ports, cell):
+    bit = netlist.inputs[cell][0][1]
+    while bit not in ports:
+        if bit not in netlist.driver:
+            return None
+        driver, _ = netlist.driver[bit]
+        if not is_chain_cell(netlist.types[driver]):
+            return None
+        bit = netlist.inputs[driver][0][1]
+    return ports[bit]
+
+
+def read_types(path):
+    return {fields[0].replace("\\", ""): fields[1]
+            for fields in (line.split() for line in Path(path).read_text().splitlines()) if len(fields) == 6}
+
+
+def delay_text(loads, netlist, classes, power, types):
+    counts = defaultdict(int)
+    sums = {load: defaultdict(float) for load in loads}
+    for cell, name in classes.items():
+        counts[name] += 1
+        for load in loads:
+            sums[load][name] += power[load][cell]
+    for load in loads:
+        listed = [cell for cell, cell_type in types[load].items() if is_delay_cell(cell_type)]
+        whole = sum(power[load][cell] for cell in listed)
+        total = sum(sums[load].values())
+        if set(listed) != set(classes) or abs(total - whole) > 1e-6 * whole:
+            raise GroupsFailed(f"{load} run: {len(classes)} delay cells classed, {total * 1e3:.3f} mW, against "
+                               f"{len(listed)} delay cells, {whole * 1e3:.3f} mW in the power figures")
+
+    width = max(len(name) for name in DELAY_CLASSES) + 2
+    lines = ["hold delay cells by path (mW)", f"{'class':{width}}{'cells':>6}" + "".join(f"{load:>10}" for load in loads)]
+    for name in DELAY_CLASSES + ("all delay cells",):
+        count = len(classes) if name == "all delay cells" else counts[name]
+        values = [sum(sums[load].values()) if name == "all delay cells" else sums[load][name] for load in loads]
+        lines.append(f"{name:{width}}{count:6d}" + "".join(f"{value * 1e3:10.3f}" for value in values))
+    ports = port_bits(netlist)
+    carrier = [cell for cell, name in classes.items() if name == "carrier ports"]
+    ahead = sum(1 for cell in carrier if chain_port(netlist, ports, cell))
+    lines.append(f"carrier ports: {ahead} cells reached from the port through buffers and delay cells only, "
+                 f"{len(carrier) - ahead} behind logic")
+    return "\n".join(lines) + "\n"

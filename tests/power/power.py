@@ -218,6 +218,8 @@ def report_groups(args, build, runs, power, netlist, period):
             if abs(cells - power[load]) > 0.002 * power[load]:
                 raise CheckFailed(f"test={runs[load]}: groups add up to {cells * 1e3:.3f} mW, "
                                   f"not {power[load] * 1e3:.3f} mW")
+        types = {load: groups.read_types(build / f"{runs[load]}.instances") for load in loads}
+        delays = groups.delay_text(loads, graph, groups.delay_classes(graph), instances, types)
 
         binary = build_bench(netlist, build, args.bench, "vcd")
         activity = {}
@@ -229,7 +231,8 @@ def report_groups(args, build, runs, power, netlist, period):
     except groups.GroupsFailed as error:
         raise CheckFailed(str(error))
 
-    text = groups.group_text(loads, table) + "\n" + groups.gate_text(loads, gate_of, branch, domain, instances, activity)
+    text = groups.group_text(loads, table) + "\n" + delays + "\n"
+    text += groups.gate_text(loads, gate_of, branch, domain, instances, activity)
     (build / "groups.txt").write_text(text)
     print(text, end="")
 
