@@ -91,9 +91,9 @@ place-image: $(B)/3_place.odb
 # clock tree of the final layout, drawn as lines from each driver to its loads
 clock-image: $(B)/final.odb
 	mkdir -p runs/latest
-	env IMAGE_ODB=$(B)/final.odb IMAGE_SVG=$(B)/reports/clock_tree.svg $(OPENROAD) flow/clock_image.tcl \
+	env IMAGE_ODB=$(B)/final.odb IMAGE_MVG=$(B)/reports/clock_tree.mvg $(OPENROAD) flow/clock_image.tcl \
 	  > $(B)/logs/clock_image.log 2>&1 || (tail -20 $(B)/logs/clock_image.log; exit 1)
-	convert $(B)/reports/clock_tree.svg runs/latest/sbc_clock_tree.png
+	convert MVG:$(B)/reports/clock_tree.mvg runs/latest/sbc_clock_tree.png
 
 layout-image: $(B)/final.odb
 	mkdir -p runs/latest
