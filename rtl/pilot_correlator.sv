@@ -32,6 +32,7 @@ module pilot_correlator #(
   localparam int LAST_STEP = 63 + LAGS;
   localparam int LINE_WIDTH = $clog2(LAGS + 2);
 
+  logic               shift_step;
   logic               front_enable;
   logic               front_clk;
   logic               value_enable;
@@ -112,10 +113,12 @@ module pilot_correlator #(
   endfunction
 
   // input samples
-  // Without a step or an abort these registers and the epoch flags below settle
-  // to values that hold, so their clock stops two cycles after the last step.
-  assign front_enable = step | abort | sample_step | sample_abort | estimate_step | estimate_clear | second_phase
-                      | copy_enable;
+  // Only a step that shifts the delay lines is sampled, so data symbols outside the
+  // epoch leave this clock stopped. Without such a step or an abort these registers
+  // and the epoch flags below settle to values that hold.
+  assign shift_step = step & (frame_start | pilot0_valid | pilot1_valid | epoch_active | (line_remaining != '0));
+  assign front_enable = shift_step | abort | sample_step | sample_abort | estimate_step | estimate_clear
+                      | second_phase | copy_enable;
 
   clock_gate u_front_gate (
     .clk         (clk),
@@ -244,7 +247,7 @@ module pilot_correlator #(
     end
   end
 
-  // the broadcast copies load ahead of each epoch step, for its Q and for the zero after it
+  // the broadcast copies load ahead of each epoch step, for its Q, and for the zero after the last step
   always_ff @(posedge front_clk or negedge rst_n) begin
     if (!rst_n) begin
       epoch_active <= 1'b0;
@@ -257,12 +260,14 @@ module pilot_correlator #(
       estimate_step <= epoch_step;
       estimate_clear <= first_step;
       second_phase <= estimate_step;
-      copy_enable <= (step & (frame_start | epoch_active_next)) | epoch_step | estimate_step;
+      copy_enable <= (step & (frame_start | epoch_active_next)) | epoch_step | (estimate_step & ~epoch_active);
     end
   end
 
-  // The carrier 0 broadcast carries I in the cycle after the shift, Q in the next cycle and
-  // zero otherwise. The products are then zero outside the epoch, which the search needs.
+  // The carrier 0 broadcast carries I in the cycle after the shift and Q in the next cycle.
+  // When the steps are more than two cycles apart, broadcast and select hold Q until the
+  // next shift, so the multipliers do not switch to zero and back between steps. The zero
+  // is loaded only after the last step, for the third edge and the search.
   assign broadcast_next = epoch_step ? line0_i[CENTER - 1] : (estimate_step ? line0_q[CENTER] : 6'd0);
 
   clock_gate u_copy_gate (
@@ -279,10 +284,12 @@ module pilot_correlator #(
     if (!rst_n) begin
       for (int g = 0; g < GROUPS; g++) begin
         broadcast[g] <= '0;
+        lag_select[g] <= 1'b0;
       end
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
         broadcast[g] <= broadcast_next;
+        lag_select[g] <= estimate_step;
       end
     end
   end
@@ -308,14 +315,12 @@ module pilot_correlator #(
         lag_enable[g] <= 1'b0;
         lag_keep[g] <= 1'b0;
         lag_shift[g] <= 1'b0;
-        lag_select[g] <= 1'b0;
       end
     end else begin
       for (int g = 0; g < GROUPS; g++) begin
         lag_enable[g] <= epoch_step | estimate_step | (second_phase & drain[1]) | search_next;
         lag_keep[g] <= ~estimate_clear & ~search_next;
         lag_shift[g] <= search_next;
-        lag_select[g] <= estimate_step;
       end
     end
   end
