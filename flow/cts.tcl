@@ -116,6 +116,72 @@ proc add_driver {master prefix loads {location ""}} {
   return [list [$inst findITerm A] {*}$location]
 }
 
+# hub
+# Over the SRAMs Metal1 to Metal4 are blocked and Metal5 runs east to west, so a wire
+# can cross the column only horizontally. A branch between the column and another
+# channel or the core beside it turns north or south beside the column's nearer edge.
+proc in_sram {x y} {
+  global column_left column_right channels
+  if {$x <= $column_left || $x >= $column_right} {
+    return 0
+  }
+  foreach channel $channels {
+    if {$y > [lindex $channel 1] && $y < [lindex $channel 2]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# a vertical wire at x from y0 to y1 stays outside the SRAMs
+proc vertical_free {x y0 y1} {
+  global column_left column_right channels
+  if {$x <= $column_left || $x >= $column_right} {
+    return 1
+  }
+  foreach channel $channels {
+    lassign $channel name bottom top
+    if {min($y0, $y1) > $bottom && max($y0, $y1) < $top} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc branch_length {x0 y0 x1 y1} {
+  global column_left column_right
+  if {[vertical_free $x0 $y0 $y1] || [vertical_free $x1 $y0 $y1]} {
+    return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+  }
+  set left [expr {abs($x0 - $column_left) + abs($y0 - $y1) + abs($x1 - $column_left)}]
+  set right [expr {abs($x0 - $column_right) + abs($y0 - $y1) + abs($x1 - $column_right)}]
+  expr {min($left, $right)}
+}
+
+proc find_hub {loads} {
+  global block
+  set core [$block getCoreArea]
+  set grid 10000
+  set best ""
+  for {set x [expr {[$core xMin] + $grid}]} {$x < [$core xMax]} {incr x $grid} {
+    for {set y [expr {[$core yMin] + $grid}]} {$y < [$core yMax]} {incr y $grid} {
+      # rows stop 10 um short of the SRAMs
+      if {[in_sram [expr {$x - 10000}] [expr {$y - 10000}]] || [in_sram [expr {$x + 10000}] [expr {$y - 10000}]]
+          || [in_sram [expr {$x - 10000}] [expr {$y + 10000}]] || [in_sram [expr {$x + 10000}] [expr {$y + 10000}]]} {
+        continue
+      }
+      set lengths [lmap load $loads { branch_length $x $y [lindex $load 1] [lindex $load 2] }]
+      set longest [tcl::mathfunc::max {*}$lengths]
+      set spread [expr {$longest - [tcl::mathfunc::min {*}$lengths]}]
+      if {$best eq "" || $longest < [lindex $best 0] || ($longest == [lindex $best 0] && $spread < [lindex $best 1])} {
+        set best [list $longest $spread $x $y]
+      }
+    }
+  }
+  puts [format "cts: hub at %.0f, %.0f um, branches of %.0f um at most" [um [lindex $best 2]] [um [lindex $best 3]] [um [lindex $best 0]]]
+  lrange $best 2 3
+}
+
 # clock network as synthesized
 # Each clock port drives its clock gates, the ungated registers and the SRAM clock
 # pins directly. The SRAM clock pins are taken off here and get a driver of their
@@ -275,16 +341,15 @@ foreach clock {core_clk cfg_clk} {
 
   # trunk
   # The root buffer sits at the clock pin. For core_clk one trunk driver per region
-  # buffer stands at the hub, just west of the column at half the core height, so
-  # the branches to the west region and the channels are short and those to the
-  # east region cross the column on Metal5. cfg_clk has its registers around its
-  # pin, and its root drives its region buffers directly.
+  # buffer stands at the hub, the point outside the SRAMs whose longest branch is
+  # shortest. cfg_clk has its registers around its pin, and its root drives its
+  # region buffers directly.
   set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
   set core [$block getCoreArea]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {[$core yMax] - 2000}]
   if {$clock eq "core_clk"} {
-    set hub [list [expr {$column_left - 10000}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+    set hub [find_hub [concat {*}[dict values $trunk_loads]]]
   } else {
     set hub [list $pin_x [expr {$pin_y - 10000}]]
   }
@@ -292,7 +357,7 @@ foreach clock {core_clk cfg_clk} {
   dict for {region loads} $trunk_loads {
     foreach load $loads {
       lassign $load iterm x y
-      set length [um [expr {abs($x - [lindex $hub 0]) + abs($y - [lindex $hub 1])}]]
+      set length [um [branch_length {*}$hub $x $y]]
       if {$clock eq "core_clk"} {
         lappend trunk [add_driver sg13g2_buf_16 clk_${clock}_trunk [list $load] $hub]
       } else {
@@ -382,6 +447,128 @@ foreach corner {slow fast} {
 }
 close $summary
 report_design_area
+
+# clock tree sizing
+# The tree has no balancing cells, so branches that end early drive harder than
+# they need to. The taps and the buffers below the gates held open toggle in every
+# cycle at any load. Level by level, all of them are made one size smaller at
+# once, and a step is taken back where the latest register below the buffer comes
+# within 40 ps of the latest register overall, where its net's slew exceeds
+# 0.18 ns, or where an SRAM clock pin below it comes within 0.33 ns of the mean
+# register arrival, all at the slow corner on global-route parasitics. The trunk
+# drivers keep their size, because the delay of a weaker driver on a branch of up
+# to 1,000 um follows the router's layer choice too closely, and the buffers below
+# the other gates keep theirs, because they save in proportion to the load and
+# slowing them takes setup time from the lanes. A swapped cell leaves its nets
+# without parasitics, so they are estimated again after each step.
+pin_access
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+set tree_block [ord::get_db_block]
+set smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_1}
+
+proc tree_driver {iterm} {
+  set net [$iterm getNet]
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+
+proc latest {pins} {
+  tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]
+}
+
+set below [dict create]
+set sram_below [dict create]
+set ungated [dict create]
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {"core_clk" ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set is_sram [[[$iterm getInst] getMaster] isBlock]
+  if {!$is_sram} {
+    lappend register_pins $pin
+  }
+  set inst [tree_driver $iterm]
+  set branch {}
+  while {$inst ne ""} {
+    if {$is_sram} {
+      dict lappend sram_below [$inst getName] $pin
+    } else {
+      dict lappend below [$inst getName] $pin
+    }
+    if {[string match clk_core_clk_open_* [$inst getName]]} {
+      foreach name $branch {
+        dict set ungated $name 1
+      }
+    }
+    lappend branch [$inst getName]
+    set input [expr {[string match sg13g2_slgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set inst [tree_driver [$inst findITerm $input]]
+  }
+}
+set overall [latest $register_pins]
+
+proc sizing_holds {name} {
+  global below sram_below register_pins overall
+  if {[latest [dict get $below $name]] > $overall - 0.040} {
+    return 0
+  }
+  set output [get_pins $name/X]
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output]] {
+    if {[get_property $pin slew_max] > 0.18} {
+      return 0
+    }
+  }
+  if {[dict exists $sram_below $name]} {
+    set mean [expr {[tcl::mathop::+ {*}[lmap pin $register_pins { get_property $pin arrival_max_rise }]] / [llength $register_pins]}]
+    if {[latest [dict get $sram_below $name]] > $mean - 0.33} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set resized 0
+foreach level {tap drive buffer leaf} {
+  set names [lsearch -all -inline [dict keys $below] clk_core_clk_${level}_*]
+  set settled {}
+  while 1 {
+    set steps {}
+    foreach name $names {
+      if {$name in $settled} continue
+      set size [[$tree_block findInst $name] getMaster]
+      if {![dict exists $smaller [$size getName]]} continue
+      if {$level ne "tap" && ![dict exists $ungated $name]} continue
+      if {[latest [dict get $below $name]] > $overall - 0.040} continue
+      lappend steps $name [$size getName]
+    }
+    if {![llength $steps]} break
+    foreach {name size} $steps {
+      replace_cell $name [dict get $smaller $size]
+    }
+    estimate_parasitics -global_routing
+    set undone 0
+    foreach {name size} $steps {
+      if {[sizing_holds $name]} {
+        incr resized
+      } else {
+        replace_cell $name $size
+        lappend settled $name
+        incr undone
+      }
+    }
+    if {$undone} {
+      estimate_parasitics -global_routing
+    }
+  }
+}
+puts [format "clock tree sizing: %d steps down, latest register %.3f ns, now %.3f ns" $resized $overall [latest $register_pins]]
+detailed_placement
+check_placement -verbose
 
 global_connect
 write_db $design_dir/4_cts.odb

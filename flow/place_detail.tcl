@@ -6,7 +6,10 @@ set_layers
 estimate_parasitics -placement
 
 # port buffers and electrical repair
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+# The carrier data may toggle in every cycle ahead of the valid mask, so the input
+# buffers are the smallest, which drive only the short net to the mask.
+buffer_ports -inputs -buffer_cell sg13g2_buf_1
+buffer_ports -outputs -buffer_cell sg13g2_buf_2
 repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 optimize_mirroring

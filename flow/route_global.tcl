@@ -8,6 +8,22 @@ set_layers
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt -verbose
 
+# carrier data
+# The demodulators may drive new data in every cycle, valid or not. The nets ahead of
+# the valid mask are kept as they are, so that hold delay on these paths goes behind
+# the mask and toggles only with the words.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match {rx[01]_data*} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      [[$inst findITerm X] getNet] setDoNotTouch 1
+    }
+  }
+}
+
 # repair on global-route parasitics
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
