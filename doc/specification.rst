@@ -438,7 +438,7 @@ load condition of its registers, formed from registers and, where a word is
 taken or a read is forced, from the carrier valids, because a word must be taken
 in the cycle it arrives.
 A gated register holds what it would hold under a free-running clock, with
-five exceptions that never reach a port. The profile that travels with each
+these exceptions, none of which reaches a port. The profile that travels with each
 pipeline flag and the missing flags of a read slot are loaded only with their
 flags. The product and sum registers of a lane are loaded only for data symbols.
 Each lag adds the Q product of an epoch step at the first edge of the next step,
@@ -559,8 +559,8 @@ resets and side-band on the north edge and the scan ports on the south edge.
 Clock structure
 ~~~~~~~~~~~~~~~
 
-Both clocks have a tree of eight cells from the port to every register clock pin,
-built by the flow from the placement and the SRAM column. No level balances
+``core_clk`` has a tree of eight cells from the port to every register clock
+pin, and ``cfg_clk`` one of seven, built by the flow from the placement and the SRAM column. No level balances
 latency with added delay, so insertion stays short and the arrival at the
 registers varies only with wire lengths and loads.
 
@@ -614,21 +614,43 @@ run, doubled the slew at the gates' clock pins and widened the skew from 0.30 to
 0.46 ns in a routed trial, so the taps stay buf_8. The ungated part of the tree ahead of the gates holds only the
 root, the trunk, the region buffers and the taps.
 
-The ``core_clk`` hub lies just west of the column at half the core height. From
-there the branches to the west region and the two channels run 250 to 850 um,
-and those to the east region 1,000 to 1,400 um across the column on Metal5,
-which the SRAMs leave free. Clock nets are routed on Metal2 to Metal5. In the
-flow's layer parasitics Metal4 has 0.63 ohm and 0.17 fF per um and Metal5
-0.68 ohm and 0.09 fF per um, so an unrepeated 1,400 um Metal5 branch behind a
-buf_16 adds about 0.1 ns over a short one. A repeater would cost more than that
-(about 0.12 ns per buf_16), so the branches are not repeated, and each branch has
-a trunk driver of its own to keep its slew below 0.3 ns. Twice the width and
-spacing on the root and trunk nets was tried and made the root slower (slew
-0.42 ns), since the buf_16 output resistance, not the wire, sets that delay.
+The ``core_clk`` hub is derived from the region buffers' positions. Over the
+SRAMs Metal1 to Metal4 are blocked and Metal5 runs east to west, so a wire crosses
+the column only horizontally, and a branch between the column and another
+channel or the core beside it turns north or south beside the column's nearer
+edge. Of the points on a 10 um grid outside the SRAMs and their 10 um halo, the
+flow takes the one whose longest branch so routed is shortest. That point is
+(710, 651) um at the south-west of channel A, where the branches run 215 to
+1,019 um. The old hub, just west of the column at half the core height, had
+branches of 314 to 1,197 um, the longest to the east region. The branches cannot
+be made equal in length, because the region buffers of channel A lie next to any
+point that is central to the others, and channel B is reached only round the
+column. The root stays at the ``core_clk`` pin on the north edge, which already
+lies at the column's west edge, so the root net runs down that edge and into
+channel A over the shortest route and the pin did not move.
+
+Clock nets are routed on Metal2 to Metal5. In the flow's layer parasitics Metal4
+has 0.63 ohm and 0.17 fF per um and Metal5 0.68 ohm and 0.09 fF per um, so an
+unrepeated 1,000 um Metal5 branch behind a buf_16 adds about 0.07 ns over a
+short one. A repeater would cost more than that (about 0.12 ns per buf_16), so the
+branches are not repeated, and each branch has a trunk driver of its own to keep
+its slew below 0.3 ns.
+
+The branches below the gates held open toggle in every cycle at any load and
+drive only the registers that are clocked in every cycle, so their buffers are
+sized from the layout. On global-route parasitics at the slow corner each is made
+smaller, one step at a time, while the latest register below it stays 40 ps
+ahead of the latest register overall and its net's slew stays below 0.18 ns.
+Sizing the taps and trunk drivers the same way was tried and not kept. A buf_8
+trunk driver on a 1,000 um branch came out 140 ps later once global routing
+after the repair had chosen its layers, and buf_4 and buf_2 taps widened the
+routed skew from 0.32 to 0.40 ns and moved two SRAM clock pins outside their
+planned lead. The buffers below the other gates keep their size, since they save
+in proportion to the load.
 
 Each SRAM clock pin is fed from a tap through a buf_1 at the depth of the gates
-and a buf_4 at the pin, so that it sees the clock two cells after the tap and one
-cell earlier than the registers, about 0.4 ns ahead of their mean arrival at the
+and a buf_4 at the pin, so that it sees the clock two cells after the tap and two
+cells earlier than the registers, about 0.4 ns ahead of their mean arrival at the
 slow corner. That gives the SRAM read path this margin. The lead shrinks with the
 cell delays to about 0.15 ns at the fast corner, where the SRAM input hold binds,
 so most of that hold is still made up with delay cells.

@@ -449,18 +449,16 @@ close $summary
 report_design_area
 
 # clock tree sizing
-# The tree has no balancing cells, so branches that end early drive harder than
-# they need to. The taps and the buffers below the gates held open toggle in every
-# cycle at any load. Level by level, all of them are made one size smaller at
-# once, and a step is taken back where the latest register below the buffer comes
-# within 40 ps of the latest register overall, where its net's slew exceeds
-# 0.18 ns, or where an SRAM clock pin below it comes within 0.33 ns of the mean
-# register arrival, all at the slow corner on global-route parasitics. The trunk
-# drivers keep their size, because the delay of a weaker driver on a branch of up
-# to 1,000 um follows the router's layer choice too closely, and the buffers below
-# the other gates keep theirs, because they save in proportion to the load and
-# slowing them takes setup time from the lanes. A swapped cell leaves its nets
-# without parasitics, so they are estimated again after each step.
+# The branches below the gates held open toggle in every cycle at any load and
+# drive only the few registers that the specification clocks in every cycle. Level
+# by level, all their buffers are made one size smaller at once, and a step is
+# taken back where the latest register below the buffer comes within 40 ps of the
+# latest register overall or where its net's slew exceeds 0.18 ns, at the slow
+# corner on global-route parasitics. Trunk drivers and taps keep their size,
+# because a weaker driver on a long net came out up to 140 ps later once global
+# routing after the repair had chosen its layers, which widened the skew. A
+# swapped cell leaves its nets without parasitics, so they are estimated again
+# after each step.
 pin_access
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
@@ -482,7 +480,6 @@ proc latest {pins} {
 }
 
 set below [dict create]
-set sram_below [dict create]
 set ungated [dict create]
 set register_pins {}
 foreach pin [all_registers -clock_pins] {
@@ -495,9 +492,7 @@ foreach pin [all_registers -clock_pins] {
   set inst [tree_driver $iterm]
   set branch {}
   while {$inst ne ""} {
-    if {$is_sram} {
-      dict lappend sram_below [$inst getName] $pin
-    } else {
+    if {!$is_sram} {
       dict lappend below [$inst getName] $pin
     }
     if {[string match clk_core_clk_open_* [$inst getName]]} {
@@ -513,7 +508,7 @@ foreach pin [all_registers -clock_pins] {
 set overall [latest $register_pins]
 
 proc sizing_holds {name} {
-  global below sram_below register_pins overall
+  global below overall
   if {[latest [dict get $below $name]] > $overall - 0.040} {
     return 0
   }
@@ -523,17 +518,11 @@ proc sizing_holds {name} {
       return 0
     }
   }
-  if {[dict exists $sram_below $name]} {
-    set mean [expr {[tcl::mathop::+ {*}[lmap pin $register_pins { get_property $pin arrival_max_rise }]] / [llength $register_pins]}]
-    if {[latest [dict get $sram_below $name]] > $mean - 0.33} {
-      return 0
-    }
-  }
   return 1
 }
 
 set resized 0
-foreach level {tap drive buffer leaf} {
+foreach level {drive buffer leaf} {
   set names [lsearch -all -inline [dict keys $below] clk_core_clk_${level}_*]
   set settled {}
   while 1 {
@@ -542,7 +531,7 @@ foreach level {tap drive buffer leaf} {
       if {$name in $settled} continue
       set size [[$tree_block findInst $name] getMaster]
       if {![dict exists $smaller [$size getName]]} continue
-      if {$level ne "tap" && ![dict exists $ungated $name]} continue
+      if {![dict exists $ungated $name]} continue
       if {[latest [dict get $below $name]] > $overall - 0.040} continue
       lappend steps $name [$size getName]
     }
