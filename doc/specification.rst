@@ -490,8 +490,9 @@ test enable is ``scan_en``.
 
 The reset synchronizers, both handshakes, the read-slot phase, each carrier's
 word valid and profile mismatch flag, and the commanded profile are clocked in
-every cycle. With no carrier, these, the integrated clock gates and the ungated
-top of the clock tree are all that toggle.
+every cycle. With no carrier, these with the branches of the gates held open
+that clock them, the integrated clock gates, the SRAM clock buffers, the ungated
+top of the ``core_clk`` tree and the ``cfg_clk`` tree are all that toggle.
 
 Data driven on a carrier port between words is masked with the port's valid, so
 it toggles nothing behind the port. Ahead of the mask each data bit passes only
@@ -704,8 +705,15 @@ from the mean clock arrival at the block's registers.
    * - deskew SRAM read (6.42 to 6.59 ns) to the capture flop
      - about 1.5 ns with the SRAM clock tapped 0.4 ns early
    * - carrier port to a clock-gate enable
-     - 8.333 - 3.75 - 0.25 - 0.6 = 3.73 ns, since a gate's clock pin sees the
-       clock about 0.6 ns before the registers behind it
+     - 8.333 - 3.75 - 0.25 - 0.9 = 3.43 ns, less the gate's enable setup of
+       about 0.1 ns, since a gate's clock pin sees the clock 0.75 ns on average
+       and up to 0.9 ns before the mean register arrival
+   * - carrier port to input register, hold
+     - the minimum input delay is 0 ns from the mean register arrival, so the
+       port path must outlast the input register's clock lag behind that mean
+       plus the 0.05 ns uncertainty at the fast corner; delay for it is placed
+       behind the valid mask, and the tag bits that the gate enables read are
+       taken from the masked word
    * - crossings between core_clk and cfg_clk
      - bounded at one core period (8.333 ns), no hold check
 

@@ -73,12 +73,13 @@ if {$round eq "repair"} {
   }
   puts "eco: $sram_buffers buffers at SRAM pins"
 
-  # slew misses that only the routed wires show
+  # slew and capacitance misses that only the routed wires show
   # repair_design judges a net by an estimated wire, which runs straight across the
-  # SRAM column where the routed one goes round it. A net whose routed slew is
-  # still over its limit gets a buf_8 beside its driver.
+  # SRAM column where the routed one goes round it. A net whose routed slew or load
+  # is still over its limit gets a buf_8 beside its driver.
   sta::redirect_string_begin
   report_check_types -max_slew -violators
+  report_check_types -max_capacitance -violators
   set text [sta::redirect_string_end]
   set slow_nets [dict create]
   foreach line [split $text \n] {
@@ -99,7 +100,7 @@ if {$round eq "repair"} {
     insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$net getName]] -location [list [um $x] [um $y]] \
       -buffer_name eco_slew_buffer_$slew_buffers -net_name eco_slew_net_$slew_buffers
   }
-  puts "eco: $slew_buffers buffers for routed slew"
+  puts "eco: $slew_buffers buffers for routed slew and capacitance"
   repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -max_utilization 80
 }
 repair_timing -hold -hold_margin 0.03 -max_utilization 80
