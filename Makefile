@@ -161,5 +161,6 @@ clean:
 	rm -rf $(B)
 
 include tests/Makefile.inc
+include tests/equivalence/Makefile.inc
 
 FORCE:
