@@ -275,3 +275,89 @@ global-route parasitics, no detailed route).
      - minor
      - The log uses the mean of early and late arrival.
      - Tree stage log against the clock report.
+
+Review of the release 1.1 changes
+---------------------------------
+
+The changed clock structure (hub position, sizing from the layout, clock-path
+slew limit), the correlator's clock gating and the carrier input hold were
+reviewed against the statement of work and the specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The budget for a carrier port to a clock-gate enable took a 0.6 ns lead
+       of the gate's clock pin. Four cells lie between that pin and the
+       registers, 0.66 ns for a 16-flop gate without wire and up to about
+       0.9 ns with it, so the budget was about 0.3 ns too generous.
+     - medium
+     - The budget row uses a lead of up to 0.9 ns (3.43 ns less the enable
+       setup).
+     - Sign-off gating checks at the slow corner.
+   * - R2
+     - Sizing taps down while their latest register stays 40 ps ahead allows an
+       early register to be delayed by up to the skew less 40 ps, which takes
+       setup time from paths launched there, such as the lanes.
+     - medium
+     - Taps and trunk drivers are no longer sized. Only the branches of the gates
+       held open are, which launch the read-slot phase, word valids and
+       synchronizers.
+     - Sign-off setup at the slow corner in both modes.
+   * - R3
+     - Clock nets may be routed on Metal2 to Metal5. A 1,000 um branch with its
+       vertical leg on Metal2 gives about 0.25 ns of slew, over the 0.23 ns
+       limit, and the branch argument holds only on Metal4 and Metal5.
+     - medium
+     - No layer restriction was added. The clock report reads the slew at every
+       clock-tree pin of the final layout at each corner and mode and fails over
+       0.23 ns.
+     - Clock report (worst 0.174 ns at the slow corner in the run of
+       ``3f35812``).
+   * - R4
+     - An offset load or frame start inside an epoch leaves the broadcast and
+       select holding the Q value of the abandoned step, which the next epoch's
+       first lag edge might add.
+     - medium
+     - None, since the proof below finds the ports unchanged against release
+       1.0, whose broadcast returned to zero after every step.
+     - Sequential equivalence of ``pilot_correlator`` against release 1.0
+       (tests/equivalence).
+   * - R5
+     - Capture lanes 4 to 9 are clocked only in a frame and for the carrier's
+       read profile, so at a profile mismatch after an offset load a lane could
+       combine stale LLRs of the previous frame.
+     - medium
+     - None, since the proof below finds the outputs unchanged against the
+       frozen RTL, whose capture lanes were clocked at every read.
+     - Sequential equivalence of the read side with the lanes and packer
+       (``read_to_write``) from the frozen RTL to release 1.0.
+   * - R6
+     - A buf_1 at the depth of the gates that stood far from its SRAM would pass
+       the slew limit at about 170 um of wire.
+     - low
+     - None. The flow places the buf_1 and the buf_4 at the SRAM clock pin, so
+       the buf_1 drives only the buf_4 beside it, and the tap drives the wire.
+     - Clock report slew check.
+   * - R7
+     - The plan gave no hold budget for the carrier inputs, so "hold delay on
+       these paths" had no stated basis, and it did not say where the tag bits
+       that the gate enables read are taken.
+     - low
+     - A budget row gives the minimum input delay of 0 ns from the mean register
+       arrival. The tags come from the masked word.
+     - Sign-off hold at the fast corner, port paths.
+   * - R8
+     - Text errors: the SRAM pin sees the clock two cells before the registers,
+       not one; cfg_clk has seven cells, not eight; the idle toggle list left out
+       the SRAM clock buffers, the branches of the gates held open and the
+       cfg_clk tree; the count of gating exceptions was wrong.
+     - low
+     - Corrected in the specification.
+     - 

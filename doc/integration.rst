@@ -7,11 +7,14 @@ ports and registers are specified in the interface document, and the internal
 timing budgets in the specification (Timing budgets). This note gives what the
 chip needs to place, supply, clock, time and test the macro.
 
-The figures in this note come from the closing run of commit ``511e981``, which
-built the layout and the views from a clean checkout, ran sign-off on them
-(``SIGNOFF PASS``) and then the project's own checks on the same database. Two
-of those checks failed in that run, the partial-load power ratio (see Power) and
-the skew limit of the clock report (see Clocks).
+The power and clock figures in this note come from the release 1.1 run of
+commit ``69bba26``, which built the layout and the views from a clean checkout,
+ran sign-off on them (``SIGNOFF PASS``) and then the project's own checks on the
+same database. One of those checks failed in that run, the skew limit of the
+clock report (see Clocks). The other figures (pins, supply, port budgets, model
+comparison) come from the closing run of release 1.0, commit ``511e981``, and
+were not measured again; the pin positions and supply grid scripts did not
+change between the two.
 
 Views
 -----
@@ -161,7 +164,7 @@ Power is reported on the final database at the typical corner, with the typical
 SPEF and the activity of the testbench's three runs on the netlist. The
 specification's ratios apply to the standard cells alone.
 
-.. list-table:: Power at the typical corner
+.. list-table:: Power at the typical corner (release 1.1 run)
    :header-rows: 1
    :widths: 16 16 18 16 16 18
 
@@ -173,29 +176,28 @@ specification's ratios apply to the standard cells alone.
      - SRAMs, estimate (mW)
    * - full
      - ``test=workload``
-     - 15.993
+     - 15.871
      - 100%
      - 
      - 16.986
    * - partial
      - ``test=partial``
-     - 6.540
-     - 40.9%
+     - 6.291
+     - 39.6%
      - 40%
      - 9.450
    * - idle
      - ``test=idle``
-     - 2.084
-     - 13.0%
+     - 1.867
+     - 11.8%
      - 15%
      - 0.869
 
-The partial load is over its limit by 0.9 points, so the power check failed in
-the closing run. The SRAM figures are estimates. They rest on the kit's typical
+Both ratios are within their limits, and the power check passed. The SRAM figures are estimates. They rest on the kit's typical
 SRAM Liberty view, which gives one scalar energy per pin event with no
 dependence on slew or load, and on pin activity from the kit's behavioural SRAM
-model. Sign-off's own power check reports 32.86 mW for the full-load run, of
-which 17.01 mW is in the SRAMs, so the block draws about 27.4 mA from the
+model. Sign-off's own power check reports 32.75 mW for the full-load run, and
+the project's check puts 16.99 mW of it in the SRAMs. The block draws about 27.3 mA from the
 1.2 V supply.
 
 Clocks
@@ -209,7 +211,7 @@ structure). ``core_clk`` passes eight cells from the pin to every register and
 ``cfg_clk`` seven, as the clock report counts them, so the insertion at the slow
 corner is about 1.4 ns for ``core_clk`` and 1.1 ns for ``cfg_clk``.
 
-.. list-table:: Clock latency from the clock pin, rising edge
+.. list-table:: Clock latency from the clock pin, rising edge (release 1.1 run)
    :header-rows: 1
    :widths: 12 10 14 14 16 16 18
 
@@ -222,45 +224,45 @@ corner is about 1.4 ns for ``core_clk`` and 1.1 ns for ``cfg_clk``.
      - registers, mean (ns)
    * - ``core_clk``
      - slow
-     - 0.898
-     - 1.562
-     - 1.272
-     - 1.591
-     - 1.427
+     - 0.876
+     - 1.552
+     - 1.250
+     - 1.580
+     - 1.428
    * - ``core_clk``
      - typical
-     - 0.595
-     - 1.038
-     - 0.837
-     - 1.048
-     - 0.938
+     - 0.572
+     - 1.028
+     - 0.803
+     - 1.040
+     - 0.934
    * - ``core_clk``
      - fast
-     - 0.427
-     - 0.733
-     - 0.589
-     - 0.734
-     - 0.657
+     - 0.404
+     - 0.724
+     - 0.552
+     - 0.726
+     - 0.650
    * - ``cfg_clk``
      - slow
-     - 0.923
-     - 1.115
-     - 0.992
-     - 1.152
-     - 1.103
+     - 0.960
+     - 1.105
+     - 1.030
+     - 1.144
+     - 1.100
    * - ``cfg_clk``
      - typical
-     - 0.583
-     - 0.706
-     - 0.627
-     - 0.726
-     - 0.695
+     - 0.605
+     - 0.704
+     - 0.650
+     - 0.724
+     - 0.694
    * - ``cfg_clk``
      - fast
-     - 0.395
-     - 0.474
-     - 0.422
-     - 0.484
+     - 0.408
+     - 0.476
+     - 0.436
+     - 0.486
      - 0.464
 
 The model columns are the ``min_clock_tree_path`` and ``max_clock_tree_path``
@@ -272,13 +274,13 @@ same pins (the largest latency, and the least of ``cfg_clk``), the register
 figures lie up to 0.07 ns above the model's.
 
 The SRAM clock pins lead the registers on purpose and carry the least
-``core_clk`` latency. Their lead on the mean register arrival is 0.36 to
-0.46 ns at the slow corner, 0.23 to 0.30 ns at the typical corner and 0.16 to
-0.20 ns at the fast one. The ``core_clk`` skew over all its registers is
-0.318 ns at the slow corner, 0.210 ns at the typical corner and 0.144 ns at the
+``core_clk`` latency. Their lead on the mean register arrival is 0.31 to
+0.48 ns at the slow corner, 0.19 to 0.32 ns at the typical corner and 0.12 to
+0.22 ns at the fast one. The ``core_clk`` skew over all its registers is
+0.330 ns at the slow corner, 0.237 ns at the typical corner and 0.174 ns at the
 fast one. The clock report holds it to 0.30 ns at the slow corner and failed in
-the closing run. Sign-off's skew check over the port registers passed, with
-0.151 ns for ``core_clk`` and 0.045 ns for ``cfg_clk`` at the slow corner.
+the release 1.1 run. Every clock-tree pin is held to a slew of 0.23 ns by the
+block's constraints, and the worst in that run was 0.174 ns at the slow corner.
 
 The models count setup, hold and clock-to-output from the clock pin, with the
 block's latency inside them, so timing at the chip level is right whatever the
@@ -286,7 +288,7 @@ chip's latency. To give the block's ports the margins of the budgets below, the
 chip's tree delivers the edge at each clock pin earlier than at its own
 registers that exchange data with the block, by the block's mean register
 latency of that corner (for ``core_clk`` 1.43 ns at the slow corner and
-0.66 ns at the fast one). The chip's tree builder takes that offset from the
+0.65 ns at the fast one). The chip's tree builder takes that offset from the
 register mean of the table, because the models' clock tree path arcs give only
 the least and largest latency.
 
@@ -570,9 +572,8 @@ Known limitations
   ``write_abstract_lef`` writes none, so the chip's antenna check cannot see the
   block's input gates. Every used input drives one buffer or hold delay cell.
 - The IR drop with feeds at the chip's actual crossings has not been analysed.
-- The partial-load power is 40.9% of full load against the specification's
-  40%, and the ``core_clk`` skew over all registers is 0.318 ns against the
-  clock report's 0.30 ns. Both own checks failed in the closing run, although
+- The ``core_clk`` skew over all registers is 0.330 ns against the clock
+  report's 0.30 ns. That own check failed in the release 1.1 run, although
   sign-off passed.
 - The SRAM power is an estimate from the kit's typical SRAM Liberty view and
   behavioural model (see Power).

@@ -620,10 +620,11 @@ SRAMs Metal1 to Metal4 are blocked and Metal5 runs east to west, so a wire cross
 the column only horizontally, and a branch between the column and another
 channel or the core beside it turns north or south beside the column's nearer
 edge. Of the points on a 10 um grid outside the SRAMs and their 10 um halo, the
-flow takes the one whose longest branch so routed is shortest. That point is
-(710, 651) um at the south-west of channel A, where the branches run 215 to
-1,019 um. The old hub, just west of the column at half the core height, had
-branches of 314 to 1,197 um, the longest to the east region. The branches cannot
+flow takes the one whose longest branch so routed is shortest. In the release 1.1
+layout that point is (710, 681) um at the south-west of channel A, where the
+branches run 180 to 964 um. The old hub, just west of the column at half the core
+height, had branches of 314 to 1,197 um in release 1.0, the longest to the east
+region. The branches cannot
 be made equal in length, because the region buffers of channel A lie next to any
 point that is central to the others, and channel B is reached only round the
 column. The root stays at the ``core_clk`` pin on the north edge, which already

@@ -109,6 +109,42 @@ area without fill. The records beside this file give the cause and the fix.
      - 0
      - 0
      - 524,198
+   * - hub and sizing trials from the closing placement (``release-1.1/``)
+     - 04c296f (uncommitted states before it)
+     - global route
+     - -0.006 to -0.259 (global route)
+     - 
+     - +0.067 to +0.080
+     - 
+     - 
+     - 
+   * - trial with taps sized (``release-1.1/``)
+     - 04c296f
+     - GDS, sign-off, own checks
+     - +0.211
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 525,650
+   * - first run of 1.1 (``release-1.1/``)
+     - 3f35812
+     - GDS, sign-off failed electrical (one pin at 305.3 fF)
+     - +0.285
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 525,030
+   * - release 1.1, ``make signoff`` from a clean clone (``release-1.1/``)
+     - 69bba26
+     - GDS, sign-off, own checks, release
+     - +0.285
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 525,050
 
 Sign-off's own figures of the last recorded run are in ``signoff.csv``, which
 ``signoff run --record`` writes. The power-gating record (``power-gating/``) measured three clock-tree

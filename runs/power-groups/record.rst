@@ -754,3 +754,12 @@ trunk of the fourth pass. Idle meets its target (13.0%). Partial load is 40.9%,
     clock tree                      5.213     2.861     1.683         54.9%         32.3%
     standard cells                 15.993     6.540     2.084         40.9%         13.0%
     SRAM macros                    16.986     9.450     0.869         55.6%          5.1%
+
+Release 1.1
+-----------
+
+The fourth attempt on partial-load power, with the per-group tables before (the
+closing run of 1.0) and after (the release 1.1 run of ``69bba26``), the hold
+delay cells by path class and the trials that were not kept, is recorded in
+``runs/release-1.1/record.rst``. Partial load went from 40.9% to 39.6% of full
+load and idle from 13.0% to 11.8%.
