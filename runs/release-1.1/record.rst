@@ -249,15 +249,14 @@ Die 1,876,900 um2, core 1,816,800 um2, 33,288 placed cells, utilization 55.68%.
 Equivalence of the RTL changes
 ------------------------------
 
-The first two proofs were run with ``tests/equivalence/`` (method in its
-README) while it was being written, from its build folder; the table there is
-the one committed. The correlator proof was run from a separate miter of the two
-versions with the same clock-gate model (assumptions: reset in the first two
-steps, clock low in the first, ``scan_en`` low), which is not in the repository.
-With ``scan_en`` free, the table's ``pilot_correlator`` proof failed as
-described below, so the committed row holds ``scan_en`` low (``scan=0``); that
-row's run had not finished when this record was written, and ``make
-equivalence`` was not run to the end on the committed state.
+``make equivalence`` on the committed table (method and assumptions in
+``tests/equivalence/README.rst``) ended with ``equivalence: FAIL``, because the
+correlator row stayed undecided. The correlator was proved separately, with a
+miter of its own and state lemmas that the same run proves, on smtbmc z3; that
+miter is not in the repository. ``combine_lane`` and ``deskew_read`` are not
+equivalent as separate modules (the lanes now see zero inputs outside a frame,
+and a lane may keep a sum that nothing reads), so their changes are proved
+together with the packer, where the outputs become equal.
 
 .. list-table::
    :header-rows: 1
@@ -265,13 +264,17 @@ equivalence`` was not run to the end on the committed state.
    * - unit, reference to candidate
      - result
    * - ``deskew_write``, ``ad22dba`` to ``511e981``
-     - PASS, abc pdr, 191 s
+     - PASS, abc pdr, 100 s, latch model, ``scan_en`` free
    * - ``read_to_write`` (read side, lanes and packer), ``ad22dba`` to ``511e981``
-     - PASS, abc pdr, 322 s, with proved state hints and ``scan_en`` held low
-   * - ``pilot_correlator``, ``511e981`` to ``c60d72e``
-     - PASS, smtbmc z3, k-induction with proved state lemmas, ``scan_en``
-       held low, LAGS 16; with ``scan_en`` free the proof fails, because a
-       cycle of scan enable between steps opens the lag clock while the two
-       versions hold different broadcast values
+     - PASS, abc pdr in 9 stages of proved hints, 372 s, ``scan_en`` low
+   * - ``pilot_correlator``, ``511e981`` to ``c60d72e``, committed table
+     - UNDECIDED after 1,802 s (abc pdr, ``scan_en`` low); with ``scan_en``
+       free it fails, because a scan-enable cycle between epoch steps opens
+       the lag clock on different broadcast values
+   * - ``pilot_correlator``, same versions, separate miter
+     - PASS, smtbmc z3, k-induction with proved lemmas, ``scan_en`` low, LAGS 16
+
+The fault run (``make equivalence-fault``, the absence-gate enable of
+``deskew_write`` narrowed) reports FAIL with a trace in 8 s.
 
 Not run or not checked: metal density and IHP's extra DRC rules, as in 1.0.

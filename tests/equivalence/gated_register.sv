@@ -1,4 +1,3 @@
-// registers behind clock_gate against enable registers on the same clock
 module gated_register (
   input  logic       rst_n,
   input  logic       enable,

@@ -1,4 +1,3 @@
-// deskew read side, combining lanes and codeword packer, connected as in sbc
 module read_to_write (
   input  logic              clk,
   input  logic              rst_n,

@@ -1,4 +1,3 @@
-// behavioural model of the kit's integrated clock gate, for the proofs only
 module sg13g2_slgcp_1 (
   input  logic CLK,
   input  logic GATE,
