@@ -207,6 +207,8 @@ def write_miter(path, unit, ports, parameters, matched, hints, properties, final
     lines = [MACROS.replace("FINAL", str(final)), "module equivalence_miter ("]
     lines.append(",\n".join(f"  input {declaration(name, width)}" for name, width in inputs))
     lines += [");", ""]
+    for name, value in parameters.items():
+        lines.append(f"  localparam int {name} = {value};")
     if toggled:
         lines.append("  logic clk;")
     lines.append("  logic first = 1'b1;")
@@ -551,7 +553,11 @@ def main():
             label = f"{row['unit']} {row['reference']} {row['candidate']}"
             search = None
             if prepared[index][1][-1].parent.name == "search":
-                results = [future.result() for future in stage_futures[1:]]
+                results = []
+                for future in stage_futures[1:]:
+                    results.append(future.result())
+                    if results[-1][0] == "FAIL" and all(result[0] == "PASS" for result in results[:-1]):
+                        stops[index].set()
                 if all(result[0] == "PASS" for result in results):
                     stops[index].set()
                 search = stage_futures[0].result()
