@@ -562,8 +562,8 @@ Clock structure
 
 ``core_clk`` has a tree of eight cells from the port to every register clock
 pin, and ``cfg_clk`` one of seven, built by the flow from the placement and the SRAM column. No level balances
-latency with added delay, so insertion stays short and the arrival at the
-registers varies only with wire lengths and loads.
+latency with added delay cells. The branches are balanced by the size of the
+tree's own buffers, chosen on the routed wires.
 
 .. list-table::
    :header-rows: 1
@@ -599,6 +599,10 @@ registers varies only with wire lengths and loads.
      - sg13g2_buf_4
      - at the centre of at most 8 register clock pins within 50 um
 
+The cells are those that the tree stage places. On the routed wires the
+``core_clk`` buffers of every level may be made smaller to balance the branches
+and to save power, as described below.
+
 ``cfg_clk`` has its registers around its pin in the east region, so its
 gate-level cells form one region and its root drives that region's buffer
 directly, with seven cells to every register. A region of one tap has no region
@@ -610,9 +614,10 @@ regions, or that has more than 8 gate buffers in one region, is cloned, and each
 clone takes the enable and the scan enable of the gate. The gate driver keeps a
 gate's 64 leaves below one gate, so that about 120 gate-level cells serve
 ``core_clk`` where one gate per 8 leaves needed 231, which halves the clock pins
-and taps that toggle in idle. buf_4 taps, which would save about 0.1 mW in every
-run, doubled the slew at the gates' clock pins and widened the skew from 0.30 to
-0.46 ns in a routed trial, so the taps stay buf_8. The ungated part of the tree ahead of the gates holds only the
+and taps that toggle in idle. buf_4 taps for all, which would save about 0.1 mW in every run, doubled the slew
+at the gates' clock pins and widened the skew from 0.30 to 0.46 ns in a routed
+trial, so the taps are built as buf_8 and made smaller only where the routed
+tree allows it. The ungated part of the tree ahead of the gates holds only the
 root, the trunk, the region buffers and the taps.
 
 The ``core_clk`` hub is derived from the region buffers' positions. Over the
@@ -643,12 +648,32 @@ drive only the registers that are clocked in every cycle, so their buffers are
 sized from the layout. On global-route parasitics at the slow corner each is made
 smaller, one step at a time, while the latest register below it stays 40 ps
 ahead of the latest register overall and its net's slew stays below 0.18 ns.
-Sizing the taps and trunk drivers the same way was tried and not kept. A buf_8
-trunk driver on a 1,000 um branch came out 140 ps later once global routing
-after the repair had chosen its layers, and buf_4 and buf_2 taps widened the
-routed skew from 0.32 to 0.40 ns and moved two SRAM clock pins outside their
-planned lead. The buffers below the other gates keep their size, since they save
+The buffers below the other gates keep their size at this stage, since they save
 in proportion to the load.
+
+The tree is balanced on the routed wires. The tree stage's global-route estimate
+misjudged single branches by up to 0.1 ns in release 1.1: it put the branch of
+the region south of the column 0.05 ns early, and the extracted layout put it
+0.05 ns late, so sizing taps and trunk drivers on that estimate widened the skew
+(0.40 ns in one trial). After detailed routing the flow extracts the wires and,
+at the slow corner alone, with the latency taken as the clock report takes it,
+sizes the tree in two passes:
+
+- Balance. A buffer of the tree ahead of the registers that arrive more than
+  0.22 ns before the latest one is made one size smaller, the step that lifts
+  those registers most first, until no step lifts them further.
+- Power. The root, the trunk drivers, the region buffers and the taps, which
+  toggle in every cycle, are each made one size smaller in turn, largest first,
+  while the skew stays within 0.24 ns.
+
+A step is kept only while no register comes later than the latest one of the
+routed tree (in the balance pass), the net that the cell drives stays below
+0.20 ns of slew, and every SRAM clock pin leads the register mean by 0.31 to
+0.49 ns or comes no further outside that range. A smaller cell fits in the
+place of the larger one, so only the nets of the resized cells are routed
+again, and the ECO that follows repairs setup and hold on the new arrivals.
+Sizing only ever slows a branch, so the latency grows on the early branches,
+and no cell is added.
 
 Each SRAM clock pin is fed from a tap through a buf_1 at the depth of the gates
 and a buf_4 at the pin, so that it sees the clock two cells after the tap and two

@@ -1,12 +1,13 @@
 source flow/common.tcl
 set_thread_count 8
 
-# Two rounds on the routed database. The first repairs slew, capacitance, setup and
-# hold, the second repairs hold again on the parasitics of the first one's routing.
+# Two rounds on the routed and balanced database. The first repairs slew,
+# capacitance, setup and hold, the second repairs hold again on the parasitics of
+# the first one's routing.
 set round $::env(ECO_ROUND)
-set input [dict get {repair 5_3_route hold 5_4_eco} $round]
+set input [dict get {repair 5_3_balance hold 5_4_eco} $round]
 set output [dict get {repair 5_4_eco hold 5_5_hold} $round]
-set drc_report [dict get {repair route_drc.rpt hold eco_repair_drc.rpt} $round]
+set drc_report [dict get {repair balance_drc.rpt hold eco_repair_drc.rpt} $round]
 load_stage $design_dir/$input.odb
 set_layers
 
