@@ -8,10 +8,9 @@ timing budgets in the specification (Timing budgets). This note gives what the
 chip needs to place, supply, clock, time and test the macro.
 
 The power and clock figures in this note come from the release 1.1 run of
-commit ``69bba26``, which built the layout and the views from a clean checkout,
+commit ``a1c8202``, which built the layout and the views from a clean checkout,
 ran sign-off on them (``SIGNOFF PASS``) and then the project's own checks on the
-same database. One of those checks failed in that run, the skew limit of the
-clock report (see Clocks). The other figures (pins, supply, port budgets, model
+same database, all of which passed. The other figures (pins, supply, port budgets, model
 comparison) come from the closing run of release 1.0, commit ``511e981``, and
 were not measured again; the pin positions and supply grid scripts did not
 change between the two.
@@ -176,28 +175,28 @@ specification's ratios apply to the standard cells alone.
      - SRAMs, estimate (mW)
    * - full
      - ``test=workload``
-     - 15.871
+     - 15.696
      - 100%
      - 
      - 16.986
    * - partial
      - ``test=partial``
-     - 6.291
-     - 39.6%
+     - 6.071
+     - 38.7%
      - 40%
      - 9.450
    * - idle
      - ``test=idle``
-     - 1.867
-     - 11.8%
+     - 1.635
+     - 10.4%
      - 15%
      - 0.869
 
 Both ratios are within their limits, and the power check passed. The SRAM figures are estimates. They rest on the kit's typical
 SRAM Liberty view, which gives one scalar energy per pin event with no
 dependence on slew or load, and on pin activity from the kit's behavioural SRAM
-model. Sign-off's own power check reports 32.75 mW for the full-load run, and
-the project's check puts 16.99 mW of it in the SRAMs. The block draws about 27.3 mA from the
+model. Sign-off's own power check reports 32.57 mW for the full-load run, and
+the project's check puts 16.99 mW of it in the SRAMs. The block draws about 27.1 mA from the
 1.2 V supply.
 
 Clocks
@@ -224,32 +223,32 @@ corner is about 1.4 ns for ``core_clk`` and 1.1 ns for ``cfg_clk``.
      - registers, mean (ns)
    * - ``core_clk``
      - slow
-     - 0.876
-     - 1.552
-     - 1.250
-     - 1.580
-     - 1.428
+     - 1.074
+     - 1.663
+     - 1.434
+     - 1.677
+     - 1.595
    * - ``core_clk``
      - typical
-     - 0.572
-     - 1.028
-     - 0.803
-     - 1.040
-     - 0.934
+     - 0.669
+     - 1.066
+     - 0.890
+     - 1.070
+     - 1.012
    * - ``core_clk``
      - fast
-     - 0.404
-     - 0.724
-     - 0.552
-     - 0.726
-     - 0.650
+     - 0.443
+     - 0.725
+     - 0.584
+     - 0.723
+     - 0.678
    * - ``cfg_clk``
      - slow
-     - 0.960
+     - 0.959
      - 1.105
-     - 1.030
+     - 1.029
      - 1.144
-     - 1.100
+     - 1.099
    * - ``cfg_clk``
      - typical
      - 0.605
@@ -274,21 +273,21 @@ same pins (the largest latency, and the least of ``cfg_clk``), the register
 figures lie up to 0.07 ns above the model's.
 
 The SRAM clock pins lead the registers on purpose and carry the least
-``core_clk`` latency. Their lead on the mean register arrival is 0.31 to
-0.48 ns at the slow corner, 0.19 to 0.32 ns at the typical corner and 0.12 to
-0.22 ns at the fast one. The ``core_clk`` skew over all its registers is
-0.330 ns at the slow corner, 0.237 ns at the typical corner and 0.174 ns at the
-fast one. The clock report holds it to 0.30 ns at the slow corner and failed in
-the release 1.1 run. Every clock-tree pin is held to a slew of 0.23 ns by the
-block's constraints, and the worst in that run was 0.174 ns at the slow corner.
+``core_clk`` latency. Their lead on the mean register arrival is 0.41 to
+0.47 ns at the slow corner, 0.25 to 0.31 ns at the typical corner and 0.16 to
+0.21 ns at the fast one. The ``core_clk`` skew over all its registers is
+0.243 ns at the slow corner, 0.180 ns at the typical corner and 0.139 ns at the
+fast one, within the clock report's 0.30 ns at the slow corner. Every
+clock-tree pin is held to a slew of 0.23 ns by the block's constraints, and the
+worst in that run was 0.187 ns at the slow corner.
 
 The models count setup, hold and clock-to-output from the clock pin, with the
 block's latency inside them, so timing at the chip level is right whatever the
 chip's latency. To give the block's ports the margins of the budgets below, the
 chip's tree delivers the edge at each clock pin earlier than at its own
 registers that exchange data with the block, by the block's mean register
-latency of that corner (for ``core_clk`` 1.43 ns at the slow corner and
-0.65 ns at the fast one). The chip's tree builder takes that offset from the
+latency of that corner (for ``core_clk`` 1.60 ns at the slow corner and
+0.68 ns at the fast one). The chip's tree builder takes that offset from the
 register mean of the table, because the models' clock tree path arcs give only
 the least and largest latency.
 
@@ -572,9 +571,6 @@ Known limitations
   ``write_abstract_lef`` writes none, so the chip's antenna check cannot see the
   block's input gates. Every used input drives one buffer or hold delay cell.
 - The IR drop with feeds at the chip's actual crossings has not been analysed.
-- The ``core_clk`` skew over all registers is 0.330 ns against the clock
-  report's 0.30 ns. That own check failed in the release 1.1 run, although
-  sign-off passed.
 - The SRAM power is an estimate from the kit's typical SRAM Liberty view and
   behavioural model (see Power).
 - The models were compared with the block with no load and with 10 fF at the

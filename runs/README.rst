@@ -109,7 +109,7 @@ area without fill. The records beside this file give the cause and the fix.
      - 0
      - 0
      - 524,198
-   * - hub and sizing trials from the closing placement (``release-1.1/``)
+   * - hub and sizing trials from the closing placement (``release-1.1-first/``)
      - 04c296f (uncommitted states before it)
      - global route
      - -0.006 to -0.259 (global route)
@@ -118,7 +118,7 @@ area without fill. The records beside this file give the cause and the fix.
      - 
      - 
      - 
-   * - trial with taps sized (``release-1.1/``)
+   * - trial with taps sized (``release-1.1-first/``)
      - 04c296f
      - GDS, sign-off, own checks
      - +0.211
@@ -127,7 +127,7 @@ area without fill. The records beside this file give the cause and the fix.
      - 0
      - 0
      - 525,650
-   * - first run of 1.1 (``release-1.1/``)
+   * - first run of 1.1 (``release-1.1-first/``)
      - 3f35812
      - GDS, sign-off failed electrical (one pin at 305.3 fF)
      - +0.285
@@ -136,7 +136,7 @@ area without fill. The records beside this file give the cause and the fix.
      - 0
      - 0
      - 525,030
-   * - release 1.1, ``make signoff`` from a clean clone (``release-1.1/``)
+   * - first release 1.1 build, ``make signoff`` from a clean clone (``release-1.1-first/``)
      - 69bba26
      - GDS, sign-off, own checks, release
      - +0.285
@@ -145,6 +145,24 @@ area without fill. The records beside this file give the cause and the fix.
      - 0
      - 0
      - 525,050
+   * - routed tree sized, trials on that routed database (``release-1.1/``)
+     - a1c8202 (uncommitted states before it)
+     - final, clock report, power check
+     - +0.047 and +0.053 (flow)
+     - 0
+     - +0.030 and +0.037 (flow)
+     - 
+     - 
+     - 
+   * - release 1.1, ``make signoff`` from a clean clone (``release-1.1/``)
+     - a1c8202
+     - GDS, sign-off, own checks, release
+     - +0.194
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 525,570
 
 Sign-off's own figures of the last recorded run are in ``signoff.csv``, which
 ``signoff run --record`` writes. The power-gating record (``power-gating/``) measured three clock-tree

@@ -759,7 +759,8 @@ Release 1.1
 -----------
 
 The fourth attempt on partial-load power, with the per-group tables before (the
-closing run of 1.0) and after (the release 1.1 run of ``69bba26``), the hold
+closing run of 1.0) and after (the first release 1.1 run, ``69bba26``), the hold
 delay cells by path class and the trials that were not kept, is recorded in
-``runs/release-1.1/record.rst``. Partial load went from 40.9% to 39.6% of full
-load and idle from 13.0% to 11.8%.
+``runs/release-1.1-first/record.rst``. Partial load went from 40.9% to 39.6% of
+full load and idle from 13.0% to 11.8%. The sizing of the routed clock tree and
+its figures are in ``runs/release-1.1/record.rst``.

@@ -1,141 +1,118 @@
 Release 1.1 run
 ===============
 
-Commit ``69bba26`` was cloned afresh into an empty build folder and built with
+Commit ``a1c8202`` was cloned afresh into an empty build folder and built with
 one ``make signoff``: the flow from synthesis to GDS and the views, ``signoff run
-signoff/sbc.toml -j 10 --record``, the project's own checks and their fault runs.
-Sign-off passed with 29 checks. Of the own checks, the scan shift, four-state
-reset, power, utilization and views checks passed and the clock report failed on
-``core_clk`` skew (0.330 ns against 0.30 ns), so ``make signoff`` failed and the
-design is not signed off. Each fault run printed FAIL on its bad input, the new
-clock-path slew fault run included. ``signoff run signoff/sbc.toml --release
---out build/signoff-release`` on the same build gave SIGNOFF PASS with 30 checks.
-``signoff_verdicts.txt``, ``release_verdicts.txt`` and ``own_checks.txt`` hold
-the tools' own lines, ``sbc_routed.png`` and ``sbc_clock_tree.png`` (coloured by
-region buffer, root and trunk black, ``cfg_clk`` grey) the layout and the tree.
+signoff/sbc.toml -j 10 --record``, the project's own checks and their fault
+runs. Sign-off passed with 29 checks, every own check passed and every fault run
+printed FAIL on its bad input, so ``make signoff`` ended without error. ``signoff
+run signoff/sbc.toml --release --out build/signoff-release`` on the same build
+gave SIGNOFF PASS with 30 checks. ``signoff_verdicts.txt``,
+``release_verdicts.txt`` and ``own_checks.txt`` hold the tools' own lines (of the
+clock-slew fault run's 40 printed misses, four are kept), ``balance.txt`` the
+flow's sizing report of the routed tree, ``sbc_routed.png`` and
+``sbc_clock_tree.png`` (coloured by region buffer, root and trunk black,
+``cfg_clk`` grey) the layout and the tree.
 
 ::
 
     PASS  electrical   19 of 19 items passed
     PASS  slack        39 of 39 items passed
     SIGNOFF PASS sbc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    test=workload: standard cells 15.871 mW (total 32.857 mW, SRAMs 16.986 mW)
-    test=partial: standard cells 6.291 mW (total 15.741 mW, SRAMs 9.450 mW)
-    test=idle: standard cells 1.867 mW (total 2.736 mW, SRAMs 0.869 mW)
+    test=workload: standard cells 15.696 mW (total 32.682 mW, SRAMs 16.986 mW)
+    test=partial: standard cells 6.071 mW (total 15.522 mW, SRAMs 9.450 mW)
+    test=idle: standard cells 1.635 mW (total 2.504 mW, SRAMs 0.869 mW)
     power: PASS
-    fail: func slow_1p08V_125C core_clk: skew 0.330 ns over 0.3
-    clock_report: FAIL
+    func   slow_1p08V_125C  core_clk       3279   1.434   1.595   1.677   0.243
+    clock_report: PASS
+    SIGNOFF PASS sbc: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Partial-load power
-------------------
+The flow up to the routed database is that of the first release 1.1 run
+(``69bba26``, ``runs/release-1.1-first/``), and the routed database came out the
+same: the new stage's report starts from its skew of 0.331 ns. What changed is
+the sizing of the routed clock tree ahead of the ECO.
 
-Four causes of partial-load power that does not follow the load were removed.
-The correlator's front registers were clocked at every data step, and with steps
-four cycles apart its broadcast went to zero and back between epoch steps, so
-the lag multipliers switched three times per step instead of two; the RTL change
-of ``c60d72e`` removes both. The carrier data passed a hold delay cell ahead of
-the valid mask on 50 bits, which toggled at the port rate; the global-route
-stage now leaves the nets ahead of the mask untouched, and the 40 delay cells
-that the carrier paths still get sit behind it. The input port buffers are
-sg13g2_buf_1 instead of buf_2. The buffers below the three gates held open are
-sized down where their registers are early (38 steps).
+Cause
+-----
 
-.. list-table:: Standard-cell power, mW, typical corner, sign-off extraction
+The tree stage sizes the tree on global-route parasitics. Tracing every register
+of the first run's layout from its clock pin to the root, on the tree stage's
+estimate and on sign-off's extraction, showed the estimate about 0.05 ns late on
+six of the seven branches and 0.05 ns early on the branch of the region south of
+the column (region buffer at (860, 238) um), whose region and tap nets came out
+35 ps slower once routed. The south branch holds the latest registers (the
+packer's word gate at 1.580 ns), and the branch of channel A next to the hub the
+earliest (1.250 ns), so the estimate could not see which branches to slow. The
+spread below the taps was 0.22 ns, which left room to bring the skew under the
+plan figure by slowing whole branches.
+
+Fix
+---
+
+``flow/balance.tcl`` runs after detailed routing on the flow's extraction (which
+matched sign-off's to the last digit on the first run's layout) at the slow
+corner alone, with latency taken as the clock report takes it. A balance pass
+makes a buffer one size smaller where that lifts the registers more than 0.22 ns
+before the latest one most, and a power pass then makes the root, trunk drivers,
+region buffers and taps smaller in turn while the skew stays within 0.24 ns. Each
+step must keep the net's slew below 0.20 ns and the SRAM clock pins' lead within
+0.31 to 0.49 ns. The resized cells keep their place, and their 35 nets are
+routed again before the ECO repairs setup and hold. The specification's Clock
+structure section gives the rules.
+
+.. list-table:: Sizing of the routed tree (``balance.txt``)
    :header-rows: 1
 
-   * - run
-     - full
-     - partial
-     - idle
+   * - pass
+     - steps
+     - skew on the routed wires
+   * - balance: region buffers 1544, 1536 and 1545, trunk drivers 1557, 1559
+       (two steps), 1560 and 1562, taps 1543 and 1529, gate buffers 915 and 1387
+     - 12
+     - 0.331 to 0.205 ns
+   * - power: the root, trunk driver 1558 and 1559, region buffers 1535, 1545,
+       1550, 1551 and 1556, and 15 tap steps
+     - 23
+     - 0.205 to 0.227 ns
+   * - after the 35 nets were routed again and the ECO (clock report)
+     - 
+     - 0.243 ns
+
+After the nets of the resized cells (the root, trunk and region nets among
+them) were routed again and the ECO had run, the figure came out 16 ps above
+the prediction. The two passes were tried first on the first
+run's routed database in a scratch folder, with the ECO, the final stage, the
+clock report and the power check run by hand:
+
+.. list-table:: Trials on the first run's routed database
+   :header-rows: 1
+
+   * - variant
+     - skew (ns)
+     - full / partial / idle (mW)
      - partial / full
-     - idle / full
-   * - closing run of 1.0 (``511e981``)
-     - 15.993
-     - 6.540
-     - 2.084
-     - 40.9%
-     - 13.0%
-   * - trial with taps sized too (``04c296f``)
-     - 15.853
-     - 6.224
-     - 1.795
+     - hold delay cells
+   * - first release 1.1 run, no sizing (``69bba26``)
+     - 0.330
+     - 15.871 / 6.291 / 1.867
+     - 39.6%
+     - 1,442
+   * - balance pass only
+     - 0.209
+     - 15.782 / 6.204 / 1.779
      - 39.3%
-     - 11.3%
-   * - first run of 1.1 (``3f35812``, failed sign-off electrical)
-     - 15.871
-     - 6.290
-     - 1.867
-     - 39.6%
-     - 11.8%
-   * - release 1.1 (``69bba26``)
-     - 15.871
-     - 6.291
-     - 1.867
-     - 39.6%
-     - 11.8%
+     - 1,444
+   * - balance and power passes (kept)
+     - 0.243
+     - 15.696 / 6.071 / 1.635
+     - 38.7%
+     - 1,503
 
-.. list-table:: Groups that changed, mW (full / partial / idle), ``power.py --groups``
-   :header-rows: 1
-
-   * - group
-     - 1.0
-     - 1.1
-   * - ``u_correlator``
-     - 0.928 / 0.600 / 0.003
-     - 0.892 / 0.546 / 0.003
-   * - ``u_write0``, ``u_write1`` (port buffers and carrier delay cells)
-     - 2.128 / 0.868 / 0.236
-     - 2.055 / 0.784 / 0.146
-   * - ``core_clk`` root and trunk
-     - 1.208
-     - 1.173
-   * - ``core_clk`` clock gates
-     - 0.530 / 0.348 / 0.232
-     - 0.537 / 0.355 / 0.236
-   * - ``core_clk`` below the gates
-     - 3.412 / 1.242 / 0.177
-     - 3.155 / 1.097 / 0.084
-   * - gates held open (branch and flops), ``open_1`` to ``open_3``
-     - 0.104 + 0.058 + 0.154 in every run
-     - 0.071 + 0.028 + 0.114 in every run
-   * - clock tree
-     - 5.213 / 2.861 / 1.683
-     - 4.929 / 2.690 / 1.560
-
-.. list-table:: Hold delay cells by path, cells and mW (full / partial / idle)
-   :header-rows: 1
-
-   * - class
-     - 1.0
-     - 1.1
-   * - carrier ports
-     - 50, 0.071 / 0.071 / 0.071
-     - 40, 0.045 / 0.015 / 0.000
-   * - other ports
-     - 184, 0.003 / 0.003 / 0.007
-     - 164, 0.001 / 0.001 / 0.003
-   * - SRAM inputs
-     - 133, 0.119 / 0.029 / 0.000
-     - 123, 0.098 / 0.031 / 0.000
-   * - scan links
-     - 1,087, 0.011 / 0.003 / 0.002
-     - 1,057, 0.003 / 0.001 / 0.002
-   * - register to register
-     - 79, 0.002 / 0.001 / 0.000
-     - 58, 0.001 / 0.000 / 0.000
-   * - all
-     - 1,533, 0.206 / 0.108 / 0.080
-     - 1,442, 0.147 / 0.049 / 0.006
-
-The margin on the 40% target is 0.36 points, short of the half point aimed for.
-The trial that also sized the taps reached 39.3% but widened the skew (below).
+The power pass was kept: it takes 0.6 points off the partial-load ratio for
+34 ps of skew, which leaves 57 ps to the plan figure.
 
 Clock tree
 ----------
-
-The hub is found by query as the point outside the SRAMs whose longest branch,
-routed round the column, is shortest: (710, 681) um in channel A, with branches
-of 180 to 964 um (1.0: 314 to 1,197 um). The ``core_clk`` pin did not move.
 
 .. list-table:: Clock report of the release run, registers, ns
    :header-rows: 1
@@ -146,23 +123,23 @@ of 180 to 964 um (1.0: 314 to 1,197 um). The ``core_clk`` pin did not move.
      - largest
      - skew
    * - ``core_clk`` slow
-     - 1.250
-     - 1.428
-     - 1.580
-     - 0.330 (1.0: 0.318)
+     - 1.434
+     - 1.595
+     - 1.677
+     - 0.243 (first 1.1 run: 0.330)
    * - ``core_clk`` typical
-     - 0.803
-     - 0.934
-     - 1.040
-     - 0.237
+     - 0.890
+     - 1.012
+     - 1.070
+     - 0.180
    * - ``core_clk`` fast
-     - 0.552
-     - 0.650
-     - 0.726
-     - 0.174
+     - 0.584
+     - 0.678
+     - 0.723
+     - 0.139
    * - ``cfg_clk`` slow
-     - 1.030
-     - 1.100
+     - 1.029
+     - 1.099
      - 1.144
      - 0.114
    * - ``cfg_clk`` typical
@@ -176,20 +153,51 @@ of 180 to 964 um (1.0: 314 to 1,197 um). The ``core_clk`` pin did not move.
      - 0.486
      - 0.050
 
-``core_clk`` has 48 buffers ahead of the gates and 1,516 below, 127 gates and
-clones at depth 4, registers at depth 8 and no chain; ``cfg_clk`` 4 and 134
-buffers, 7 gates. The SRAM clock pins lead the mean register arrival by 0.309
-to 0.484 ns at the slow corner. The worst clock-path slew is 0.174 ns at the
-slow corner, 0.139 ns at the typical and 0.129 ns at the fast one, the same in
-both modes, against the new limit of 0.23 ns (7,304 pins).
+The mean ``core_clk`` insertion rose from 1.428 to 1.595 ns at the slow corner,
+since sizing only slows branches. ``core_clk`` keeps 48 buffers ahead of the
+gates and 1,516 below, 127 gates and clones at depth 4, registers at depth 8 and
+no chain; ``cfg_clk`` 4 and 134 buffers and 7 gates. The SRAM clock pins lead the
+mean register arrival by 0.407 to 0.469 ns at the slow corner (first run 0.309 to
+0.484). The worst clock-path slew is 0.187 ns at the slow corner
+(``u_write0.u_relation_gate.u_cell/CLK``), 0.135 ns at the typical and 0.111 ns
+at the fast one, the same in both modes, against the limit of 0.23 ns.
 
-The skew did not improve. The hub moved the east region's late branch, but the
-spread within each region, where every one of the seven levels adds 20 to 60 ps
-with wire length and load, sets the figure. The trial that sized taps down where
-early came out at 0.403 ns with two SRAM clock pins outside their lead (0.247
-and 0.517 ns), because weak taps on nets of up to 400 um were up to 0.1 ns later
-after the global-route repair than the estimate at the tree stage. A trial
-sizing trunk drivers showed the same on a 1,000 um branch (140 ps).
+Power
+-----
+
+.. list-table:: Groups that changed, mW (full / partial / idle), ``power.py --groups``
+   :header-rows: 1
+
+   * - group
+     - first 1.1 run
+     - release 1.1
+   * - ``core_clk`` root and trunk (root, trunk drivers, region buffers, taps)
+     - 1.173
+     - 0.944
+   * - ``core_clk`` clock gates
+     - 0.537 / 0.355 / 0.236
+     - 0.535 / 0.353 / 0.233
+   * - ``core_clk`` below the gates
+     - 3.155 / 1.097 / 0.084
+     - 3.151 / 1.097 / 0.084
+   * - clock tree
+     - 4.929 / 2.690 / 1.560
+     - 4.693 / 2.458 / 1.328
+   * - hold delay cells, carrier ports
+     - 40, 0.045 / 0.015 / 0.000
+     - 102, 0.114 / 0.030 / 0.000
+   * - hold delay cells, all
+     - 1,442, 0.147 / 0.049 / 0.006
+     - 1,503, 0.215 / 0.063 / 0.006
+
+The delay cells on carrier-port paths went from 40 to 102, all behind the valid
+mask (none is reached from a port through buffers and delay cells alone). The
+carrier input registers (``input_word0``, ``input_word1``) arrived 0.12 to
+0.00 ns before the register mean in the first run and arrive 0.11 ns before to
+0.04 ns after it now, and the port's minimum input delay of 0 ns counts from that
+mean, so their hold takes more delay. The added cells cost 0.069 mW at full load
+and 0.015 mW at partial load, against the 0.229 mW saved in every run by the
+smaller ungated buffers.
 
 Timing and violations
 ---------------------
@@ -201,80 +209,82 @@ Timing and violations
      - setup
      - hold
    * - func, slow
-     - +0.285
-     - +0.222
+     - +0.194
+     - +0.203
    * - func, typical
-     - +1.888
-     - +0.122
+     - +1.848
+     - +0.113
    * - func, fast
-     - +2.784
-     - +0.050
+     - +2.751
+     - +0.044
    * - shift, slow
      - +17.35
-     - +0.263
+     - +0.286
    * - shift, typical
      - +18.26
-     - +0.149
+     - +0.164
    * - shift, fast
      - +18.76
-     - +0.066
+     - +0.090
+
+The worst setup path is now ``rx0_valid`` to ``u_read.write_pointer0[1]_reg``
+(+0.194 ns, first run +0.285 ns on another path). Its input delay counts from the
+constraints' reference clock pin near the mean arrival, which the late derate
+puts at 1.676 ns against 1.523 ns at the capturing register, and its data path
+holds a buf_2 on 0.22 pF (0.58 ns) that the ECO, which sizes but does not
+buffer, left in place.
 
 .. list-table:: Violations by class around the ECO (flow's reports on sign-off extraction)
    :header-rows: 1
 
    * - class
-     - routed, before the ECO
+     - routed and sized, before the ECO
      - after the repair round
      - final
    * - setup, slow
-     - +0.026 ns, 0
-     - +0.025 ns, 0
-     - +0.025 ns, 0
+     - -0.009 ns, 1
+     - +0.047 ns, 0
+     - +0.047 ns, 0
    * - hold, fast
-     - -0.016 ns, 9
-     - +0.027 ns, 0
-     - +0.032 ns, 0
+     - -0.016 ns, 13
+     - +0.019 ns, 0
+     - +0.030 ns, 0
    * - slew, capacitance, fanout
      - 3, 1, 1
      - 0, 0, 0
      - 0, 0, 0
 
-The first run of 1.1 (``3f35812``) failed sign-off's electrical check on one
-pin, ``place11452/X`` (sg13g2_buf_1, 305.3 fF against 300 fF), which the ECO's
-``repair_design`` had left. The ECO now puts a buf_8 beside a driver whose
-routed load is over its limit, as it did for slew, and the release run has none.
+The flow's reports time the functional constraints with the test ports free, so
+their setup figures lie below sign-off's. Before the sizing, the same routed
+database read +0.026 ns of setup and 9 hold misses (first run's record).
 
-Die 1,876,900 um2, core 1,816,800 um2, 33,288 placed cells, utilization 55.68%.
+Die 1,876,908 um2, core 1,816,815 um2, 33,349 placed cells, utilization 55.71%.
 
 Equivalence of the RTL changes
 ------------------------------
 
-``make equivalence`` on the committed table (method and assumptions in
-``tests/equivalence/README.rst``) ended with ``equivalence: FAIL``, because the
-correlator row stayed undecided. The correlator was proved separately, with a
-miter of its own and state lemmas that the same run proves, on smtbmc z3; that
-miter is not in the repository. ``combine_lane`` and ``deskew_read`` are not
-equivalent as separate modules (the lanes now see zero inputs outside a frame,
-and a lane may keep a sum that nothing reads), so their changes are proved
-together with the packer, where the outputs become equal.
+``make equivalence`` on commit ``96bfb18`` (the same RTL and proof table as the
+release commit) ended with ``equivalence: PASS`` in about 12 minutes with four
+runs side by side:
 
 .. list-table::
    :header-rows: 1
 
    * - unit, reference to candidate
      - result
+   * - ``gated_register`` (enable register model)
+     - PASS, abc pdr, 2 s
    * - ``deskew_write``, ``ad22dba`` to ``511e981``
-     - PASS, abc pdr, 100 s, latch model, ``scan_en`` free
+     - PASS, abc pdr, 224 s, latch model, ``scan_en`` free
    * - ``read_to_write`` (read side, lanes and packer), ``ad22dba`` to ``511e981``
-     - PASS, abc pdr in 9 stages of proved hints, 372 s, ``scan_en`` low
-   * - ``pilot_correlator``, ``511e981`` to ``c60d72e``, committed table
-     - UNDECIDED after 1,802 s (abc pdr, ``scan_en`` low); with ``scan_en``
-       free it fails, because a scan-enable cycle between epoch steps opens
-       the lag clock on different broadcast values
-   * - ``pilot_correlator``, same versions, separate miter
-     - PASS, smtbmc z3, k-induction with proved lemmas, ``scan_en`` low, LAGS 16
+     - PASS, abc pdr in 9 stages of proved hints, 430 s, ``scan_en`` low
+   * - ``pilot_correlator``, ``511e981`` to the working tree (``c60d72e``)
+     - PASS, abc pdr in 2 stages of proved hints, 420 s, ``scan_en`` low
 
-The fault run (``make equivalence-fault``, the absence-gate enable of
-``deskew_write`` narrowed) reports FAIL with a trace in 8 s.
+The run times are sums over the runs of a proof. ``make equivalence-fault`` and
+``make equivalence-fault-correlator`` each end with the proof reporting FAIL
+with a trace (``tests/equivalence/README.rst``).
 
-Not run or not checked: metal density and IHP's extra DRC rules, as in 1.0.
+Not run or not checked: metal density and IHP's extra DRC rules, as in 1.0. The
+clock nets still route partly on Metal2 (design review R3); the slew limit and
+the extraction cover their effect.
