@@ -183,10 +183,29 @@ Power
    * - clock tree
      - 4.929 / 2.690 / 1.560
      - 4.693 / 2.458 / 1.328
-   * - hold delay cells, carrier ports
+
+.. list-table:: Hold delay cells by path, cells and mW (full / partial / idle)
+   :header-rows: 1
+
+   * - class
+     - first 1.1 run
+     - release 1.1
+   * - carrier ports
      - 40, 0.045 / 0.015 / 0.000
      - 102, 0.114 / 0.030 / 0.000
-   * - hold delay cells, all
+   * - other ports
+     - 164, 0.001 / 0.001 / 0.003
+     - 164, 0.001 / 0.001 / 0.003
+   * - SRAM inputs
+     - 123, 0.098 / 0.031 / 0.000
+     - 122, 0.097 / 0.031 / 0.000
+   * - scan links
+     - 1,057, 0.003 / 0.001 / 0.002
+     - 1,057, 0.003 / 0.001 / 0.002
+   * - register to register
+     - 58, 0.001 / 0.000 / 0.000
+     - 58, 0.001 / 0.000 / 0.000
+   * - all
      - 1,442, 0.147 / 0.049 / 0.006
      - 1,503, 0.215 / 0.063 / 0.006
 
