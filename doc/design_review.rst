@@ -306,9 +306,10 @@ reviewed against the statement of work and the specification alone.
        early register to be delayed by up to the skew less 40 ps, which takes
        setup time from paths launched there, such as the lanes.
      - medium
-     - Taps and trunk drivers are no longer sized. Only the branches of the gates
-       held open are, which launch the read-slot phase, word valids and
-       synchronizers.
+     - Taps and trunk drivers are no longer sized at the tree stage. Only the
+       branches of the gates held open are, which launch the read-slot phase,
+       word valids and synchronizers. The sizing on the routed wires (S1 below)
+       sizes them again, and the ECO after it repairs setup.
      - Sign-off setup at the slow corner in both modes.
    * - R3
      - Clock nets may be routed on Metal2 to Metal5. A 1,000 um branch with its
@@ -360,4 +361,63 @@ reviewed against the statement of work and the specification alone.
        cfg_clk tree; the count of gating exceptions was wrong.
      - low
      - Corrected in the specification.
+     - 
+
+Review of the routed clock-tree sizing
+--------------------------------------
+
+The sizing of the routed tree ahead of the ECO (``flow/balance.tcl``) and its
+records were reviewed against the release 1.1 build data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The power pass's 0.24 ns holds only before the nets are routed again and
+       the ECO runs, and nothing in the step measures it afterwards (0.243 ns in
+       the release run).
+     - medium
+     - The specification calls it a figure on the routed wires before the
+       reroute. The 0.30 ns plan figure is held by the clock report.
+     - Clock report on the final layout.
+   * - S2
+     - Trunk driver 1559 and taps 1529 and 1552 end as buf_2. Their slower
+       edges are more open to crosstalk, which no check of the project or of
+       sign-off analyses, and some clock nets run on Metal2 (R3).
+     - medium
+     - None. The weakness is listed in the README and the run record.
+     - Slew check of the clock report (delay only).
+   * - S3
+     - Sizing raised the mean insertion from 1.43 to 1.60 ns and the spread
+       between the slow and fast corners from 0.78 to 0.92 ns, and the later
+       input registers took 62 more carrier-port hold delay cells.
+     - medium
+     - Stated in the specification, the integration note and the run record.
+     - Sign-off port timing in both modes at three corners.
+   * - S4
+     - The integration note named reference clock pins and gave a model
+       comparison from release 1.0 as if current.
+     - medium
+     - The pins of the release 1.1 views are named, and the release 1.1
+       figures of the views check are given beside the 1.0 tables.
+     - Views check of the release run.
+   * - S5
+     - The step's antenna repair branch has never run, and its log reports the
+       nets whose wires it removed before routing them.
+     - low
+     - None yet. No run had an antenna violation after the reroute.
+     - Sign-off antenna check.
+   * - S6
+     - The reason of the shift mode's hold false path in ``constraints/shift.sdc``
+       quotes insertions differing by up to 0.6 ns; they now differ by up to
+       0.65 ns.
+     - low
+     - None yet. The reason, that no D pin captures in shift, does not depend
+       on the figure.
      - 

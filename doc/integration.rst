@@ -10,10 +10,11 @@ chip needs to place, supply, clock, time and test the macro.
 The power and clock figures in this note come from the release 1.1 run of
 commit ``a1c8202``, which built the layout and the views from a clean checkout,
 ran sign-off on them (``SIGNOFF PASS``) and then the project's own checks on the
-same database, all of which passed. The other figures (pins, supply, port budgets, model
-comparison) come from the closing run of release 1.0, commit ``511e981``, and
-were not measured again; the pin positions and supply grid scripts did not
-change between the two.
+same database, all of which passed. The pin, supply and port budget figures
+come from the closing run of release 1.0, commit ``511e981``, and were not
+measured again; the pin positions and supply grid scripts did not change between
+the two. The model comparison tables are also those of release 1.0, and the
+release 1.1 figures of the same check are given after them.
 
 Views
 -----
@@ -205,10 +206,14 @@ Clocks
 ``core_clk`` (120 MHz) and ``cfg_clk`` (40 MHz) are asynchronous. Every
 crossing between them is synchronized inside the block, so the chip needs no
 timing relation between the two. Each clock has its own tree inside the block,
-which starts at the pin and has no added balancing delay (specification, Clock
-structure). ``core_clk`` passes eight cells from the pin to every register and
-``cfg_clk`` seven, as the clock report counts them, so the insertion at the slow
-corner is about 1.4 ns for ``core_clk`` and 1.1 ns for ``cfg_clk``.
+which starts at the pin and has no added delay cells. The ``core_clk`` branches
+are balanced by making the tree's own buffers smaller on the routed wires
+(specification, Clock structure). ``core_clk`` passes eight cells from the pin to
+every register and ``cfg_clk`` seven, as the clock report counts them, so the
+mean insertion at the slow corner is about 1.6 ns for ``core_clk`` and 1.1 ns for
+``cfg_clk``. The ``core_clk`` mean is 0.92 ns lower at the fast corner than at the
+slow one (0.78 ns in release 1.0), and the port budgets count from each corner's
+mean.
 
 .. list-table:: Clock latency from the clock pin, rising edge (release 1.1 run)
    :header-rows: 1
@@ -354,9 +359,10 @@ Constraints
 sign-off reads them on the final database, written back out by OpenSTA with
 plain numbers and without the port driver and load. They read no other file.
 Each port delay names the register clock pin that stands for the mean arrival.
-This is ``u_write0.silence[7]_reg/CLK`` for ``core_clk`` and
-``snapshot[178]_reg/CLK`` for ``cfg_clk``, each within 1.1 ps of its clock's
-mean at every corner, measured with the functional SDC on the final database. Sign-off chooses the
+In the release 1.1 views this is ``u_read.write_pointer0[3]_reg/CLK`` for
+``core_clk`` and ``snapshot[60]_reg/CLK`` for ``cfg_clk``, each within 1 ps of its
+clock's mean at the slow and fast corners, measured with the functional SDC and
+sign-off's parasitics on the final database. Sign-off chooses the
 pin for each corner on its own, so its references may differ by these amounts.
 The derate of 5% on cells and nets and the clock uncertainties are those of
 sign-off.
@@ -452,7 +458,11 @@ that hold margin on every path that starts at a block output.
 
 The check passed with no fault in the LEF or the models. The largest early
 clock-to-output difference, 84.7 ps at the slow corner, leaves 15.3 ps of the
-100 ps hold margin that the chip keeps. Without load, the early clock-to-output
+100 ps hold margin that the chip keeps. In the release 1.1 run the check passed
+again with no fault. Setup, hold, late clock-to-output and latency agreed within
+1.4 ps at every corner, and the largest early clock-to-output difference was
+85.0 ps at the slow corner, 64.6 ps at the typical and 50.0 ps at the fast one,
+all at ``scan_out[2]``. Without load, the early clock-to-output
 of the decoder port lies 53 to 69 ps before the model's figure at the slow
 corner and 38 to 44 ps at the fast one, that of the register port 36 to 45 ps
 and 21 to 26 ps, and that of the scan outputs 55 to 85 ps and 38 to 55 ps. The

@@ -641,7 +641,9 @@ has 0.63 ohm and 0.17 fF per um and Metal5 0.68 ohm and 0.09 fF per um, so an
 unrepeated 1,000 um Metal5 branch behind a buf_16 adds about 0.07 ns over a
 short one. A repeater would cost more than that (about 0.12 ns per buf_16), so the
 branches are not repeated, and each branch has a trunk driver of its own to keep
-its slew below 0.3 ns.
+its slew below 0.3 ns. The tree stage builds every trunk driver as a buf_16, and
+the sizing on the routed wires below makes those of the shorter branches
+smaller.
 
 The branches below the gates held open toggle in every cycle at any load and
 drive only the registers that are clocked in every cycle, so their buffers are
@@ -653,7 +655,7 @@ in proportion to the load.
 
 The tree is balanced on the routed wires. The tree stage's global-route estimate
 misjudged single branches by up to 0.1 ns in release 1.1: it put the branch of
-the region south of the column 0.05 ns early, and the extracted layout put it
+channel B 0.05 ns early, and the extracted layout put it
 0.05 ns late, so sizing taps and trunk drivers on that estimate widened the skew
 (0.40 ns in one trial). After detailed routing the flow extracts the wires and,
 at the slow corner alone, with the latency taken as the clock report takes it,
@@ -663,8 +665,9 @@ sizes the tree in two passes:
   0.22 ns before the latest one is made one size smaller, the step that lifts
   those registers most first, until no step lifts them further.
 - Power. The root, the trunk drivers, the region buffers and the taps, which
-  toggle in every cycle, are each made one size smaller in turn, largest first,
-  while the skew stays within 0.24 ns.
+  toggle in every cycle, are taken level by level from the root down, and each
+  is made one size smaller where the skew stays within 0.24 ns. The rounds are
+  repeated until none keeps a step, so a cell can lose several sizes.
 
 A step is kept only while no register comes later than the latest one of the
 routed tree (in the balance pass), the net that the cell drives stays below
@@ -672,8 +675,14 @@ routed tree (in the balance pass), the net that the cell drives stays below
 0.49 ns or comes no further outside that range. A smaller cell fits in the
 place of the larger one, so only the nets of the resized cells are routed
 again, and the ECO that follows repairs setup and hold on the new arrivals.
-Sizing only ever slows a branch, so the latency grows on the early branches,
-and no cell is added.
+The 0.24 ns holds on the routed wires before the nets are routed again. In the
+release 1.1 run the routed and repaired tree came out 16 ps higher, at
+0.243 ns, which the clock report holds to 0.30 ns. No cell is added to the tree.
+Sizing slows the branches, so the mean insertion rose from 1.43 to 1.60 ns at
+the slow corner, and a smaller cell also lightens its parent net, which makes
+its sibling branches slightly earlier. With the later register clocks the ECO's
+hold delay cells rose from 1,442 to 1,503, those on carrier-port paths from 40
+to 102.
 
 Each SRAM clock pin is fed from a tap through a buf_1 at the depth of the gates
 and a buf_4 at the pin, so that it sees the clock two cells after the tap and two

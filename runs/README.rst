@@ -148,9 +148,9 @@ area without fill. The records beside this file give the cause and the fix.
    * - routed tree sized, trials on that routed database (``release-1.1/``)
      - a1c8202 (uncommitted states before it)
      - final, clock report, power check
-     - +0.047 and +0.053 (flow)
+     - +0.047 (flow, kept variant)
      - 0
-     - +0.030 and +0.037 (flow)
+     - +0.030 (flow, kept variant)
      - 
      - 
      - 

@@ -38,9 +38,9 @@ Cause
 The tree stage sizes the tree on global-route parasitics. Tracing every register
 of the first run's layout from its clock pin to the root, on the tree stage's
 estimate and on sign-off's extraction, showed the estimate about 0.05 ns late on
-six of the seven branches and 0.05 ns early on the branch of the region south of
-the column (region buffer at (860, 238) um), whose region and tap nets came out
-35 ps slower once routed. The south branch holds the latest registers (the
+six of the seven branches and 0.05 ns early on the branch of channel B (region
+buffer at (860, 238) um), whose region and tap nets came out 35 ps slower once
+routed. That branch holds the latest registers (the
 packer's word gate at 1.580 ns), and the branch of channel A next to the hub the
 earliest (1.250 ns), so the estimate could not see which branches to slow. The
 spread below the taps was 0.22 ns, which left room to bring the skew under the
@@ -54,13 +54,14 @@ matched sign-off's to the last digit on the first run's layout) at the slow
 corner alone, with latency taken as the clock report takes it. A balance pass
 makes a buffer one size smaller where that lifts the registers more than 0.22 ns
 before the latest one most, and a power pass then makes the root, trunk drivers,
-region buffers and taps smaller in turn while the skew stays within 0.24 ns. Each
+region buffers and taps smaller, level by level in repeated rounds, while the
+skew on the routed wires stays within 0.24 ns. Each
 step must keep the net's slew below 0.20 ns and the SRAM clock pins' lead within
 0.31 to 0.49 ns. The resized cells keep their place, and their 35 nets are
 routed again before the ECO repairs setup and hold. The specification's Clock
 structure section gives the rules.
 
-.. list-table:: Sizing of the routed tree (``balance.txt``)
+.. list-table:: Sizing of the routed tree (``balance.txt``; the figure after the balance pass is from the trial's report)
    :header-rows: 1
 
    * - pass
@@ -304,6 +305,15 @@ The run times are sums over the runs of a proof. ``make equivalence-fault`` and
 ``make equivalence-fault-correlator`` each end with the proof reporting FAIL
 with a trace (``tests/equivalence/README.rst``).
 
-Not run or not checked: metal density and IHP's extra DRC rules, as in 1.0. The
-clock nets still route partly on Metal2 (design review R3); the slew limit and
-the extraction cover their effect.
+Not run or not checked: metal density and IHP's extra DRC rules, as in 1.0.
+Crosstalk has not been analysed (sign-off's checks list no crosstalk or noise
+check), and the sizing left some clock
+nets with weaker drivers (trunk driver 1559 and taps 1529 and 1552 are buf_2),
+whose slower edges are more open to it; the clock nets also still route partly
+on Metal2 (design review R3). The slew limit and the extraction cover the
+delay, not the coupling. The antenna repair branch of ``flow/balance.tcl`` has
+not run, since neither the trial nor the release had an antenna violation after
+the reroute. The reason given for the shift mode's hold false path in
+``constraints/shift.sdc`` quotes insertions differing by up to 0.6 ns, and on
+this layout they differ by up to 0.65 ns at the slow corner; the reason itself,
+that no D pin captures in shift, does not depend on the figure.
