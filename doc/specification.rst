@@ -18,6 +18,11 @@ block that decide what is seen there.
 The RTL was frozen at commit ``ad22dba``. A later change to it needs a reason
 from a report, a review or a failing test.
 
+Release 1.2 differs from release 1.1 only in the missing ranges of the deskew
+write side, which hold two fades per carrier (see Missing ranges). It is made as
+an ECO on the routed release 1.1 database, from the patches in ``eco/eco1``.
+Ports, pins, the register map and the interface document are unchanged.
+
 Parameters
 ----------
 
@@ -107,14 +112,71 @@ kept within 512 words of its end.
 
 When c delivers again, its words are written from its write pointer as usual,
 so they take exactly the places that they would have taken without the fade,
-and the missing range stops growing. The range stays in force until the read
-side has read past its end. Every word of c inside the range reads as missing.
+and the missing range stops growing. Every word of c inside a missing range
+reads as missing.
 
 A carrier that has never delivered since reset has a relation of 0, so it is
 filled in the same way from the first words of the live carrier on. A gap
 shorter than the absence limit is not compensated. It moves the carrier's
 stream by the number of words missed, which the correlator tracks out at the
 next frame if the move is within +/- LAGS/2.
+
+Missing ranges
+--------------
+
+Each carrier holds two missing ranges, the newest (entry 0), taken or extended
+by the latest fade, and the older (entry 1). An entry has a start, an end and an
+active flag, and covers the words from its start up to, but not including, its
+end, compared as 11-bit differences. A word reads as missing when it lies in
+either active entry. After a core reset the newest entry is active with start
+0x600 and end 0, and the older entry is inactive.
+
+At the detection of a fade the write pointer moves from ``w`` to ``j``, and the
+words from ``w`` to ``j`` are missing. An entry counts as free when it is
+inactive or is released in the same cycle. The fade is recorded as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - condition
+     - result
+   * - newest active, its end equal to ``w`` (no word delivered since its end)
+     - newest end becomes ``j``
+   * - otherwise, newest free
+     - newest becomes ``w`` to ``j``
+   * - otherwise, older free
+     - older takes the newest range, newest becomes ``w`` to ``j``
+   * - otherwise (both in force), a frame-start word delivered since the newest
+       end and none between the older end and the newest start
+     - older becomes the older start to the newest end, newest becomes ``w``
+       to ``j``
+   * - otherwise (both in force)
+     - newest end becomes ``j``
+
+In the last two rows two of the three ranges are merged into one, so that the
+words delivered between them also read as missing. The pair is chosen so that a
+frame start and its 64 pilots stay in use wherever one of the two gaps holds no
+frame-start word. The block keeps this with two flags per carrier, set by the
+frame-start words delivered since the newest end and between the two entries.
+A frame-start word dropped by a full frame-start queue counts too.
+
+The start of every entry is kept within 512 words of its end. A start more than
+512 words behind the end is moved to the end less 512, and a jump that would
+give a start ahead of the end leaves the entry empty. No unread word is lost by
+this, because the read pointer of a carrier is at most 513 words behind its
+write pointer.
+
+While c is absent, each word of the live carrier advances the newest end by
+one, and the newest start too once the entry holds 512 words. An entry is
+released once a read slot reads a word at or past its end. The newest entry is
+released so only while c is present, since it can still grow. The older entry
+is released whether c is absent or not, so that a long fade cannot hold it for
+more than a buffer lap.
+
+A merge marks up to 512 delivered words as missing for at most one buffer lap,
+so the other carrier's weighted LLRs alone go out for them. It never gives
+stale data.
 
 Deskew read side
 ----------------
@@ -132,8 +194,8 @@ other carrier would otherwise overwrite its oldest unread word before the next
 read slot. The unavailable word then reads as missing. This keeps the live
 carrier's data whole while a fade is being detected at a large skew.
 
-A word reads as missing when it lies in the carrier's missing range or was
-forced as above. A missing word has all lanes and tags zero and marks its
+A word reads as missing when it lies in one of its carrier's missing ranges
+or was forced as above. A missing word has all lanes and tags zero and marks its
 carrier missing for that symbol.
 
 A data word's lanes above 3 + 2p, where p is its carrier's read profile, read
@@ -459,8 +521,10 @@ test enable is ``scan_en``.
      - input register at each word of its carrier, lanes 2 to 9 in pairs and only
        for a data word whose write profile uses the pair; write pointer and
        pointer relation at words of either carrier; absence count and flag only
-       at the words that change them; missing range, frame-start
-       queue and counters at their own events
+       at the words that change them; both missing ranges at a fade, at
+       each word of the live carrier while absent, at each frame-start word and
+       at each read step while either is active; frame-start queue and counters
+       at their own events
    * - deskew read side
      - read-slot flags and capture registers at each read, capture lanes 4 to 9
        only in a frame and when the carrier's read profile uses them; framing state at each
@@ -759,7 +823,7 @@ Known limitations
   and its compensation).
 - The frame-start queue has four entries, enough for frames of at least 128
   symbols in a 512-word buffer. A fifth unread frame start is dropped.
-- After a core reset the missing range of each carrier covers the half lap
+- After a core reset the newest missing range of each carrier covers the half lap
   below pointer 0, so a read of a word from before the reset (a negative offset
   loaded before the first words) reads as missing rather than as a stale entry.
 - A fade longer than the absence limit leaves the live carrier up to one
@@ -768,6 +832,8 @@ Known limitations
   lower symbol rate. The forced read keeps it from overwriting unread words.
 - An absence pointer jump inside the three cycles of an offset load's read
   pointer skip is not counted in the skip.
-- The missing range of a carrier holds one fade. A second fade of the same
-  carrier that is detected before the reads have passed the first range's end
-  replaces it, and the rest of the first range reads the stale words.
+- A third fade of a carrier while both of its missing ranges are in force
+  merges two ranges (see Missing ranges). The words delivered between them read
+  as missing, so that carrier's LLRs are not used for them, for at most one
+  buffer lap. Release 1.1 held one range and read the unread rest of an earlier
+  range as the previous lap's words.
