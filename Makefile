@@ -145,7 +145,7 @@ ci-early: $(B)/3_place.odb
 
 # release 1.2: the patched model, its cases, the patched bench on the patched RTL,
 # and the missing ranges under random fades
-ci-eco1: $(E)/copy.done eco1-stress eco1-stress-fault
+ci-eco1: $(E)/copy.done eco1-stress eco1-stress-fault eco1-bench-release11
 	python3 $(E)/tests/test_model.py
 	signoff run signoff/sbc_eco1.toml --only lock,design,bench --out $(BUILD)/signoff-ci-eco1 -j 8
 
@@ -161,6 +161,20 @@ define stress_run
 	for seed in $(STRESS_SEEDS); do $(E)/$(1)/Vrange_stress_tb +seed=$$seed | grep -E '^(seed|stale|STRESS)' >> $(E)/logs/$(1).log; done
 	grep '^seed' $(E)/logs/$(1).log
 endef
+
+# The patched bench on the release 1.1 RTL must fail in the two runs that hold the
+# new cases and pass in the other ten.
+.PHONY: eco1-bench-release11
+eco1-bench-release11: $(E)/copy.done
+	mkdir -p $(E)/release11
+	sed 's#build/sbc_eco1/rtl/#rtl/#' $(E)/design.json > $(E)/release11/design.json
+	printf 'include = "signoff/sbc_eco1.limits.toml"\nname = "sbc_eco1_bench_on_1_1"\ndesign = "$(E)/release11/design.json"\n' \
+	  > $(E)/release11/config.toml
+	signoff run $(E)/release11/config.toml --only bench --out $(E)/release11/signoff -j 8 \
+	  | tee $(E)/logs/bench_release11.log; true
+	grep -q 'fail run/test=fades: BENCH FAIL' $(E)/logs/bench_release11.log
+	grep -q 'fail run/test=absent: BENCH FAIL' $(E)/logs/bench_release11.log
+	test $$(grep -c 'fail run/test=' $(E)/logs/bench_release11.log) -eq 2
 
 .PHONY: eco1-stress eco1-stress-fault
 eco1-stress: $(E)/copy.done
