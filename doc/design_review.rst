@@ -421,3 +421,96 @@ records were reviewed against the release 1.1 build data.
      - None yet. The reason, that no D pin captures in shift, does not depend
        on the figure.
      - 
+
+Review of ECO 1
+---------------
+
+The plan for two missing ranges per carrier (release 1.2, an ECO on the routed
+release 1.1 database) was reviewed with the statement of work, the released
+specification and the RTL of the deskew write side, hunting cases at limits,
+errors and mode changes, and whether the ECO as planned can pass sign-off. The
+cases use a skew of 300 and the default absence limit of 16. Cases named below
+are in the ``fades`` and ``absent`` runs of the patched bench
+(``eco/eco1/README.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Carrier 0 is silent for 20 words in every 100. From the third fade on,
+       every fade merges the two entries from the first start. At fade 23 the
+       span is 2,120 words, which 11 bits hold as 72, so unread missing words
+       read old SRAM data.
+     - serious
+     - Every start is kept within 512 words of its end, merged starts too. No
+       unread word is lost, since the read pointer is at most 513 words behind
+       the write pointer.
+     - ``absent``: 25 periodic fades of 20 in 100 words over more than four
+       laps (21 merges), and a 2,200-word fade, bit-exact. Stress bench
+       ``make eco1-stress``.
+   * - E2
+     - Fade 1 gives [1000, 1100). After 50 words carrier 0 is silent until
+       3150. Held until the carrier is present, the first range outlives a lap,
+       its compare wraps, and a third fade merges a span that 11 bits cannot
+       hold.
+     - serious
+     - Only the newest entry waits for the carrier's presence. The older entry
+       is released once the read side has passed its end, absent or not.
+     - ``absent``: fades of 40, 2,000 and then a third, bit-exact.
+   * - E3
+     - With entry 0 free and entry 1 in force, a range gate enabled from entry
+       0's flag alone never releases entry 1. The plan's cone list also missed
+       the gate enables and the read-slot flags in ``u_read``.
+     - serious
+     - The range gate's enable covers both entries. The ECO finds changed
+       endpoints by comparing both syntheses register by register, clock-gate
+       enables and ``u_read`` included.
+     - ``fades``: after a core reset, one fade of each carrier that leaves only
+       entry 1 in force across its release. Sign-off equiv on the ECO netlist.
+   * - E4
+     - A second entry adds 23 flops to each range gate's leaves of at most 8
+       sinks, which would break sign-off's fanout limit of 8.
+     - serious
+     - New leaf buffers of at most eight sinks under the branch's existing
+       driver, listed under ``except`` in the ECO's ``[frozen]`` table.
+     - Sign-off electrical and frozen checks, clock report on the ECO
+       database.
+   * - E5
+     - Fades at [1000, 1020) and [1200, 1220) with a frame start at 1100, then
+       a third fade. Merging the older pair erases the frame start and its 64
+       pilots, and carrier 0 is out of lock for about 4,000 symbols.
+     - medium
+     - The pair is chosen by two flags per carrier, set by frame-start words
+       delivered since the newest end and between the two entries, so that a
+       gap with a frame start is not merged where the other gap has none. The
+       flags count a frame start that a full queue dropped, which the review's
+       queued pointers would not. The cost of a merge is in the specification's
+       known limitations.
+     - ``fades``: three fades with the frame start in either gap, estimates,
+       correlation and weights read back, bit-exact.
+   * - E6
+     - 46 new flops in one scan chain make it 500 long against 453.
+     - minor
+     - The new flops are spread over the eight chains within one flop of each
+       other.
+     - Scan shift simulation through every chain of the ECO netlist.
+   * - E7
+     - Goals on cells added and nets rerouted taken from the patch's synthesis
+       leave out the new leaves, scan-link hold cells and resized cells.
+     - minor
+     - The goals of ``signoff/sbc_eco1.toml`` are set from a trial ECO.
+     - Sign-off goals check.
+   * - E8
+     - An entry released in the same cycle as a third trigger still counts as
+       in force, so the merge erases the words between the ranges needlessly.
+     - minor
+     - An entry released in that cycle counts as free. Both outcomes of a
+       trigger are formed from registers and the read decision selects one.
+     - ``fades``: third detections two cycles before, in and two cycles after
+       the cycle of the read that passes an entry's end, bit-exact.
