@@ -832,6 +832,12 @@ Known limitations
   lower symbol rate. The forced read keeps it from overwriting unread words.
 - An absence pointer jump inside the three cycles of an offset load's read
   pointer skip is not counted in the skip.
+- The release compare is an 11-bit difference, so an entry whose end is more
+  than 1,024 words behind the read pointer counts as not reached. Two offset
+  loads without a read between them can move a read pointer that far past an
+  entry's end. The entry then stays in force until the read side reaches its
+  end on the next lap, and the carrier's words in it read as missing for that
+  lap.
 - A third fade of a carrier while both of its missing ranges are in force
   merges two ranges (see Missing ranges). The words delivered between them read
   as missing, so that carrier's LLRs are not used for them, for at most one

@@ -1,6 +1,6 @@
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -137,9 +137,19 @@
+@@ -137,9 +137,17 @@
          self._reset(RESET_CORE | RESET_CFG, 0.0, POWER_ON_NS)
          self.reads = []
          self.searches = []
@@ -8,24 +8,23 @@
          self.default_channels = (Channel(), Channel())
          self.words = ([], [])
          self.delivered = [[], []]
-+        self.later = math.inf             # first symbol whose noise comes from later_rng
-+        self.later_rng = None
++        self.sources = []                 # (first symbol, source of the noise of its words)
 +
 +    def continue_with(self, seed):
 +        """Symbols from here on, and the noise of their words, come from a source of their own,
 +        so that the words and results of the run up to here stay as they were."""
 +        self.tx.rng = random.Random(seed)
-+        self.later = len(self.tx.symbols)
-+        self.later_rng = random.Random(seed + 1)
++        self.sources.append((len(self.tx.symbols), random.Random(seed + 1)))
  
      # carrier words
  
-@@ -149,19 +159,19 @@
-             channel = self.default_channels[carrier]
+@@ -150,18 +158,21 @@
          else:
              channel = self.tx.frames[frame]["channels"][carrier]
--        rng = self.rng
-+        rng = self.rng if index < self.later else self.later_rng
+         rng = self.rng
++        for first, source in self.sources:
++            if index >= first:
++                rng = source
          first = frame is not None and index == self.tx.frames[frame]["start"]
          if kind == "pilot":
 -            values = [self.llr(channel, (bits >> lane) & 1, True, lane) for lane in range(2)]
@@ -44,7 +43,7 @@
          sign = 1 if bit else -1
          mode = channel.mode
          if mode == "zero":
-@@ -174,7 +184,7 @@
+@@ -174,7 +185,7 @@
              return sign * int(channel.amplitude)
          if pilot and mode == "nine_eleven":
              return sign * (9 if lane == 0 else 11)
@@ -53,7 +52,7 @@
          return max(-32, min(31, value))
  
      # traffic
-@@ -402,6 +412,7 @@
+@@ -402,6 +413,7 @@
          self._carrier_events()
          self._segments()
          self._check_searches()
@@ -61,7 +60,7 @@
          last = max([self.control] + [entry[0] for entry in self.slots] +
                     [codeword.t_done for segment in self.segments for codeword in segment["model"].codewords])
          end = self.control_slot(last + margin, 0)
-@@ -489,7 +500,7 @@
+@@ -489,7 +501,7 @@
                     if event["op"] == OP_ACM and event["cycle"] >= start
                     and (end is None or event["cycle"] < end)]
              data = model.SegmentInput(start=start, end=end, cycles=cycles, words=words,
@@ -70,7 +69,7 @@
              try:
                  segment = model.Segment(data)
              except model.ModelError as error:
-@@ -498,6 +509,19 @@
+@@ -498,6 +510,19 @@
                                    "symbols": symbols})
              previous = self.segments[-1]
  
@@ -90,7 +89,7 @@
      def search_result(self, frame):
          """The model's search result for a frame, or None where the frame's epoch was abandoned."""
          start = self.frame_start(frame)
-@@ -529,6 +553,29 @@
+@@ -529,6 +554,29 @@
                  raise ValueError(f"{self.name}: frame {frame} found lag {result['lag']} "
                                   f"(lock {result['locked']}), expected lag {lag} in lock")
  
@@ -120,11 +119,13 @@
      def _history(self):
          return sorted(self.writes, key=lambda write: write["cycle"])
  
-@@ -983,9 +1030,100 @@
+@@ -983,9 +1031,192 @@
      for frame in range(1, len(plan)):
          run.read_list(run.frame_read(frame, skew, 340), checks)
      run.read_all(run.now + 1000)
 +    leading_fades(run)
++    detections_between_reads(run)
++    older_kept_past_half_lap(run)
      return run
  
  
@@ -218,10 +219,100 @@
 +    run.read_all(run.now + 1000)
 +
 +
++def detections_between_reads(run):
++    """A third fade of carrier 0 merged into the newest range, detected in a cycle without a read.
++
++    The carriers' words fall on the edges between read slots, the other phase from leading_fades,
++    so the merge takes the start formed for a cycle without a read step. The newest range starts
++    at pointer 608, with bit 10 clear, and the frame start 100 symbols before it is still unread
++    at the merge.
++    """
++    skew = 300
++    run.continue_with(6063)
++    run.write(run.control + 40, COARSE_OFFSET, skew)
++    reset = run.reset(run.control + 300, RESET_CORE)
++    run.now = reset + 221
++    if run._read_parity(run.resets[-1]) == run.now % 2:
++        raise ValueError("fades: carrier words in the read slots' phase")
++    base = len(run.tx.symbols)
++    run.tx.preroll(400)
++    first = len(run.tx.frames)
++    run.tx.frames_of([3] * 4, codewords=2)
++    run.tx.tail(400)
++    run.set_cursors(base + 340, skew)
++
++    frame = run.frame_start(first + 1)
++    if (frame + 100 - run.cursor[0]) & 0x400:
++        raise ValueError("fades: newest range starts above pointer 1023")
++    run.fade(0, frame - 100, 20)
++    run.fade(0, frame + 100, 20)
++    run.fade(0, frame + 180, 20)
++    run.expect_detection(0, frame + 180, "merge newest")
++    run.stream_to(len(run.tx.symbols) - 400 + skew + 30)
++
++    run.read_list(run.frame_read(first + 1, skew, 340), [STATUS, ESTIMATE0, ESTIMATE1, CORRELATION])
++    run.read_list(run.frame_read(first + 2, skew, 340), [WEIGHTS, LOCK_LOSS_COUNT])
++    run.read_all(run.now + 1000)
++
++
++def older_kept_past_half_lap(run):
++    """Two coarse loads carry carrier 1's read pointer more than half a lap past its older range
++    without a read, so that the newest range is released while the older stays in force.
++
++    Carrier 1 starts 120 words after carrier 0 and leads it by 380 symbols, and a fade of carrier 0
++    leaves both carriers with a backlog. While both carriers pause, the load of -511 skips carrier
++    0's backlog, which moves carrier 1's read pointer past the older end without a read, and the
++    load of +511 moves it 1,022 further. At the first read after that the newest end lies less than
++    half a lap behind the read pointer and the older end 1,031 words behind, which the 11-bit
++    compare takes for not yet reached. The next fade takes the newest entry with the older in
++    force, in a cycle without a read as in detections_between_reads. The load of -500 before it
++    gives carrier 1 a backlog again, so the fade after that merges with the newest range, because
++    frame starts lie between the two entries, and erases the unread frame start that follows the
++    newest range.
++    """
++    run.continue_with(6064)
++    run.write(run.control + 40, CONTROL, 128 << 8)
++    run.write(run.control, COARSE_OFFSET, -500)
++    reset = run.reset(run.control + 300, RESET_CORE)
++    run.now = reset + 221
++    if run._read_parity(run.resets[-1]) == run.now % 2:
++        raise ValueError("fades: carrier words in the read slots' phase")
++    base = len(run.tx.symbols)
++    run.tx.preroll(1600)
++    for codewords in [2, 12, 2, 2, 2, 2, 2]:
++        run.tx.frame(3, codewords=codewords)
++    run.tx.tail(600)
++    run.set_cursors(base + 100, -380)
++    run.stream(120, fade1=[(0, 120)])
++
++    # backlogs of 128 and 508, then the older and newest ranges of carrier 1, both unread
++    run.fade(0, base + 1700, 140)
++    run.fade(1, base + 3060, 130)
++    run.fade(1, base + 3310, 130)
++
++    # The reads drain carrier 0's backlog while the first load is under way, and the skip moves
++    # carrier 1's pointer the rest of the way. Both carriers stay silent until the second load.
++    run.stream_to(base + 3210)
++    run.write(run.now, COARSE_OFFSET, -511)
++    run.pause(150)
++    run.write(run.now, COARSE_OFFSET, 511)
++    run.pause(200)
++
++    # newest released at the first read, 512 symbols on; then both ranges unread again
++    run.stream_to(base + 4282)
++    run.write(run.now, COARSE_OFFSET, -500)
++    run.fade(1, base + 4700, 130)
++    run.fade(1, base + 4900, 130)
++    run.expect_detection(1, base + 4700, "take", entry=0)
++    run.expect_detection(1, base + 4900, "merge newest")
++    run.stream(1200)
++    run.read_all(run.now + 1000)
++
++
  def absent():
      run = Run("absent", seed=707, phase=1)
      skew = 40
-@@ -1062,9 +1200,79 @@
+@@ -1062,9 +1293,79 @@
      run.stream_to(end + skew + 12)
      run.pause(200)
      run.read_list(run.now, [STATUS, ABSENCE_COUNT, OFFSET, LOCK_LOSS_COUNT, CONTROL])
