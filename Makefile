@@ -228,6 +228,7 @@ $(E)/stamps/$(1).sha1: $(2) FORCE
 endef
 
 eco1-copy: $(E)/copy.done
+$(E)/rtl/deskew_write.sv: $(E)/copy.done ;
 
 $(eval $(call eco1_stage,copy,$(ECO1_SOURCES) $(ECO1_PATCHES)))
 $(E)/copy.done: $(E)/stamps/copy.sha1
@@ -244,3 +245,15 @@ include tests/equivalence/Makefile.inc
 -include eco/eco1/Makefile.inc
 
 FORCE:
+
+# nets of the release database that the new cones reuse, each proved equal
+$(eval $(call eco1_stage,cut,$(B)/synth.v $(B)/final.v $(E)/synth.v $(E)/reports/eco1_compare.txt eco/eco1/cut_points.py eco/eco1/cut_proof.tcl $(COMMON)))
+$(E)/reports/eco1_cut_points.txt: $(E)/stamps/cut.sha1
+	python3 eco/eco1/cut_points.py $(B)/synth.v $(E)/synth.v $(B)/final.v $(E)/reports/eco1_compare.txt \
+	  $(E)/reports/eco1_cut_candidates.txt > $(E)/logs/cut.log
+	env TMPDIR=/tmp DESIGN_DIR=$(E) RELEASE_DIR=$(B) CUT_CANDIDATES=$(E)/reports/eco1_cut_candidates.txt \
+	  yosys -c eco/eco1/cut_proof.tcl > $(E)/logs/cut_proof.log 2>&1 || (tail -20 $(E)/logs/cut_proof.log; exit 1)
+	grep -o 'cut points: .*' $(E)/logs/cut_proof.log >> $(E)/logs/cut.log
+	python3 eco/eco1/cut_points.py $(B)/synth.v $(E)/synth.v $(B)/final.v $(E)/reports/eco1_compare.txt \
+	  $(E)/reports/eco1_cut_points.txt $(E)/reports/eco1_cut_proved.txt >> $(E)/logs/cut.log
+	cat $(E)/logs/cut.log

@@ -42,10 +42,10 @@
 +  logic  [1:0] merge_older;
 +  logic  [1:0] newest_jump;
 +  (* keep *) logic [10:0] jump_start [2];
-+  (* keep *) logic [10:0] older_start [2];
-+  (* keep *) logic [10:0] older_end [2];
-+  logic  [1:0] older_active;
-+  logic  [1:0] between;
++  logic [10:0] update_start [2];
++  logic [10:0] update_end [2];
++  logic  [1:0] update_active;
++  logic  [1:0] update_between;
    logic        mismatch;
    logic [10:0] queue [4];
    logic  [1:0] queue_head;
@@ -128,22 +128,22 @@
 +    assign jump_start[read] = newest_jump[read] ? extended_start : fresh_start;
 +
 +    always_comb begin
-+      older_start[read] = range1_start;
-+      older_end[read] = range1_end;
-+      older_active[read] = range1_active & !((read != 0) & older_reached);
-+      between[read] = start_between;
++      update_start[read] = range1_start;
++      update_end[read] = range1_end;
++      update_active[read] = range1_active & !((read != 0) & older_reached);
++      update_between[read] = start_between;
 +      if (shift_newest[read]) begin
-+        older_start[read] = range_start;
-+        older_end[read] = range_end;
-+        older_active[read] = 1'b1;
-+        between[read] = start_since_newest;
++        update_start[read] = range_start;
++        update_end[read] = range_end;
++        update_active[read] = 1'b1;
++        update_between[read] = start_since_newest;
 +      end else if (merge_older[read]) begin
-+        older_start[read] = merged_start;
-+        older_end[read] = range_end;
-+        older_active[read] = 1'b1;
-+        between[read] = 1'b1;
++        update_start[read] = merged_start;
++        update_end[read] = range_end;
++        update_active[read] = 1'b1;
++        update_between[read] = 1'b1;
 +      end else if (newest_free[read]) begin
-+        between[read] = start_between | start_since_newest;
++        update_between[read] = start_between | start_since_newest;
 +      end
 +    end
 +  end
@@ -181,10 +181,10 @@
 +      end
 +
 +      if (trigger) begin
-+        range1_start <= older_start[read_done];
-+        range1_end <= older_end[read_done];
-+        range1_active <= older_active[read_done];
-+        start_between <= between[read_done];
++        range1_start <= update_start[read_done];
++        range1_end <= update_end[read_done];
++        range1_active <= update_active[read_done];
++        start_between <= update_between[read_done];
 +      end else if (read_done & older_reached) begin
 +        range1_active <= 1'b0;
 +      end
