@@ -227,6 +227,9 @@ $(E)/stamps/$(1).sha1: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# the ECO 1 database, its GDS and views
+eco: eco-db
+
 eco1-copy: $(E)/copy.done
 $(E)/rtl/deskew_write.sv: $(E)/copy.done ;
 

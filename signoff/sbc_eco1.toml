@@ -1,4 +1,4 @@
-include = "signoff/sbc_eco1.limits.toml"
+include = ["signoff/sbc_eco1.limits.toml", "signoff/sbc_eco1.frozen.toml"]
 name = "sbc_eco1"
 design = "build/sbc_eco1/design.json"
 
@@ -6,6 +6,27 @@ design = "build/sbc_eco1/design.json"
 synth = "build/sbc_eco1/synth.v"
 odb = "build/sbc_eco1/final.odb"
 gds = "build/sbc_eco1/final.gds"
+
+# ECO 1 on the routed release 1.1 database
+# Ports, pins, outline, placement and clock tree of release 1.1 stay. The cells
+# that the ECO may add, remove or reclock are listed in signoff/sbc_eco1.frozen.toml.
+[frozen]
+start = "build/sbc/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the patch removes the old cones of the changed endpoints and clocks the new registers through new leaf buffers under the existing range-gate branches"
+
+# bounds on the patch, from the trial ECO's figures with a margin of about 10%
+[[goal]]
+figure = "cells_added"
+max = 2300
+
+[[goal]]
+figure = "cells_removed"
+max = 400
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2800
 
 [[mode]]
 name = "func"

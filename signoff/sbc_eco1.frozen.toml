@@ -1,0 +1,358 @@
+# Written by eco/eco1/frozen_except.py from build/sbc_eco1/reports/eco1_patch.txt
+# of the trial ECO; run it again when the patch changes.
+[frozen]
+except = [
+  # new leaf buffers and their buffers under the range gates' drivers, which
+  # clock the new registers at most eight to a leaf
+  "eco1_clk_*",
+  # new clock sinks: the older entry and the frame-start flags of each carrier
+  "u_write*.range1_*_reg",
+  "u_write*.start_between_reg",
+  "u_write*.start_since_newest_reg",
+  # cells of the old fan-in cones of the changed endpoints, 345 in all
+  "_23462_",
+  "_23463_",
+  "_23464_",
+  "_23465_",
+  "_23466_",
+  "_29371_",
+  "_29372_",
+  "_29374_",
+  "_29375_",
+  "_29378_",
+  "_29379_",
+  "_31879_",
+  "_31938_",
+  "_31942_",
+  "_31943_",
+  "_31944_",
+  "_31945_",
+  "_32673_",
+  "_32743_",
+  "_32770_",
+  "_32887_",
+  "_32888_",
+  "_32890_",
+  "_32891_",
+  "_32892_",
+  "_32893_",
+  "_32894_",
+  "_32895_",
+  "_32896_",
+  "_32897_",
+  "_32900_",
+  "_32901_",
+  "_32902_",
+  "_32903_",
+  "_32904_",
+  "_32905_",
+  "_32906_",
+  "_32908_",
+  "_32909_",
+  "_32910_",
+  "_32911_",
+  "_32912_",
+  "_33597_",
+  "_33598_",
+  "_33601_",
+  "_33602_",
+  "_33603_",
+  "_33605_",
+  "_33609_",
+  "_33611_",
+  "_33614_",
+  "_33615_",
+  "_33617_",
+  "_33618_",
+  "_33620_",
+  "_33621_",
+  "_33622_",
+  "_33624_",
+  "_33625_",
+  "_33628_",
+  "_33629_",
+  "_33631_",
+  "_33632_",
+  "_33633_",
+  "_33638_",
+  "_33639_",
+  "_33641_",
+  "_33643_",
+  "_33644_",
+  "_33645_",
+  "_33646_",
+  "_33647_",
+  "_33648_",
+  "_33649_",
+  "_33650_",
+  "_33651_",
+  "_33652_",
+  "_33653_",
+  "_33654_",
+  "_33655_",
+  "_33656_",
+  "_33658_",
+  "_33659_",
+  "_33661_",
+  "_33662_",
+  "_33663_",
+  "_33664_",
+  "_33665_",
+  "_33667_",
+  "_33668_",
+  "_33669_",
+  "_33670_",
+  "_33671_",
+  "_33672_",
+  "_33673_",
+  "_33674_",
+  "_33675_",
+  "_33676_",
+  "_33677_",
+  "_33678_",
+  "_33679_",
+  "_33680_",
+  "_33681_",
+  "_33682_",
+  "_33683_",
+  "_33684_",
+  "_33685_",
+  "_33686_",
+  "_33687_",
+  "_33688_",
+  "_33689_",
+  "_33690_",
+  "_33692_",
+  "_33693_",
+  "_33701_",
+  "_33702_",
+  "_33703_",
+  "_33705_",
+  "_33707_",
+  "_33708_",
+  "_33709_",
+  "_33711_",
+  "_33712_",
+  "_33713_",
+  "_33714_",
+  "_33715_",
+  "_33716_",
+  "_33717_",
+  "_33718_",
+  "_33719_",
+  "_33720_",
+  "_33721_",
+  "_33722_",
+  "_33723_",
+  "_33724_",
+  "_33725_",
+  "_33726_",
+  "_33727_",
+  "_33728_",
+  "_34836_",
+  "_34837_",
+  "_34838_",
+  "_34842_",
+  "_34843_",
+  "_34845_",
+  "_34846_",
+  "_34847_",
+  "_34849_",
+  "_34850_",
+  "_34851_",
+  "_34852_",
+  "_34853_",
+  "_34854_",
+  "_34855_",
+  "_34856_",
+  "_34857_",
+  "_34859_",
+  "_34860_",
+  "_34861_",
+  "_37989_",
+  "_37991_",
+  "_37992_",
+  "_37993_",
+  "_37994_",
+  "_37996_",
+  "_37997_",
+  "_37998_",
+  "_37999_",
+  "_38000_",
+  "_38001_",
+  "_38002_",
+  "_38003_",
+  "_38004_",
+  "_38005_",
+  "_38006_",
+  "_38007_",
+  "_38008_",
+  "_38009_",
+  "_38010_",
+  "_38011_",
+  "_38012_",
+  "_38013_",
+  "_38014_",
+  "_38015_",
+  "_38017_",
+  "_38018_",
+  "_38019_",
+  "_38020_",
+  "_38021_",
+  "_38022_",
+  "_38023_",
+  "_38024_",
+  "_38025_",
+  "_38026_",
+  "_38027_",
+  "_38028_",
+  "_38551_",
+  "_38554_",
+  "_38555_",
+  "_38559_",
+  "_38561_",
+  "_38562_",
+  "_38569_",
+  "_38572_",
+  "_38574_",
+  "_38575_",
+  "_38576_",
+  "_38577_",
+  "_38578_",
+  "_38580_",
+  "_38581_",
+  "_38582_",
+  "_38583_",
+  "_38584_",
+  "_38585_",
+  "_38586_",
+  "_38587_",
+  "_38588_",
+  "_38589_",
+  "_38590_",
+  "_38591_",
+  "_38592_",
+  "_38593_",
+  "_38594_",
+  "_38595_",
+  "_38596_",
+  "_38597_",
+  "_38598_",
+  "_38599_",
+  "_38600_",
+  "_38601_",
+  "_38602_",
+  "_38603_",
+  "_38604_",
+  "_38605_",
+  "_38606_",
+  "_38607_",
+  "_38608_",
+  "_38609_",
+  "_38610_",
+  "_38611_",
+  "_38612_",
+  "_38613_",
+  "_42698_",
+  "_42699_",
+  "_42700_",
+  "_42701_",
+  "_42763_",
+  "_42764_",
+  "_42765_",
+  "_42766_",
+  "_42767_",
+  "_42993_",
+  "_43094_",
+  "_43095_",
+  "_43097_",
+  "_43098_",
+  "_43099_",
+  "_43100_",
+  "_43101_",
+  "_43102_",
+  "_43103_",
+  "_43104_",
+  "_43105_",
+  "_43106_",
+  "_43108_",
+  "_43109_",
+  "_43110_",
+  "_43111_",
+  "_43112_",
+  "_43113_",
+  "_43114_",
+  "_43115_",
+  "_43116_",
+  "_43118_",
+  "_43119_",
+  "_43120_",
+  "_43121_",
+  "_43122_",
+  "_43123_",
+  "_43124_",
+  "_43125_",
+  "_43126_",
+  "_43127_",
+  "_43128_",
+  "_43129_",
+  "_43130_",
+  "_43131_",
+  "_43132_",
+  "_43133_",
+  "_43135_",
+  "_43138_",
+  "_43139_",
+  "_43140_",
+  "_43141_",
+  "_43142_",
+  "_43143_",
+  "_43144_",
+  "_43145_",
+  "_43146_",
+  "_43147_",
+  "_43148_",
+  "_43149_",
+  "_43150_",
+  "_43151_",
+  "_43152_",
+  "_43153_",
+  "_43264_",
+  "_43265_",
+  "_43266_",
+  "_43267_",
+  "_43268_",
+  "_43270_",
+  "_43884_",
+  "_43885_",
+  "_43886_",
+  "_43887_",
+  "_43888_",
+  "_43890_",
+  "place8159",
+  "place8257",
+  "place8258",
+  "place8259",
+  "place8265",
+  "place8266",
+  "place8298",
+  "place8307",
+  "place8309",
+  "place8310",
+  "place8372",
+  "place8374",
+  "place8402",
+  "place8403",
+  "place8642",
+  "place8768",
+  "place8980",
+  "place8987",
+  "place8988",
+  "place9110",
+  "place9111",
+  "place9112",
+  "place9118",
+  "place9988",
+  "rebuffer12742",
+  "rebuffer12743",
+]
