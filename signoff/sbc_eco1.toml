@@ -15,7 +15,8 @@ start = "build/sbc/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the patch removes the old cones of the changed endpoints and clocks the new registers through new leaf buffers under the existing range-gate branches"
 
-# bounds on the patch, from the trial ECO's figures with a margin of about 10%
+# bounds on the patch, from the trial ECO's figures (2,050 added, 345 removed,
+# 3,269 nets rerouted) with a margin of about 10%
 [[goal]]
 figure = "cells_added"
 max = 2300
@@ -26,7 +27,7 @@ max = 400
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2800
+max = 3600
 
 [[mode]]
 name = "func"

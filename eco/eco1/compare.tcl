@@ -44,7 +44,7 @@ yosys rename $design revision
 # Every register, clock gate and SRAM is taken out and its pins become ports
 # named INSTANCE.PIN: outputs of the cell become inputs and the other way round.
 # What remains is the logic between them, and each cell input is an endpoint.
-set sequential {t:sg13g2_df* t:sg13g2_sdf* t:sg13g2_*lgcp* t:sg13g2_dl* t:RM_*}
+set sequential {t:sg13g2_df* t:sg13g2_sdf* t:sg13g2_*lgcp* t:sg13g2_dll* t:sg13g2_dlh* t:RM_*}
 set registers [dict create]
 foreach module {reference revision} {
   dict set registers $module [listed [lmap pattern {t:sg13g2_df* t:sg13g2_sdf*} { string cat $module/ $pattern }]]
@@ -118,7 +118,7 @@ set compared [llength [lmap name [dict get $outputs revision] {
 set report [open $report_dir/eco1_compare.txt w]
 puts $report "reference $reference"
 puts $report "revision $revision"
-puts $report "compared [expr {$compared}] endpoints, [llength $changed] changed, [llength $added] new registers, [llength $removed] removed registers"
+puts $report "compared $compared endpoints, [llength $changed] changed, [llength $added] new registers, [llength $removed] removed registers"
 foreach name $changed {
   puts $report "changed $name"
 }

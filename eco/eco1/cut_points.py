@@ -7,11 +7,11 @@ ports). A net of a new cone whose values equal those of a release net is taken
 from the release database, so the copied cone stops there. Sign-off's
 equivalence check proves the result.
 
-    cut_points.py RELEASE_SYNTH REVISION_SYNTH RELEASE_NETLIST COMPARE_REPORT OUT [PROVED]
+    cut_points.py RELEASE_SYNTH REVISION_SYNTH RELEASE_NETLIST COMPARE_REPORT OUT [PROVED [REFUSED]]
 
 Without PROVED, every matching pair in the whole fan-in is written, for the
-proof (cut_proof.tcl). With it, only proved pairs are used, and OUT lists the
-cut points nearest to the endpoints.
+proof (cut_proof.tcl). With it, only proved pairs that are not in REFUSED are
+used, and OUT lists the cut points nearest to the endpoints.
 """
 
 import os
@@ -111,6 +111,8 @@ def main():
     proved = None
     if len(sys.argv) > 6:
         proved = {tuple(line.split()) for line in open(sys.argv[6]) if line.strip()}
+    if len(sys.argv) > 7:
+        proved -= {tuple(line.split()) for line in open(sys.argv[7]) if line.strip()}
     table = functions(os.path.join(os.environ["PDK_ROOT"], LIBERTY))
     table["sg13g2_tiehi"] = {"L_HI": "MASK"}
     table["sg13g2_tielo"] = {"L_LO": "0"}

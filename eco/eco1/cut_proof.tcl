@@ -3,7 +3,8 @@ source flow/common.tcl
 
 # Each candidate cut point of cut_points.py, a net of the new netlist and a net
 # of the release netlist, is proved equal with registers, clock gates and SRAMs
-# cut open as in the compare. Only proved pairs are used by the patch.
+# cut open as in the compare. Each proof takes the other pairs of its run as
+# equal, so a run proves its pairs only when it refuses none.
 set reference $::env(RELEASE_DIR)/synth.v
 set revision $design_dir/synth.v
 set candidates $::env(CUT_CANDIDATES)
@@ -50,7 +51,13 @@ foreach pair $pairs {
   foreach {module net} [list reference $old revision $new] {
     add -output cut_$index 1 $module
     yosys cd $module
-    connect -set cut_$index $net
+    # A bit of a netlist that keeps buses is NAME[N]; a split net of that name is
+    # a wire of its own, which is renamed before it is named in an expression.
+    if {[string match {*\[*} $net] && ![catch {yosys rename $net cut_source_$index}]} {
+      connect -set cut_$index cut_source_$index
+    } else {
+      connect -set cut_$index $net
+    }
     yosys cd ..
   }
   incr index
@@ -108,8 +115,8 @@ foreach line [lines_of $work/cut_status.txt] {
     lappend unproven $index
   }
 }
-set proved [open $design_dir/reports/eco1_cut_proved.txt w]
-set refused [open $design_dir/reports/eco1_cut_refused.txt w]
+set proved [open $candidates.proved w]
+set refused [open $candidates.refused w]
 set index 0
 foreach pair $pairs {
   if {$index in $unproven} {

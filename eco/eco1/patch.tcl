@@ -400,11 +400,11 @@ dict for {name output} $taps {
       }
     }
     set iterm [lindex $best 1]
-    set held [$source isDoNotTouch]
+    set protected [$source isDoNotTouch]
     $source setDoNotTouch 0
     $iterm disconnect
     $iterm connect $output
-    $source setDoNotTouch $held
+    $source setDoNotTouch $protected
     incr handed
   }
 }
@@ -566,8 +566,9 @@ foreach {iterm master} $constants {
 puts "patch: [expr {[llength $constants] / 2}] constant inputs tied to release tie cells"
 
 # clock of the new registers
-# The new registers of a clock gate get new leaf buffers of at most 8 sinks, of the
-# master of the gate's own leaves, under the gate buffers of that gate. A gate
+# The new registers of a clock gate get new leaf buffers of at most 8 sinks within
+# 100 um (width plus height), of the master of the gate's own leaves, under the
+# gate buffers of that gate. A gate
 # buffer takes at most 8 leaves, and where every gate buffer of the gate is full a
 # new one of the same master joins the gate's driver.
 proc cluster {items size span} {
