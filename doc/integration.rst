@@ -585,3 +585,24 @@ Known limitations
   behavioural model (see Power).
 - The models were compared with the block with no load and with 10 fF at the
   outputs, and not with flat timing of a chip.
+
+Release 1.2 (ECO 1)
+-------------------
+
+Release 1.2 is not signed off, and release 1.1 stays the release for the chip.
+The ECO changes no port, pin, pin order, outline or supply: sign-off's frozen
+check holds ports, pins, pin order, outline, placement and clock tree against
+the release 1.1 database, with only the ECO's removed cells, new clock buffers
+and new registers excepted. The LEF abstract is therefore that of release 1.1
+apart from its obstructions.
+
+The timing models were written again from the ECO database of the second trial
+(``runs/eco1/record.rst``), one corner a session as for release 1.1. Against the
+release 1.1 models, most arcs move by a few picoseconds. The largest changes are
+the setup of ``rx1_valid`` (+0.570 ns at the slow corner, +0.332 ns typical,
++0.202 ns fast) and of ``rx0_valid`` (+0.459, +0.270 and +0.210 ns), since the
+carrier valids now select the outcome of the larger range logic, and the
+clock-to-output of ``scan_out[6]`` (-0.617 ns at the slow corner), whose chain
+ends at another flop after the chains were rebalanced. These figures come from
+the largest value of each arc's tables in the two sets of Liberty files,
+compared arc by arc.

@@ -163,6 +163,24 @@ area without fill. The records beside this file give the cause and the fix.
      - 0
      - 0
      - 525,570
+   * - ECO 1 first trial, batch-proved cut points (``eco1/``)
+     - 805f791 (scripts edited during the build)
+     - ECO GDS, sign-off, own checks
+     - -0.467
+     - -17
+     - +0.039
+     - 0
+     - 0
+     - 545,612
+   * - ECO 1 second trial (``eco1/``)
+     - 9055b4e
+     - ECO GDS, sign-off, own checks
+     - -0.785
+     - -44.5
+     - +0.044
+     - 0
+     - 0
+     - 546,050
 
 Sign-off's own figures of the last recorded run are in ``signoff.csv``, which
 ``signoff run --record`` writes. The power-gating record (``power-gating/``) measured three clock-tree

@@ -9,7 +9,7 @@ except = [
   "u_write*.range1_*_reg",
   "u_write*.start_between_reg",
   "u_write*.start_since_newest_reg",
-  # cells of the old fan-in cones of the changed endpoints, 345 in all
+  # cells of the old fan-in cones of the changed endpoints, 497 in all
   "_23462_",
   "_23463_",
   "_23464_",
@@ -52,13 +52,31 @@ except = [
   "_32910_",
   "_32911_",
   "_32912_",
+  "_33572_",
+  "_33573_",
+  "_33574_",
+  "_33575_",
+  "_33576_",
+  "_33583_",
+  "_33585_",
+  "_33586_",
+  "_33587_",
+  "_33588_",
+  "_33589_",
+  "_33590_",
+  "_33591_",
+  "_33592_",
+  "_33593_",
   "_33597_",
   "_33598_",
   "_33601_",
   "_33602_",
   "_33603_",
   "_33605_",
+  "_33606_",
+  "_33607_",
   "_33609_",
+  "_33610_",
   "_33611_",
   "_33614_",
   "_33615_",
@@ -149,14 +167,112 @@ except = [
   "_33726_",
   "_33727_",
   "_33728_",
+  "_34709_",
+  "_34710_",
+  "_34712_",
+  "_34714_",
+  "_34715_",
+  "_34716_",
+  "_34717_",
+  "_34718_",
+  "_34719_",
+  "_34720_",
+  "_34721_",
+  "_34722_",
+  "_34724_",
+  "_34726_",
+  "_34727_",
+  "_34729_",
+  "_34730_",
+  "_34734_",
+  "_34735_",
+  "_34741_",
+  "_34742_",
+  "_34743_",
+  "_34744_",
+  "_34745_",
+  "_34746_",
+  "_34747_",
+  "_34749_",
+  "_34750_",
+  "_34751_",
+  "_34752_",
+  "_34753_",
+  "_34755_",
+  "_34756_",
+  "_34757_",
+  "_34758_",
+  "_34759_",
+  "_34762_",
+  "_34767_",
+  "_34768_",
+  "_34769_",
+  "_34771_",
+  "_34772_",
+  "_34773_",
+  "_34774_",
+  "_34775_",
+  "_34778_",
+  "_34779_",
+  "_34780_",
+  "_34781_",
+  "_34782_",
+  "_34783_",
+  "_34784_",
+  "_34785_",
+  "_34786_",
+  "_34787_",
+  "_34788_",
+  "_34789_",
+  "_34790_",
+  "_34791_",
+  "_34792_",
+  "_34793_",
+  "_34794_",
+  "_34796_",
+  "_34797_",
+  "_34798_",
+  "_34801_",
+  "_34802_",
+  "_34805_",
+  "_34806_",
+  "_34807_",
+  "_34808_",
+  "_34809_",
+  "_34810_",
+  "_34813_",
+  "_34814_",
+  "_34815_",
+  "_34816_",
+  "_34817_",
+  "_34818_",
+  "_34820_",
+  "_34821_",
+  "_34822_",
+  "_34823_",
+  "_34824_",
+  "_34825_",
+  "_34826_",
+  "_34827_",
+  "_34828_",
+  "_34829_",
+  "_34830_",
+  "_34831_",
+  "_34832_",
+  "_34833_",
+  "_34834_",
+  "_34835_",
   "_34836_",
   "_34837_",
   "_34838_",
+  "_34839_",
   "_34842_",
   "_34843_",
+  "_34844_",
   "_34845_",
   "_34846_",
   "_34847_",
+  "_34848_",
   "_34849_",
   "_34850_",
   "_34851_",
@@ -169,6 +285,7 @@ except = [
   "_34859_",
   "_34860_",
   "_34861_",
+  "_37987_",
   "_37989_",
   "_37991_",
   "_37992_",
@@ -194,6 +311,7 @@ except = [
   "_38013_",
   "_38014_",
   "_38015_",
+  "_38016_",
   "_38017_",
   "_38018_",
   "_38019_",
@@ -206,19 +324,11 @@ except = [
   "_38026_",
   "_38027_",
   "_38028_",
-  "_38551_",
-  "_38554_",
-  "_38555_",
-  "_38559_",
-  "_38561_",
-  "_38562_",
-  "_38569_",
   "_38572_",
   "_38574_",
   "_38575_",
   "_38576_",
   "_38577_",
-  "_38578_",
   "_38580_",
   "_38581_",
   "_38582_",
@@ -262,9 +372,40 @@ except = [
   "_42765_",
   "_42766_",
   "_42767_",
+  "_42992_",
   "_42993_",
+  "_43038_",
+  "_43041_",
+  "_43042_",
+  "_43043_",
+  "_43044_",
+  "_43046_",
+  "_43047_",
+  "_43049_",
+  "_43050_",
+  "_43053_",
+  "_43054_",
+  "_43055_",
+  "_43057_",
+  "_43058_",
+  "_43059_",
+  "_43060_",
+  "_43061_",
+  "_43072_",
+  "_43073_",
+  "_43074_",
+  "_43075_",
+  "_43076_",
+  "_43080_",
+  "_43081_",
+  "_43082_",
+  "_43083_",
+  "_43087_",
+  "_43092_",
+  "_43093_",
   "_43094_",
   "_43095_",
+  "_43096_",
   "_43097_",
   "_43098_",
   "_43099_",
@@ -275,6 +416,7 @@ except = [
   "_43104_",
   "_43105_",
   "_43106_",
+  "_43107_",
   "_43108_",
   "_43109_",
   "_43110_",
@@ -284,6 +426,7 @@ except = [
   "_43114_",
   "_43115_",
   "_43116_",
+  "_43117_",
   "_43118_",
   "_43119_",
   "_43120_",
@@ -301,6 +444,7 @@ except = [
   "_43132_",
   "_43133_",
   "_43135_",
+  "_43137_",
   "_43138_",
   "_43139_",
   "_43140_",
@@ -336,11 +480,13 @@ except = [
   "place8265",
   "place8266",
   "place8298",
+  "place8306",
   "place8307",
   "place8309",
   "place8310",
   "place8372",
   "place8374",
+  "place8375",
   "place8402",
   "place8403",
   "place8642",
@@ -352,7 +498,13 @@ except = [
   "place9111",
   "place9112",
   "place9118",
+  "place9918",
+  "place9919",
+  "place9920",
   "place9988",
+  "place9989",
+  "rebuffer12733",
+  "rebuffer12738",
   "rebuffer12742",
   "rebuffer12743",
 ]
