@@ -248,29 +248,3 @@ include tests/equivalence/Makefile.inc
 -include eco/eco1/Makefile.inc
 
 FORCE:
-
-# nets of the release database that the new cones reuse, each proved equal
-# All matching pairs are proved in one run, and the nearest ones to the endpoints
-# are then proved again on their own until a run refuses none, since a run takes
-# its other pairs as equal.
-CUT_POINTS := python3 eco/eco1/cut_points.py $(B)/synth.v $(E)/synth.v $(B)/final.v $(E)/reports/eco1_compare.txt
-CUT_PROOF := env TMPDIR=/tmp DESIGN_DIR=$(E) RELEASE_DIR=$(B) yosys -c eco/eco1/cut_proof.tcl
-$(eval $(call eco1_stage,cut,$(B)/synth.v $(B)/final.v $(E)/synth.v $(E)/reports/eco1_compare.txt eco/eco1/cut_points.py eco/eco1/cut_proof.tcl $(COMMON)))
-$(E)/reports/eco1_cut_points.txt: $(E)/stamps/cut.sha1
-	$(CUT_POINTS) $(E)/reports/eco1_cut_candidates.txt > $(E)/logs/cut.log
-	env CUT_CANDIDATES=$(E)/reports/eco1_cut_candidates.txt $(CUT_PROOF) > $(E)/logs/cut_proof.log 2>&1 \
-	  || (tail -20 $(E)/logs/cut_proof.log; exit 1)
-	grep -o 'cut points: .*' $(E)/logs/cut_proof.log >> $(E)/logs/cut.log
-	: > $(E)/reports/eco1_cut_refused.txt
-	for round in 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20; do \
-	  $(CUT_POINTS) $(E)/reports/eco1_cut_selected.txt $(E)/reports/eco1_cut_candidates.txt.proved \
-	    $(E)/reports/eco1_cut_refused.txt >> $(E)/logs/cut.log || exit 1; \
-	  env CUT_CANDIDATES=$(E)/reports/eco1_cut_selected.txt $(CUT_PROOF) > $(E)/logs/cut_proof_$$round.log 2>&1 \
-	    || { tail -20 $(E)/logs/cut_proof_$$round.log; exit 1; }; \
-	  grep -o 'cut points: .*' $(E)/logs/cut_proof_$$round.log >> $(E)/logs/cut.log; \
-	  if [ ! -s $(E)/reports/eco1_cut_selected.txt.refused ]; then \
-	    cp $(E)/reports/eco1_cut_selected.txt $@; cat $(E)/logs/cut.log; exit 0; \
-	  fi; \
-	  cat $(E)/reports/eco1_cut_selected.txt.refused >> $(E)/reports/eco1_cut_refused.txt; \
-	done; \
-	echo "cut points: a run still refuses pairs after 20 rounds"; exit 1

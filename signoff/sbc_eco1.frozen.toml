@@ -9,20 +9,31 @@ except = [
   "u_write*.range1_*_reg",
   "u_write*.start_between_reg",
   "u_write*.start_since_newest_reg",
-  # cells of the old fan-in cones of the changed endpoints, 497 in all
+  # cells of the old fan-in cones of the changed endpoints, 816 in all
+  "_23457_",
+  "_23459_",
   "_23462_",
   "_23463_",
   "_23464_",
   "_23465_",
   "_23466_",
+  "_25856_",
+  "_28458_",
+  "_29363_",
+  "_29365_",
+  "_29367_",
+  "_29369_",
   "_29371_",
   "_29372_",
   "_29374_",
   "_29375_",
+  "_29377_",
   "_29378_",
   "_29379_",
   "_31879_",
+  "_31937_",
   "_31938_",
+  "_31941_",
   "_31942_",
   "_31943_",
   "_31944_",
@@ -30,6 +41,13 @@ except = [
   "_32673_",
   "_32743_",
   "_32770_",
+  "_32873_",
+  "_32875_",
+  "_32877_",
+  "_32879_",
+  "_32881_",
+  "_32883_",
+  "_32885_",
   "_32887_",
   "_32888_",
   "_32890_",
@@ -40,6 +58,7 @@ except = [
   "_32895_",
   "_32896_",
   "_32897_",
+  "_32899_",
   "_32900_",
   "_32901_",
   "_32902_",
@@ -47,16 +66,24 @@ except = [
   "_32904_",
   "_32905_",
   "_32906_",
+  "_32907_",
   "_32908_",
   "_32909_",
   "_32910_",
   "_32911_",
   "_32912_",
+  "_33571_",
   "_33572_",
   "_33573_",
   "_33574_",
   "_33575_",
   "_33576_",
+  "_33577_",
+  "_33578_",
+  "_33579_",
+  "_33580_",
+  "_33581_",
+  "_33582_",
   "_33583_",
   "_33585_",
   "_33586_",
@@ -92,6 +119,8 @@ except = [
   "_33631_",
   "_33632_",
   "_33633_",
+  "_33636_",
+  "_33637_",
   "_33638_",
   "_33639_",
   "_33641_",
@@ -167,9 +196,11 @@ except = [
   "_33726_",
   "_33727_",
   "_33728_",
+  "_34707_",
   "_34709_",
   "_34710_",
   "_34712_",
+  "_34713_",
   "_34714_",
   "_34715_",
   "_34716_",
@@ -180,8 +211,10 @@ except = [
   "_34721_",
   "_34722_",
   "_34724_",
+  "_34725_",
   "_34726_",
   "_34727_",
+  "_34728_",
   "_34729_",
   "_34730_",
   "_34734_",
@@ -204,6 +237,8 @@ except = [
   "_34758_",
   "_34759_",
   "_34762_",
+  "_34765_",
+  "_34766_",
   "_34767_",
   "_34768_",
   "_34769_",
@@ -285,6 +320,60 @@ except = [
   "_34859_",
   "_34860_",
   "_34861_",
+  "_37928_",
+  "_37929_",
+  "_37930_",
+  "_37931_",
+  "_37932_",
+  "_37933_",
+  "_37934_",
+  "_37935_",
+  "_37936_",
+  "_37937_",
+  "_37938_",
+  "_37939_",
+  "_37940_",
+  "_37941_",
+  "_37942_",
+  "_37943_",
+  "_37944_",
+  "_37945_",
+  "_37946_",
+  "_37947_",
+  "_37948_",
+  "_37949_",
+  "_37950_",
+  "_37951_",
+  "_37952_",
+  "_37953_",
+  "_37954_",
+  "_37955_",
+  "_37956_",
+  "_37957_",
+  "_37958_",
+  "_37959_",
+  "_37960_",
+  "_37961_",
+  "_37962_",
+  "_37963_",
+  "_37964_",
+  "_37965_",
+  "_37966_",
+  "_37967_",
+  "_37968_",
+  "_37969_",
+  "_37970_",
+  "_37971_",
+  "_37972_",
+  "_37973_",
+  "_37974_",
+  "_37975_",
+  "_37976_",
+  "_37977_",
+  "_37978_",
+  "_37979_",
+  "_37980_",
+  "_37986_",
   "_37987_",
   "_37989_",
   "_37991_",
@@ -324,11 +413,66 @@ except = [
   "_38026_",
   "_38027_",
   "_38028_",
+  "_38510_",
+  "_38511_",
+  "_38512_",
+  "_38513_",
+  "_38514_",
+  "_38515_",
+  "_38516_",
+  "_38517_",
+  "_38518_",
+  "_38519_",
+  "_38520_",
+  "_38521_",
+  "_38522_",
+  "_38523_",
+  "_38524_",
+  "_38525_",
+  "_38526_",
+  "_38527_",
+  "_38528_",
+  "_38529_",
+  "_38530_",
+  "_38531_",
+  "_38532_",
+  "_38533_",
+  "_38534_",
+  "_38535_",
+  "_38536_",
+  "_38537_",
+  "_38538_",
+  "_38539_",
+  "_38540_",
+  "_38541_",
+  "_38542_",
+  "_38543_",
+  "_38544_",
+  "_38545_",
+  "_38546_",
+  "_38547_",
+  "_38548_",
+  "_38549_",
+  "_38550_",
+  "_38551_",
+  "_38552_",
+  "_38553_",
+  "_38554_",
+  "_38555_",
+  "_38556_",
+  "_38557_",
+  "_38558_",
+  "_38559_",
+  "_38560_",
+  "_38561_",
+  "_38562_",
+  "_38569_",
   "_38572_",
   "_38574_",
   "_38575_",
   "_38576_",
   "_38577_",
+  "_38578_",
   "_38580_",
   "_38581_",
   "_38582_",
@@ -363,6 +507,7 @@ except = [
   "_38611_",
   "_38612_",
   "_38613_",
+  "_42697_",
   "_42698_",
   "_42699_",
   "_42700_",
@@ -372,35 +517,199 @@ except = [
   "_42765_",
   "_42766_",
   "_42767_",
+  "_42895_",
+  "_42896_",
+  "_42897_",
+  "_42898_",
+  "_42899_",
+  "_42900_",
+  "_42901_",
+  "_42902_",
+  "_42903_",
+  "_42904_",
+  "_42905_",
+  "_42906_",
+  "_42907_",
+  "_42908_",
+  "_42910_",
+  "_42911_",
+  "_42912_",
+  "_42913_",
+  "_42914_",
+  "_42915_",
+  "_42916_",
+  "_42917_",
+  "_42918_",
+  "_42920_",
+  "_42921_",
+  "_42922_",
+  "_42923_",
+  "_42924_",
+  "_42925_",
+  "_42926_",
+  "_42927_",
+  "_42928_",
+  "_42929_",
+  "_42930_",
+  "_42931_",
+  "_42932_",
+  "_42933_",
+  "_42934_",
+  "_42935_",
+  "_42936_",
+  "_42937_",
+  "_42938_",
+  "_42939_",
+  "_42940_",
+  "_42941_",
+  "_42942_",
+  "_42943_",
+  "_42944_",
+  "_42945_",
+  "_42946_",
+  "_42947_",
+  "_42948_",
+  "_42949_",
+  "_42950_",
+  "_42951_",
+  "_42952_",
+  "_42953_",
+  "_42954_",
+  "_42955_",
+  "_42956_",
+  "_42957_",
+  "_42958_",
+  "_42959_",
+  "_42960_",
+  "_42961_",
+  "_42962_",
+  "_42963_",
+  "_42964_",
+  "_42965_",
+  "_42966_",
+  "_42967_",
+  "_42968_",
+  "_42969_",
+  "_42970_",
+  "_42971_",
+  "_42972_",
+  "_42973_",
+  "_42974_",
+  "_42975_",
+  "_42976_",
+  "_42977_",
+  "_42978_",
+  "_42979_",
+  "_42980_",
+  "_42981_",
+  "_42982_",
+  "_42983_",
+  "_42984_",
+  "_42985_",
+  "_42986_",
+  "_42987_",
+  "_42988_",
+  "_42989_",
+  "_42990_",
+  "_42991_",
   "_42992_",
   "_42993_",
+  "_42994_",
+  "_42995_",
+  "_42996_",
+  "_42997_",
+  "_42998_",
+  "_42999_",
+  "_43000_",
+  "_43001_",
+  "_43002_",
+  "_43003_",
+  "_43004_",
+  "_43005_",
+  "_43006_",
+  "_43007_",
+  "_43008_",
+  "_43009_",
+  "_43010_",
+  "_43011_",
+  "_43012_",
+  "_43013_",
+  "_43014_",
+  "_43015_",
+  "_43016_",
+  "_43017_",
+  "_43019_",
+  "_43020_",
+  "_43021_",
+  "_43022_",
+  "_43023_",
+  "_43024_",
+  "_43025_",
+  "_43026_",
+  "_43027_",
+  "_43028_",
+  "_43029_",
+  "_43030_",
+  "_43031_",
+  "_43032_",
+  "_43033_",
+  "_43034_",
+  "_43035_",
+  "_43036_",
+  "_43037_",
   "_43038_",
+  "_43039_",
+  "_43040_",
   "_43041_",
   "_43042_",
   "_43043_",
   "_43044_",
+  "_43045_",
   "_43046_",
   "_43047_",
+  "_43048_",
   "_43049_",
   "_43050_",
+  "_43051_",
+  "_43052_",
   "_43053_",
   "_43054_",
   "_43055_",
+  "_43056_",
   "_43057_",
   "_43058_",
   "_43059_",
   "_43060_",
   "_43061_",
+  "_43062_",
+  "_43064_",
+  "_43065_",
+  "_43066_",
+  "_43067_",
+  "_43068_",
+  "_43069_",
+  "_43070_",
+  "_43071_",
   "_43072_",
   "_43073_",
   "_43074_",
   "_43075_",
   "_43076_",
+  "_43077_",
+  "_43078_",
+  "_43079_",
   "_43080_",
   "_43081_",
   "_43082_",
   "_43083_",
+  "_43084_",
+  "_43085_",
+  "_43086_",
   "_43087_",
+  "_43088_",
+  "_43089_",
+  "_43090_",
+  "_43091_",
   "_43092_",
   "_43093_",
   "_43094_",
@@ -444,6 +753,7 @@ except = [
   "_43132_",
   "_43133_",
   "_43135_",
+  "_43136_",
   "_43137_",
   "_43138_",
   "_43139_",
@@ -466,12 +776,14 @@ except = [
   "_43266_",
   "_43267_",
   "_43268_",
+  "_43269_",
   "_43270_",
   "_43884_",
   "_43885_",
   "_43886_",
   "_43887_",
   "_43888_",
+  "_43889_",
   "_43890_",
   "place8159",
   "place8257",
@@ -503,8 +815,15 @@ except = [
   "place9920",
   "place9988",
   "place9989",
+  "rebuffer12533",
+  "rebuffer12534",
+  "rebuffer12543",
+  "rebuffer12585",
+  "rebuffer12621",
   "rebuffer12733",
+  "rebuffer12737",
   "rebuffer12738",
+  "rebuffer12739",
   "rebuffer12742",
   "rebuffer12743",
 ]

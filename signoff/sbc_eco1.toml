@@ -15,19 +15,19 @@ start = "build/sbc/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the patch removes the old cones of the changed endpoints and clocks the new registers through new leaf buffers under the existing range-gate branches"
 
-# bounds on the patch, from the trial ECO's figures (2,300 added, 497 removed,
-# 2,816 nets rerouted by the ECO's own count) with a margin of about 10%
+# bounds on the patch, from the trial ECO's figures (3,534 added, 816 removed,
+# 5,332 nets rerouted) with a margin of about 10%
 [[goal]]
 figure = "cells_added"
-max = 2550
+max = 3900
 
 [[goal]]
 figure = "cells_removed"
-max = 550
+max = 900
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3900
+max = 5900
 
 [[mode]]
 name = "func"

@@ -56,7 +56,7 @@ eco1-compare-fault: $(E)/reports/eco1_compare.txt
 	cat $(E)/fault/changed_planted.txt
 
 # patch of the release database
-$(eval $(call eco1_stage,patch,$(B)/final.odb $(B)/final_slow.spef $(B)/final_fast.spef $(E)/synth.v $(E)/reports/eco1_compare.txt $(E)/reports/eco1_cut_points.txt $(ECO1)/patch.tcl $(ECO1_COMMON) $(SDC)))
+$(eval $(call eco1_stage,patch,$(B)/final.odb $(B)/final_slow.spef $(B)/final_fast.spef $(E)/synth.v $(E)/reports/eco1_compare.txt $(ECO1)/patch.tcl $(ECO1_COMMON) $(SDC)))
 $(E)/eco1_patch.odb: $(E)/stamps/patch.sha1
 	$(call eco1_run,$(ECO1_OPENROAD) $(ECO1)/patch.tcl,patch)
 

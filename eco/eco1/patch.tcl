@@ -148,12 +148,6 @@ foreach name $added {
   }
   lappend roots [dict get $cell_pins($name) D]
 }
-# Nets proved equal to a net of the release (cut_points.py, cut_proof.tcl) end
-# the cones, and their loads join that net.
-set cut_points [dict create]
-foreach line [lines_of $report_dir/eco1_cut_points.txt] {
-  dict set cut_points [lindex $line 0] [lindex $line 1]
-}
 set cone [dict create]
 set seen [dict create]
 set stack $roots
@@ -161,7 +155,6 @@ while {[llength $stack]} {
   set stack [lassign $stack net]
   if {[dict exists $seen $net]} continue
   dict set seen $net 1
-  if {[dict exists $cut_points $net]} continue
   if {![info exists net_driver($net)]} {
     error "patch: net $net of the new netlist has no driver"
   }
@@ -282,14 +275,7 @@ proc tap_net {net} {
 
 # database net of a new netlist net; constants wait for placement
 proc mapped_net {net} {
-  global net_driver cell_master cell_pins cone block added cut_points
-  if {[dict exists $cut_points $net]} {
-    set mapped [$block findNet [dict get $cut_points $net]]
-    if {$mapped eq "NULL"} {
-      error "patch: cut point [dict get $cut_points $net] is not in the database"
-    }
-    return [tap_net $mapped]
-  }
+  global net_driver cell_master cell_pins cone block added
   lassign $net_driver($net) kind name pin
   if {$kind eq "port"} {
     return [tap_net [port_net $name]]
