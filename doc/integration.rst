@@ -596,13 +596,14 @@ the release 1.1 database, with only the ECO's removed cells, new clock buffers
 and new registers excepted. The LEF abstract is therefore that of release 1.1
 apart from its obstructions.
 
-The timing models were written again from the ECO database of the second trial
-(``runs/eco1/record.rst``), one corner a session as for release 1.1. Against the
-release 1.1 models, most arcs move by a few picoseconds. The largest changes are
-the setup of ``rx1_valid`` (+0.570 ns at the slow corner, +0.332 ns typical,
-+0.202 ns fast) and of ``rx0_valid`` (+0.459, +0.270 and +0.210 ns), since the
-carrier valids now select the outcome of the larger range logic, and the
-clock-to-output of ``scan_out[6]`` (-0.617 ns at the slow corner), whose chain
-ends at another flop after the chains were rebalanced. These figures come from
-the largest value of each arc's tables in the two sets of Liberty files,
-compared arc by arc.
+The timing models were written again from the ECO database
+(``runs/eco1/record.rst``), one corner a session as for release 1.1. Of their
+448 arcs, 186 at the slow corner move by less than 10 ps. The largest changes
+are the hold of ``rx0_data[60]`` and ``rx1_data[60]``, the frame-start tags
+(+0.792 and +0.420 ns at the slow corner, +0.289 and +0.160 ns fast), because
+the tag now also sets the frame-start flags of the missing ranges through the
+range gate, and the clock-to-output of ``scan_out[6]`` (-0.500 ns slow) and
+``scan_out[2]`` (+0.199 ns), whose chains end at other flops after they were
+rebalanced. The specification's input delays still hold at the port, and
+sign-off's port budgets pass in both modes. These figures compare the largest
+value of each arc's tables in the two sets of Liberty files, arc by arc.

@@ -172,7 +172,7 @@ area without fill. The records beside this file give the cause and the fix.
      - 0
      - 0
      - 545,612
-   * - ECO 1 second trial (``eco1/``)
+   * - ECO 1 second trial, cut points proved until none refused (``eco1/``)
      - 9055b4e
      - ECO GDS, sign-off, own checks
      - -0.785
@@ -181,6 +181,15 @@ area without fill. The records beside this file give the cause and the fix.
      - 0
      - 0
      - 546,050
+   * - ECO 1, cones copied whole, release 1.2 (``eco1/``)
+     - b322388
+     - ECO GDS, sign-off, own checks
+     - +0.120
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 552,592
 
 Sign-off's own figures of the last recorded run are in ``signoff.csv``, which
 ``signoff run --record`` writes. The power-gating record (``power-gating/``) measured three clock-tree
