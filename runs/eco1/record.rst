@@ -4,7 +4,8 @@ ECO 1 build (release 1.2)
 ECO 1 was built by ``make eco`` in the working checkout at commit ``b322388``,
 on the release 1.1 database of ``a1c8202`` (``build/sbc/``, rebuilt unchanged by
 ``make``), and signed off with ``signoff run signoff/sbc_eco1.toml --record``,
-which gave SIGNOFF PASS (30 checks). The project's own checks ran on the ECO
+which gave SIGNOFF PASS (30 checks), and with ``--release`` on the same build,
+which gave SIGNOFF PASS (31 checks). The project's own checks ran on the ECO
 database with ``make own-checks-eco1``. All pass but the clock report, which
 finds 0.338 ns of ``core_clk`` skew against the 0.30 ns plan figure, so release
 1.2 is not signed off and release 1.1 stays the signed-off release. A ``make
