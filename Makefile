@@ -22,7 +22,7 @@ floorplan: $(B)/2_3_pdn.odb
 place: $(B)/3_place.odb
 cts: $(B)/4_cts.odb
 route: $(B)/5_3_route.odb
-repair: $(B)/5_5_hold.odb
+repair: $(B)/5_6_bound.odb
 final: $(B)/final.odb
 gds: $(B)/final.gds
 views: $(B)/views.done
@@ -60,14 +60,16 @@ $(eval $(call openroad_stage,route_global,route_global,$(B)/4_cts.odb,,5_1_globa
 $(eval $(call openroad_stage,fill,fill,$(B)/5_1_global_route.odb,,5_2_fill.odb))
 $(eval $(call openroad_stage,route_detail,route_detail,$(B)/5_2_fill.odb,,5_3_route.odb))
 $(eval $(call stage,eco,$(B)/5_3_route.odb flow/eco_extract.tcl flow/coupling.py flow/balance.tcl flow/eco.tcl $(COMMON) $(SDC)))
-$(B)/5_5_hold.odb: $(B)/stamps/eco.sha1
+$(B)/5_6_bound.odb: $(B)/stamps/eco.sha1
 	env ECO_STAGE=5_3_route $(OPENROAD) flow/eco_extract.tcl > $(B)/logs/eco_extract_route.log 2>&1 || (tail -20 $(B)/logs/eco_extract_route.log; exit 1)
-	$(OPENROAD) flow/balance.tcl > $(B)/logs/balance.log 2>&1 || (tail -20 $(B)/logs/balance.log; exit 1)
-	env ECO_STAGE=5_3_balance $(OPENROAD) flow/eco_extract.tcl > $(B)/logs/eco_extract_balance.log 2>&1 || (tail -20 $(B)/logs/eco_extract_balance.log; exit 1)
 	env ECO_ROUND=repair $(OPENROAD) flow/eco.tcl > $(B)/logs/eco_repair.log 2>&1 || (tail -20 $(B)/logs/eco_repair.log; exit 1)
 	env ECO_STAGE=5_4_eco $(OPENROAD) flow/eco_extract.tcl > $(B)/logs/eco_extract_repair.log 2>&1 || (tail -20 $(B)/logs/eco_extract_repair.log; exit 1)
+	$(OPENROAD) flow/balance.tcl > $(B)/logs/balance.log 2>&1 || (tail -20 $(B)/logs/balance.log; exit 1)
+	env ECO_STAGE=5_4_balance $(OPENROAD) flow/eco_extract.tcl > $(B)/logs/eco_extract_balance.log 2>&1 || (tail -20 $(B)/logs/eco_extract_balance.log; exit 1)
 	env ECO_ROUND=hold $(OPENROAD) flow/eco.tcl > $(B)/logs/eco_hold.log 2>&1 || (tail -20 $(B)/logs/eco_hold.log; exit 1)
-$(eval $(call openroad_stage,final,final,$(B)/5_5_hold.odb,,final.odb))
+	env ECO_STAGE=5_5_hold $(OPENROAD) flow/eco_extract.tcl > $(B)/logs/eco_extract_hold.log 2>&1 || (tail -20 $(B)/logs/eco_extract_hold.log; exit 1)
+	env ECO_ROUND=bound $(OPENROAD) flow/eco.tcl > $(B)/logs/eco_bound.log 2>&1 || (tail -20 $(B)/logs/eco_bound.log; exit 1)
+$(eval $(call openroad_stage,final,final,$(B)/5_6_bound.odb,,final.odb))
 $(eval $(call stage,views,$(B)/final.odb $(B)/final_slow.spef $(B)/final_typ.spef $(B)/final_fast.spef flow/views.tcl flow/spare_list.tcl flow/views_sdc.tcl flow/views_timing.tcl $(COMMON) $(SDC)))
 $(B)/final.def $(B)/final.spef $(B)/final_slow.spef $(B)/final_typ.spef $(B)/final_fast.spef: $(B)/final.odb ;
 $(B)/views.done: $(B)/stamps/views.sha1

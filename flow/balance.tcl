@@ -12,12 +12,16 @@ foreach lef $sram_lefs {
 foreach lib $corner_libs(slow) {
   read_liberty $lib
 }
-read_db $design_dir/5_3_route.odb
+# The step runs between the two ECO rounds, on the repair round's routed database,
+# so that the hold round alone follows it.
+set input 5_4_eco
+set output 5_4_balance
+read_db $design_dir/$input.odb
 set_rc
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_dont_use $::dont_use
-read_spef $design_dir/5_3_route_slow.spef
+read_spef $design_dir/${input}_slow.spef
 set_propagated_clock [all_clocks]
 set_layers
 set block [ord::get_db_block]
@@ -106,22 +110,76 @@ proc outside {lead} {
   expr {max(0.0, 0.31 - $lead, $lead - 0.49)}
 }
 
+# latest registers
+# The branches that the tree stage made small, such as the ungated branch of the
+# reset and crossing registers (buf_1 drivers on wires of up to 100 um), move most
+# when the ECO rounds route their nets again: on the release 1.3 run their registers
+# came 0.065 ns later after the repair round and set the skew. Their buffers are
+# made larger one step at a time, the step that lowers the skew most first, while
+# the slew and lead rules below hold. A larger cell may not fit in its place, so the
+# cells are legalised again before routing.
+set larger {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
+set report [open $report_dir/balance.txt w]
+lassign [measure] skew low high mean leads
+puts $report [format "before: skew %.3f min %.3f max %.3f mean %.3f SRAM leads %s, %s" $skew $low $high $mean \
+  [join [lmap lead $leads { format %.3f $lead }]] [upper_slew]]
+set start_skew $skew
+set original [dict create]
+set steps 0
+for {set up 0} {$up < 30} {incr up} {
+  lassign [measure] skew low high mean leads
+  set choices [dict create]
+  foreach pin $register_pins {
+    if {[latency $pin] < $high - 0.02} continue
+    set inst [driver_of [sta::sta_to_db_pin $pin]]
+    while {$inst ne ""} {
+      if {[regexp {^clk_core_clk_(drive|buffer|leaf)_} [$inst getName]]} {
+        dict set choices [$inst getName] 1
+      }
+      set input [expr {[string match sg13g2_slgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+      set inst [driver_of [$inst findITerm $input]]
+    }
+  }
+  set best ""
+  foreach name [dict keys $choices] {
+    set master [[[$block findInst $name] getMaster] getName]
+    if {![dict exists $larger $master]} continue
+    replace_cell $name [dict get $larger $master]
+    lassign [measure] trial_skew trial_low trial_high trial_mean trial_leads
+    set leads_ok 1
+    foreach lead $trial_leads now $leads {
+      if {[outside $lead] > [outside $now]} {
+        set leads_ok 0
+      }
+    }
+    if {$trial_skew < $skew - 0.002 && $leads_ok && [slew_ok $name] && ($best eq "" || $trial_skew < [lindex $best 1])} {
+      set best [list $name $trial_skew]
+    }
+    replace_cell $name $master
+  }
+  if {$best eq ""} break
+  lassign $best name trial_skew
+  set master [[[$block findInst $name] getMaster] getName]
+  if {![dict exists $original $name]} {
+    dict set original $name $master
+  }
+  replace_cell $name [dict get $larger $master]
+  incr steps
+  puts $report [format "%s %s to %s: skew %.3f" $name $master [dict get $larger $master] $trial_skew]
+}
+
 # sizing
 # The tree's buffers are made smaller one step at a time where that lifts the
-# registers that arrive more than 0.22 ns before the latest one. Each step is the
+# registers that arrive more than 0.20 ns before the latest one. Each step is the
 # one that lifts them most, measured below the cell, and it is kept only while no
 # register below comes later than the latest one, the net that the cell drives
 # stays below 0.19 ns of slew, and each SRAM clock pin's lead on the register mean
 # stays within 0.31 to 0.49 ns or comes no further out. A smaller cell fits in the
 # place of the larger one.
 set smaller {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_1}
-set report [open $report_dir/balance.txt w]
 lassign [measure] skew low high mean leads
-puts $report [format "before: skew %.3f min %.3f max %.3f mean %.3f SRAM leads %s, %s" $skew $low $high $mean \
-  [join [lmap lead $leads { format %.3f $lead }]] [upper_slew]]
-set start_skew $skew
 set latest $high
-set bound [expr {$latest - 0.22}]
+set bound [expr {$latest - 0.20}]
 set count [llength $register_pins]
 
 proc shortfall {pins} {
@@ -133,8 +191,6 @@ proc shortfall {pins} {
   return $sum
 }
 
-set original [dict create]
-set steps 0
 while 1 {
   set choices [dict create]
   foreach pin $register_pins {
@@ -198,7 +254,7 @@ while 1 {
 # ungated buffers
 # The root, trunk drivers, region buffers and taps toggle in every cycle at any
 # load. Each is then made smaller, one step at a time and largest first, while
-# the skew stays within 0.24 ns and the slew and lead rules above hold.
+# the skew stays within 0.22 ns and the slew and lead rules above hold.
 set ungated [lsort -dictionary [lmap inst [$block getInsts] {
   if {[regexp {^clk_core_clk_(root|trunk|region|tap)_} [$inst getName]]} { $inst getName } else { continue }
 }]]
@@ -217,7 +273,7 @@ while {$changed} {
           set leads_ok 0
         }
       }
-      if {$trial_skew <= 0.24 && $leads_ok && [slew_ok $name]} {
+      if {$trial_skew <= 0.22 && $leads_ok && [slew_ok $name]} {
         if {![dict exists $original $name]} {
           dict set original $name $master
         }
@@ -239,9 +295,9 @@ close $report
 puts [format "balance: %d steps, skew %.3f to %.3f ns on the routed wires" $steps $start_skew $skew]
 
 # reroute the nets of the resized cells
-# The sizes are set again once the router follows the edits. The smaller cells keep
-# their origin, so their pins move and their nets are routed again, and fillers
-# close the room that they leave.
+# The sizes are set again once the router follows the edits. The cells are
+# legalised again, the nets of every resized or moved cell are routed again, and
+# fillers close the room that the smaller cells leave.
 set final_masters [dict create]
 dict for {name master} $original {
   dict set final_masters $name [[[$block findInst $name] getMaster] getName]
@@ -249,12 +305,19 @@ dict for {name master} $original {
 }
 remove_fillers
 global_route -start_incremental
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
 dict for {name master} $final_masters {
   replace_cell $name $master
 }
+detailed_placement
 set touched [dict create]
-foreach name [dict keys $final_masters] {
-  foreach iterm [[$block findInst $name] getITerms] {
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $final_masters $name] && [dict get $places $name] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
@@ -289,4 +352,4 @@ check_antennas -report_file $report_dir/balance_antennas.rpt
 check_placement -verbose
 
 global_connect
-write_db $design_dir/5_3_balance.odb
+write_db $design_dir/$output.odb

@@ -1,13 +1,17 @@
 source flow/common.tcl
 set_thread_count 8
 
-# Two rounds on the routed and balanced database. The first repairs slew,
-# capacitance, setup and hold, the second hold and then setup again on the
-# parasitics of the first one's routing.
+# Three rounds on the routed database, with the clock tree's balance step after
+# the first. The first repairs slew, capacitance, setup and hold; the second and
+# third repair setup on the coupling bound and hold again, each on the parasitics
+# of the previous routing. Each round's routing moves the wires of the nets that it
+# routes again: on the trial build ahead of release 1.3's second run, the bound's
+# setup was -1.69 ns after the first round, -0.086 ns at 13 endpoints after the
+# second, and positive after the third.
 set round $::env(ECO_ROUND)
-set input [dict get {repair 5_3_balance hold 5_4_eco} $round]
-set output [dict get {repair 5_4_eco hold 5_5_hold} $round]
-set drc_report [dict get {repair balance_drc.rpt hold eco_repair_drc.rpt} $round]
+set input [dict get {repair 5_3_route hold 5_4_balance bound 5_5_hold} $round]
+set output [dict get {repair 5_4_eco hold 5_5_hold bound 5_6_bound} $round]
+set drc_report [dict get {repair route_drc.rpt hold balance_drc.rpt bound eco_hold_drc.rpt} $round]
 load_stage $design_dir/$input.odb "" $design_dir/$input
 set_layers
 
@@ -48,6 +52,44 @@ proc repair_setup_swapping {margin} {
   foreach net $held {
     $net setDoNotTouch 1
   }
+}
+
+# weak drivers on the failing paths of the coupling bound
+# Sizing alone leaves paths whose gates drive long coupled wires: on the release
+# 1.3 run one sg13g2_nand3_1, the kit's only size, drove 64 fF with 0.91 ns of slew.
+# Every path that misses the bound by less than the margin is read, and each
+# output on it whose slew at the slow corner is over 0.30 ns gets a buf_8 beside
+# its driver that takes over all its loads. The parasitics of the split nets are
+# known only after routing, so each round does this once, on the previous
+# routing's extraction.
+proc bound_buffers {margin} {
+  global round
+  set inserted 0
+  set seen [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $margin -sort_by_slack] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set db_net [sta::sta_to_db_net $net]
+      if {[$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL" || [dict exists $seen [$db_net getName]]} continue
+      dict set seen [$db_net getName] 1
+      if {[get_property $pin slew_max] <= 0.30} continue
+      set driver [sta::sta_to_db_pin $pin]
+      if {[[[$driver getInst] getMaster] isBlock]} continue
+      lassign [$driver getAvgXY] found x y
+      set name eco_${round}_bound_[expr {$inserted + 1}]
+      if {[catch {insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$db_net getName]] -location [list [um $x] [um $y]] \
+            -buffer_name ${name}_buffer -net_name ${name}_net} message]} {
+        puts "eco: no bound buffer on [$db_net getName]: $message"
+        continue
+      }
+      incr inserted
+    }
+  }
+  puts "eco: $inserted buffers after weak drivers on the coupling bound"
 }
 
 remove_fillers
@@ -137,8 +179,10 @@ if {$round eq "repair"} {
   puts "eco: $slew_buffers buffers for routed slew and capacitance"
   repair_setup_swapping 0.05
 }
+bound_buffers 0.05
+repair_setup_swapping 0.05
 repair_timing -hold -hold_margin 0.03 -max_utilization 80
-if {$round eq "hold"} {
+if {$round ne "repair"} {
   repair_setup_swapping 0.02
 }
 detailed_placement

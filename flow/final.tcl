@@ -32,7 +32,7 @@ if {[info exists ::env(FINAL_MODE)]} {
   close $summary
 } else {
   read_views
-  read_db $design_dir/5_5_hold.odb
+  read_db $design_dir/5_6_bound.odb
   set_rc
   set_layers
 
