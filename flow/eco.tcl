@@ -209,6 +209,52 @@ foreach net [$block getNets] {
     dict set touched [$net getName] $net
   }
 }
+
+# clock nets above the leaves that run along Metal2
+# The rule keeps these nets on Metal3 to Metal5, and the router leaves them on
+# Metal1 and Metal2 to reach the pins, but it may also join two pins in one column
+# on Metal2: on release 1.3's first run clk_core_clk_buffer_net_461 ran 24.78 um
+# along Metal2 between two leaf buffers. In the last round each such piece of the
+# input over 18 um gets a routing blockage on its own track, from 2.5 um inside
+# its ends, which the router reads when it loads the design. The router breaks
+# ruled nets that it moves aside when run again in the same session (DRT-0206),
+# so the blockages are set once, before the round's routing, and removed before
+# the database is written. Blocking the 15.5 um pieces as well moved one of them
+# to a 21.4 um piece on the next track in a trial, so only the longer ones are
+# blocked.
+set blockages {}
+if {$round eq "bound"} {
+  set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+  set inset [expr {int(2.5 * $micron)}]
+  set shapes [odb::dbWirePathItr]
+  set wire_path [odb::dbWirePath]
+  set wire_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+    $shapes begin [$net getWire]
+    while {[$shapes getNextPath $wire_path]} {
+      while {[$shapes getNextShape $wire_shape]} {
+        set segment [$wire_shape cget -shape]
+        if {[$segment isVia] || [[$segment getTechLayer] getName] ne "Metal2" || [$segment getLength] <= 18 * $micron} continue
+        set x1 [$segment xMin]
+        set y1 [$segment yMin]
+        set x2 [$segment xMax]
+        set y2 [$segment yMax]
+        if {$y2 - $y1 > $x2 - $x1} {
+          set y1 [expr {$y1 + $inset}]
+          set y2 [expr {$y2 - $inset}]
+        } else {
+          set x1 [expr {$x1 + $inset}]
+          set x2 [expr {$x2 - $inset}]
+        }
+        lappend blockages [odb::dbObstruction_create $block [$segment getTechLayer] $x1 $y1 $x2 $y2]
+        puts [format "eco: Metal2 blockage for %s (%.2f um) at (%.2f %.2f) (%.2f %.2f)" [$net getName] \
+          [expr {double([$segment getLength]) / $micron}] [expr {double($x1) / $micron}] [expr {double($y1) / $micron}] \
+          [expr {double($x2) / $micron}] [expr {double($y2) / $micron}]]
+      }
+    }
+  }
+}
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -226,6 +272,9 @@ for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
   repair_antennas
   detailed_placement
   detailed_route -output_drc $report_dir/eco_${round}_drc.rpt -droute_end_iter 64 -verbose 1
+}
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
 }
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_antennas -report_file $report_dir/eco_${round}_antennas.rpt
