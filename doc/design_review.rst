@@ -591,4 +591,7 @@ changes, and against the budgets.
        does not see it.
      - ``check-crosstalk`` on the 1.3 layout (setup slow, hold fast, both
        modes) and ``check-crosstalk-fault`` with every clock period halved;
-       the fill bound in ``tests/density/``.
+       the fill bound ``check-fill-cap`` (part of ``make signoff`` from
+       release 1.3's second run) and ``check-fill-cap-fault`` with four times
+       the load. On that run the crosstalk bound passes and the fill bound's
+       hold misses by 8.5 ps (``signoff/pending``).

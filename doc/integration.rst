@@ -581,37 +581,37 @@ views do not see it.
    * - Activ
      - 0.42 (1.1 to GatPoly and Cont)
      - 5, 0.42
-     - 36.87%
+     - 36.92%
      - 35 to 55%
    * - GatPoly
      - no fill
      -
-     - 23.06%
+     - 23.04%
      - at least 15%
    * - Metal1
      - 1.0
      - 5, 0.42
-     - 39.43%
+     - 39.45%
      - 35 to 60%
    * - Metal2
      - 1.0
      - 5, 0.42
-     - 38.93%
+     - 38.84%
      - 35 to 60%
    * - Metal3
      - 1.0
      - 5, 0.42
-     - 38.88%
+     - 38.85%
      - 35 to 60%
    * - Metal4
      - 2.0
      - 5, 0.42
-     - 44.29%
+     - 44.30%
      - 35 to 60%
    * - Metal5
      - 1.0
      - 5, 0.42
-     - 45.74%
+     - 46.12%
      - 35 to 60%
    * - TopMetal1
      - 3.05
@@ -634,8 +634,15 @@ Sign-off's extraction reads the database, so the fill's capacitance is not in
 the SPEF or the timing models. ``make check-fill-cap`` bounds it with the fill
 taken as grounded and as full planes wherever it lies over or under a wire.
 On release 1.2's layout that bound cost the worst setup path 0.187 ns (slack
--0.010 ns), fill beside the wires alone 0.026 ns, and hold stayed positive. It
-was not run on release 1.3.
+-0.010 ns), fill beside the wires alone 0.026 ns, and hold stayed positive. On
+release 1.3 (second run) setup holds on the bound (+0.077 ns), but hold at the
+fast corner is -0.0085 ns on the input port path ``rx0_data[0]`` to
+``input_word0[0]_reg``, from the load on its capture clock's nets; with fill
+beside the wires alone it is +0.034 ns. The bound takes floating fill as
+grounded planes, so it is an upper bound. Until the block holds it, the chip
+should keep at least 10 ps of extra hold margin on the block's data inputs
+(the bound misses by 8.5 ps on ``rx0_data[0]``, and the check names only the
+worst path), or take the fill into its own extraction.
 
 Known limitations
 -----------------
@@ -730,7 +737,7 @@ Release 1.3
 
 Release 1.3 is not signed off (see the README), and release 1.2 remains the
 release for the chip. Its views are written under ``build/sbc/views/`` by a
-build of ``efa2162``. The figures below are those of the release 1.3 run
+build of ``79b552c``. The figures below are those of release 1.3's second run
 (``runs/release-1.3/record.rst``).
 
 The macro is a drop-in replacement for release 1.2. The floorplan places every
@@ -767,7 +774,7 @@ and routes them on the metal and via layers only. A spare flop put into use is
 stitched into a chain and clocked from a leaf of its region; the floorplan and
 scan shift checks leave out only unused spares, so they fail until it is.
 
-.. list-table:: Figures that change against release 1.2 (release 1.3 run)
+.. list-table:: Figures that change against release 1.2 (release 1.3 second run)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -776,28 +783,28 @@ scan shift checks leave out only unused spares, so they fail until it is.
      - release 1.3
    * - ``core_clk`` skew, slow / typical / fast (ns)
      - 0.244 / 0.180 / 0.140
-     - 0.330 / 0.210 / 0.159
+     - 0.223 / 0.161 / 0.121
    * - ``core_clk`` registers' mean latency, slow (ns)
      - 1.598
-     - 1.644
+     - 1.546
    * - worst clock-path slew, slow / typical / fast (ns)
      - 0.181 / 0.135 / 0.111
-     - 0.193 / 0.140 / 0.109
+     - 0.185 / 0.114 / 0.091
    * - standard-cell power, full / partial / idle (mW)
      - 16.017 / 6.235 / 1.648
-     - 15.662 / 5.938 / 1.431
+     - 15.858 / 6.055 / 1.488
    * - static IR drop
      - 0.055%
      - 0.070%
 
 The timing models were written again, one corner a session, and
 ``tests/views/compare_models.py`` compares them with release 1.2's arc by arc.
-Of the 1,100 arcs, 267 at the slow corner move by less than 10 ps (303 at
-typical, 306 fast), since the whole block was placed and routed again. The
+Of the 1,100 arcs, 249 at the slow corner move by less than 10 ps (268 at
+typical, 288 fast), since the whole block was placed and routed again. The
 largest changes are on the register port, which is timed against ``cfg_clk``
 at 25 ns: the setup of ``reg_addr[2]`` and ``reg_addr[3]`` rose by up to
-2.63 ns at the slow corner (to 8.61 ns) and that of ``reg_wdata[7]`` to
-``reg_wdata[9]`` fell by up to 1.92 ns. The register port's 10 ns input delay
-still holds, and sign-off's port budgets pass in both modes. The views check
-passed on the release 1.3 database.
+2.59 ns at the slow corner (to 8.56 ns) and that of ``reg_wdata[7]`` fell by
+1.91 ns. The register port's 10 ns input delay still holds, and sign-off's port
+budgets pass in both modes. The views check passed on the release 1.3 database,
+each model within 1.5 ps of the block.
 

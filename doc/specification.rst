@@ -641,7 +641,10 @@ tree's own buffers, chosen on the routed wires.
 
 The nets above the leaves, from the root to the leaf buffers' inputs, are
 routed under a rule of double width and double spacing and held to Metal3 to
-Metal5, which lowers their resistance and their coupling. Slew at every pin
+Metal5, which lowers their resistance and their coupling. They reach their
+Metal1 pins through Metal2, in pieces of at most 20 um: the last ECO round
+blocks, for its own routing, the Metal2 track of any piece over 18 um, from
+2.5 um inside its ends, so that the router climbs to Metal3. Slew at every pin
 above the leaves is at most 0.20 ns at the slow corner. The leaf nets keep the
 default rule.
 
@@ -737,32 +740,40 @@ The tree is balanced on the routed wires. The tree stage's global-route estimate
 misjudged single branches by up to 0.1 ns in release 1.1: it put the branch of
 channel B 0.05 ns early, and the extracted layout put it
 0.05 ns late, so sizing taps and trunk drivers on that estimate widened the skew
-(0.40 ns in one trial). After detailed routing the flow extracts the wires and,
-at the slow corner alone, with the latency taken as the clock report takes it,
-sizes the tree in two passes:
+(0.40 ns in one trial). The flow's balance step runs after the first ECO round,
+on that round's extracted wires, and sizes the tree at the slow corner alone,
+with the latency taken as the clock report takes it, in three passes:
 
+- Latest. A buffer below the gates (gate driver, gate buffer or leaf) above the
+  registers that arrive within 0.02 ns of the latest one is made one size
+  larger, the step that lowers the skew most first, while the skew falls. This
+  undoes sizing of the tree stage that the routed wires overtook, such as the
+  buf_1 branch of the reset and crossing registers.
 - Balance. A buffer of the tree ahead of the registers that arrive more than
-  0.22 ns before the latest one is made one size smaller, the step that lifts
+  0.20 ns before the latest one is made one size smaller, the step that lifts
   those registers most first, until no step lifts them further.
 - Power. The root, the trunk drivers, the region buffers and the taps, which
   toggle in every cycle, are taken level by level from the root down, and each
-  is made one size smaller where the skew stays within 0.24 ns. The rounds are
+  is made one size smaller where the skew stays within 0.22 ns. The rounds are
   repeated until none keeps a step, so a cell can lose several sizes.
 
 A step is kept only while no register comes later than the latest one of the
 routed tree (in the balance pass), the net that the cell drives stays below
-0.20 ns of slew, and every SRAM clock pin leads the register mean by 0.31 to
-0.49 ns or comes no further outside that range. A smaller cell fits in the
-place of the larger one, so only the nets of the resized cells are routed
-again, and the ECO that follows repairs setup and hold on the new arrivals.
-The 0.24 ns holds on the routed wires before the nets are routed again. In the
-release 1.1 run the routed and repaired tree came out 16 ps higher, at
-0.243 ns, which the clock report holds to 0.30 ns. No cell is added to the tree.
-Sizing slows the branches, so the mean insertion rose from 1.43 to 1.60 ns at
-the slow corner, and a smaller cell also lightens its parent net, which makes
-its sibling branches slightly earlier. With the later register clocks the ECO's
-hold delay cells rose from 1,442 to 1,503, those on carrier-port paths from 40
-to 102.
+0.19 ns of slew, and every SRAM clock pin leads the register mean by 0.31 to
+0.49 ns or comes no further outside that range. The cells are legalised again,
+since a larger cell may not fit in its place, and the nets of every resized or
+moved cell and every net under the clock rule are routed again. The two ECO
+rounds that follow repair hold and setup on the new arrivals and route the nets
+under the clock rule again each time, since the incremental router breaks such
+nets where it moves them aside (DRT-0206). Those routings move the tree by a few
+tens of picoseconds, which is why the balance step aims at 0.22 ns and the
+clock report holds the routed tree to 0.30 ns. In release 1.3's first run the
+balance step came before all ECO rounds, and their routing moved the buf_1
+branch of the reset and crossing registers 0.065 ns later, to a skew of 0.330
+ns. No cell is added to the tree. Sizing slows the branches, so the mean
+insertion rose from 1.43 to 1.60 ns at the slow corner in release 1.1, and a
+smaller cell also lightens its parent net, which makes its sibling branches
+slightly earlier.
 
 Each SRAM clock pin is fed from a tap through a buf_1 at the depth of the gates
 and a buf_4 at the pin, so that it sees the clock two cells after the tap and two

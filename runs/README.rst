@@ -217,7 +217,7 @@ area without fill. The records beside this file give the cause and the fix.
      - 0
      - 0
      - 
-   * - release 1.3, ``make signoff`` from a clean clone (``release-1.3/``)
+   * - release 1.3 first run, ``make signoff`` from a clean clone (``release-1.3-first/``)
      - efa2162
      - GDS, sign-off, own checks (skew 0.330 ns, bound -0.487 ns)
      - +0.264
@@ -226,6 +226,24 @@ area without fill. The records beside this file give the cause and the fix.
      - 0
      - 0
      - 551,449
+   * - release 1.3 trials from that run's routed database: ECO rounds with the balance step between, a third round and buffers on the bound (``release-1.3/record.rst``)
+     - 2110a0c, 79b552c
+     - last ECO round, own checks on the flow's extraction (skew 0.223 ns, bound passes)
+     - +0.423
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 
+   * - release 1.3 second run, ``make signoff`` from a clean clone (``release-1.3/``)
+     - 79b552c
+     - GDS, sign-off, own checks (skew 0.223 ns, bound +0.047 ns, fill bound hold -0.0085 ns)
+     - +0.423
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 554,974
 
 Sign-off's own figures of the last recorded run are in ``signoff.csv``, which
 ``signoff run --record`` writes. The power-gating record (``power-gating/``) measured three clock-tree

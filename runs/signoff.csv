@@ -1,18 +1,18 @@
 name,figure,value
 sbc,bench_codeword_cycles,384
-sbc,cell_area_um2,551449
+sbc,cell_area_um2,554974
 sbc,core_area_um2,1.81681e+06
 sbc,die_area_um2,1.87691e+06
 sbc,excepted_endpoints,5884
 sbc,exceptions,14
-sbc,hold_slack_ns,0.041592
+sbc,hold_slack_ns,0.037885
 sbc,max_delays_ns,48.333
 sbc,period_ns,8.333
-sbc,power_mw,32.5342
-sbc,setup_slack_ns,0.263951
+sbc,power_mw,32.7279
+sbc,setup_slack_ns,0.422506
 sbc,synth_cells,28125
 sbc,timed_endpoints,20482
-sbc,wire_length_um,1.70929e+06
+sbc,wire_length_um,1.71295e+06
 sbc_eco1,bench_codeword_cycles,384
 sbc_eco1,cell_area_um2,552750
 sbc_eco1,core_area_um2,1.81681e+06
