@@ -244,6 +244,15 @@ area without fill. The records beside this file give the cause and the fix.
      - 0
      - 0
      - 554,974
+   * - trial on that run's second-round database: third round with a 0.06 ns hold margin (``release-1.3/record.rst``)
+     - 2ff5c53 with eco.tcl edited
+     - final, filled GDS, fill bound on the flow's extraction (hold -0.0076 ns, setup -0.089 ns)
+     - +0.207
+     - 0
+     - +0.040
+     - 
+     - 
+     - 
 
 Sign-off's own figures of the last recorded run are in ``signoff.csv``, which
 ``signoff run --record`` writes. The power-gating record (``power-gating/``) measured three clock-tree

@@ -309,10 +309,19 @@ to ``input_word0[0]_reg/D`` in both modes: its plain slack is +0.038 ns, and the
 load on the capture clock's nets delays the capture by 0.046 ns. The ECO rounds
 repair hold to a 0.03 ns margin on the coupling bound, and the input port nets
 carry no delay cells, so the port paths stand closest to that margin. With fill
-beside the wires alone the slack is +0.034 ns. A larger hold margin on the port
-paths, or fill kept off the layers over and under the clock nets, is the next
-step; neither was tried. The bound takes floating fill as grounded planes, so it
-is an upper bound, not an estimate.
+beside the wires alone the slack is +0.034 ns. The bound takes floating fill as
+grounded planes, so it is an upper bound, not an estimate.
+
+After the run, a trial on a copy of this build's second-round database ran the
+third round with a hold margin of 0.06 ns in place of 0.03, then the final
+stage, the GDS and its fill, and the bound on the flow's extraction. Hold on
+``rx0_data[0]`` rose only from +0.038 to +0.040 ns, since the repair puts no
+delay cell on an input port net, and the delay cells it added elsewhere took
+setup from +0.423 to +0.207 ns, so the bound failed setup as well (-0.089 ns on
+``rx0_valid`` to ``input_word0[2]``) and hold stayed at -0.0076 ns. A margin
+alone does not close it. A delay cell placed by hand behind the port's input
+buffer on the failing port paths, or fill kept off the layers over and under
+the clock nets, is the next step; neither was tried.
 
 Checks that passed
 ------------------
@@ -330,6 +339,8 @@ Checks that passed
 - Density, current density (worst 0.151 of the Metal1 limit), four-state reset,
   power, utilization, views (model against block within 1.5 ps), correlation.
 - The fresh-range proof and its fault run.
+- CI: ``.ci/run`` in a fresh clone of ``2ff5c53`` with an empty HOME passed 5 of
+  5 steps in 280 s.
 
 Not checked or weak
 -------------------
