@@ -514,8 +514,9 @@ Resets
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low, asserted asynchronously and
 released through a two-flop synchronizer in their own clock. Each must be held
-low for at least 50 ns with both clocks running. The specification (Resets)
-sets no order between them, and gives the effect of each alone. The interface
+low for at least 50 ns and at least two ``cfg_clk`` periods, with both clocks
+running. The specification (Resets) sets no order between them, and gives the
+effect of each alone. The interface
 document gives what the ports do meanwhile. In shift mode both resets reach the
 flops straight from the pins, so the tester holds them high.
 

@@ -113,7 +113,8 @@ Ports
      - in
      - 
      - north
-     - configuration clock, 40 MHz
+     - configuration clock, any period longer than two ``core_clk`` periods,
+       25 ns nominal
    * - ``core_rst_n``
      - in
      - async

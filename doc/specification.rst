@@ -261,7 +261,10 @@ lock and the offset holds. The error then stays until a coarse offset load
 removes it or the stream moves back into the window.
 
 A new frame start inside an epoch abandons the epoch and starts another. An
-offset load abandons the epoch and any result not yet applied.
+offset load abandons the epoch and any result not yet applied. ``ESTIMATE0``,
+``ESTIMATE1``, ``CORRELATION``, LOSS_OF_LOCK and ``LOCK_LOSS_COUNT`` may or may
+not show the results of an epoch that a load abandons during its search or
+weight computation.
 
 Weights
 -------
@@ -282,8 +285,9 @@ variance, which does not change with the LLR scale. The floor of 1,365 (128^2 /
 weight 0 and the other 255. When S1_0 = S1_1 = 0 the previous weights stay.
 
 The weight computation and the lock test finish within 300 cycles of the end of
-the epoch, which is well before the next frame's first symbol (a frame has at
-least 256 symbols, 512 cycles at full load).
+the epoch. A frame start read before the epoch's search has ended abandons the
+epoch's results, and results that are ready only after a frame start apply at
+the next one.
 
 Applying updates
 ----------------
@@ -316,9 +320,12 @@ An offset load comes from the register port (a write of the coarse offset) and
 after every core reset (see Resets). It sets the offset at once. The read
 pointers then move forward together by the smaller of the two carriers'
 backlogs, ``k = max(0, min(w0 - r0, w1 - (r0 + offset)))``, so that the data
-left in the buffers is what the new offset needs and no more. Any partial
-codeword is discarded, and symbols are discarded up to the framing carrier's
-next frame start. A pending tracking update is dropped.
+left in the buffers is what the new offset needs and no more. The backlogs are
+those at the end of the three-cycle skip, words taken during it included. A
+load that leaves a read pointer more than 513 words behind its write pointer
+reads words of a later buffer lap until an offset that matches the carriers is
+loaded. Any partial codeword is discarded, and symbols are discarded up to the
+framing carrier's next frame start. A pending tracking update is dropped.
 
 Combining lanes
 ---------------
@@ -344,7 +351,9 @@ first data symbol on. Word n of a codeword holds
 LLRs 10n to 10n + 9, LLR 10n + i in bits 6i+5 to 6i. Because 1,920 is a
 multiple of 4, 6, 8 and 10, a codeword always ends with a symbol.
 
-A frame start discards a partial codeword. So does an offset load.
+A frame start discards a partial codeword. So does an offset load. A codeword
+whose last symbol has been read but not yet written when the load is taken may
+be delivered or discarded.
 
 Each codeword is written into one of the two codeword buffers (256 x 64 SRAMs,
 192 words used). A buffer is free, filling, full or being read. A codeword takes
@@ -352,9 +361,11 @@ a free buffer at its first LLR. When no buffer is free then, the whole codeword
 is dropped. The overflow counter counts a dropped codeword when its last LLR
 would have been written, so a dropped codeword that a frame start cuts short is
 not counted, and the counter equals the number of codewords missing at the
-decoder port. A buffer becomes free once the
-decoder port has read its last word from the SRAM. Full buffers are read in the
-order in which they were filled.
+decoder port. A buffer becomes free once the decoder port has read its last
+word from the SRAM, which is at the edge that transfers word 188 of its
+codeword, or at the next edge if ``dec_ready`` was low in any of the three
+cycles before that edge. Full buffers are read in the order in which they were
+filled.
 
 Decoder port
 ------------
@@ -366,7 +377,10 @@ and ``dec_ready`` are both high. While ``dec_valid`` is high and ``dec_ready``
 low, the outputs hold. Every codeword is exactly 192 words whatever its
 profile. With ``dec_ready`` held high the port delivers one word per cycle, so a
 codeword leaves in 192 cycles, half the time that a full-load codeword takes to
-arrive (384 cycles).
+arrive (384 cycles). After each stall (one or more cycles with ``dec_ready``
+low) the port can leave one cycle without a word, so a codeword during which
+the decoder stalls n times leaves in at most 192 + n cycles with ``dec_ready``
+high.
 
 Read-to-write pipeline
 ----------------------
@@ -424,14 +438,18 @@ starts whenever the register file's copy differs from the one last sent, or an
 offset load is due, and the handshake is idle. The load flag is set when the
 bundle carries an offset load. A later transfer always carries the latest
 values, so back-to-back writes converge on the last one, and several writes of
-the coarse offset during one transfer give one load, of the last value.
+the coarse offset during one transfer give one load, of the last value. A
+written value reaches the core at most 2 cfg_clk and 4 core_clk periods after
+the edge that performs the write, or at most 4 cfg_clk and 8 core_clk periods
+after it while another transfer is in flight. An offset load takes effect 5
+core_clk periods after it reaches the core.
 
 The core starts a status snapshot when the previous one has been acknowledged
 and the status differs from it, and once after each reset of either side of
 the handshake. Every field of one snapshot is taken in the same core cycle, so a
 snapshot is coherent. A change starts a snapshot at the latest when the
-transfer in flight is acknowledged, so a status read is at most about 300 ns
-old.
+transfer in flight is acknowledged, so a status read is at most 8 cfg_clk
+periods and 4 core_clk periods old (233 ns at the nominal clocks).
 
 The first snapshot after a reset is taken at the fourth core_clk edge after the
 reset port rises, before any configuration can arrive, so after a core reset it
@@ -451,9 +469,10 @@ Resets
 Each domain has an active-low reset port, asserted asynchronously and released
 through a two-flop synchronizer in its own clock. Each reset port is also
 synchronized into the other domain, where it returns that domain's side of
-both handshakes to idle. The minimum assertion of either reset is 50 ns (two
-cfg_clk periods). Assertion reaches every flop asynchronously, so that length
-covers the release of both synchronizers, the handshakes and the pipelines.
+both handshakes to idle. The minimum assertion of either reset is 50 ns and
+at least two cfg_clk periods. Assertion reaches every flop asynchronously, so
+that length covers the release of both synchronizers, the handshakes and the
+pipelines.
 
 .. list-table::
    :header-rows: 1
@@ -464,14 +483,18 @@ covers the release of both synchronizers, the handshakes and the pipelines.
      - Clears the core: pointers, frame-start queues, missing ranges, framing,
        pipelines, correlators, estimators, weights in use (128 and 128), tracked
        offset (0), commanded profile (3), status and counters, codeword buffer
-       ownership and the decoder queue. Words on the carrier ports, the side-band
-       and ``dec_ready`` are ignored until the release, and ``dec_valid`` is low.
+       ownership and the decoder queue. The read profiles are 3, the input
+       registers' lanes are zero, and until the post-reset transfer arrives the
+       core uses the register file's reset values. Words on the carrier ports,
+       the side-band and ``dec_ready`` are ignored until the release, and
+       ``dec_valid`` is low.
        The register file keeps its contents. Once the core is out of reset, the
        whole configuration is sent again with an offset load. The offset sent is
        the last tracked offset of the status snapshot, unless the coarse offset
        has been written since that snapshot's load was applied, in which case it
-       is the coarse offset. The core reads no symbol until this transfer has
-       arrived.
+       is the coarse offset. When the status copy holds no snapshot
+       (SNAPSHOT_VALID low), the coarse offset is sent. The core reads no
+       symbol until this transfer has arrived.
    * - ``cfg_rst_n``
      - Returns the register file to its reset values and the configuration side
        of both handshakes to idle, clears the status copy, and drives
@@ -482,9 +505,12 @@ covers the release of both synchronizers, the handshakes and the pipelines.
        holds.
 
 The choice of offset after a core reset is right because the write pointers of
-both carriers restart together, and absence compensation keeps the pointer
+both carriers restart together, or one word apart when the release falls
+between the two words of a symbol, and absence compensation keeps the pointer
 relation equal to the carriers' real skew through every fade. The tracked
 offset is therefore the right start unless software has loaded another since.
+When the pointers restart one word apart, the first frame after the reset can
+be combined one symbol off until its tracking update.
 
 Clock gating and power
 ----------------------
@@ -858,7 +884,7 @@ Known limitations
   are no spare read slots, so this latency stays until an offset load or a
   lower symbol rate. The forced read keeps it from overwriting unread words.
 - An absence pointer jump inside the three cycles of an offset load's read
-  pointer skip is not counted in the skip.
+  pointer skip may or may not be counted in the skip.
 - The release compare is an 11-bit difference, so an entry whose end is more
   than 1,024 words behind the read pointer counts as not reached. Two offset
   loads without a read between them can move a read pointer that far past an
