@@ -203,13 +203,17 @@ correlator bank, the noise estimators and the lanes.
 Framing
 -------
 
-One carrier gives the framing. It is carrier 0 unless carrier 0 is absent on
-the read side while carrier 1 is not. A carrier becomes absent on the read side
-when one of its missing words is read, and present again when one of its
-frame-start words is read. Framing passes to carrier 1 from the symbol after
-carrier 0 becomes absent. It passes back to carrier 0 only at a symbol in which
-both words are frame-start words, so that a returning carrier 0 cannot cut into
-carrier 1's frame.
+One carrier gives the framing of each symbol. A carrier is absent on the read
+side from the symbol that reads one of its missing words up to, but not
+including, the symbol that reads its next frame-start word. In a symbol in which
+one carrier is absent on the read side and the other is not, the other carrier
+frames. While both are present, carrier 1 keeps the framing until a symbol in
+which both words are frame-start words, so that a returning carrier 0 cannot cut
+into carrier 1's frame, and carrier 0 frames from that symbol on. While both are
+absent, the carrier that framed the symbol before keeps the framing. The first
+of them whose frame-start word is read then frames. If that is carrier 1, it
+keeps the framing until both frame starts fall in one symbol. The framing is
+carrier 0 after a core reset.
 
 A symbol whose framing word is a frame-start word starts a frame. A symbol
 whose framing word is a pilot is a pilot symbol. Any other symbol in a frame is
@@ -293,10 +297,12 @@ Applying updates
 ----------------
 
 A frame's offset update and weights apply from the next frame start. The
-offset update takes effect at the read slot that reads the framing carrier's
-next frame-start word, which the read side knows from that carrier's frame-start
-queue. The framing carrier's read pointer runs on, and the other carrier's
-pointer moves by the change, so ``r1 = r0 + offset`` holds again.
+offset update takes effect at the read slot that reads the next frame-start
+word of the carrier that framed the symbol before, which the read side knows
+from that carrier's frame-start queue. A frame-start word that this carrier
+did not deliver therefore leaves the update pending for a frame. That carrier's read
+pointer runs on, and the other carrier's pointer moves by the change, so
+``r1 = r0 + offset`` holds again.
 
 The weights in use are loaded at every frame start. They are the override
 weights when the override is enabled, otherwise the last weights that the

@@ -757,8 +757,13 @@ class Segment:
                 critical = True
             seen.append(("word", frame_start, pilot, lanes))
 
-        # framing
-        if framing == 1 and all(item is not None and item[1] for item in seen):
+        # framing, from the carriers present in this symbol
+        gone = self.read_absent
+        if gone[0] and not gone[1]:
+            framing = 1
+        elif gone[1] and not gone[0]:
+            framing = 0
+        elif all(item is not None and item[1] for item in seen):
             framing = 0
         if seen[framing] is None:
             if self.in_frame or self.pending is not None:
@@ -772,14 +777,11 @@ class Segment:
                 kind = "pilot"
             else:
                 kind = "data"
-        framing_next = framing
-        if framing == 0 and self.read_absent[0] and not self.read_absent[1]:
-            framing_next = 1
-        if framing_next != self.framing:
+        if framing != self.framing:
             self.status["framing"].set(t_read - self.data.read_slack,
-                                       t_read + self.data.read_slack, framing_next)
+                                       t_read + self.data.read_slack, framing)
             critical = True
-        self.framing = framing_next
+        self.framing = framing
 
         # frame start
         if kind == "start":

@@ -159,6 +159,11 @@ module deskew_read (
   logic        [15:0] produced_weights;
   logic               weights_pending;
   logic        [15:0] next_weights;
+  logic               lane_missing0;
+  logic               lane_missing1;
+  logic               lane_gone0;
+  logic               lane_gone1;
+  logic               lane_framing;
   logic         [1:0] lane_profile;
 
   logic               lane_control_enable;
@@ -461,7 +466,10 @@ module deskew_read (
   assign gone0 = capture_missing0 | (read_absent0 & !word0[60]);
   assign gone1 = capture_missing1 | (read_absent1 & !word1[60]);
 
-  assign framing_now = framing & !(word0[60] & word1[60]);
+  // The framing carrier of a symbol follows the carriers present in that symbol.
+  // Carrier 1 keeps it while both are present, until both words are frame starts,
+  // so that a returning carrier 0 cannot cut into carrier 1's frame.
+  assign framing_now = (gone0 & !gone1) | (framing & !(gone1 & !gone0) & !(word0[60] & word1[60]));
   assign framing_start = framing_now ? word1[60] : word0[60];
   assign framing_pilot = framing_now ? word1[61] : word0[61];
   assign framed = in_frame | framing_start;
@@ -526,7 +534,7 @@ module deskew_read (
     end else if (capture_valid) begin
       read_absent0 <= gone0;
       read_absent1 <= gone1;
-      framing <= framing_now | (gone0 & !gone1);
+      framing <= framing_now;
       in_frame <= framed;
       if (word0[60]) begin
         read_profile0 <= word0[63:62];
@@ -561,7 +569,15 @@ module deskew_read (
   // lane clock enables for the product, sum and rounding edges
   // Only data symbols are combined. A read outside a frame is never one, and the
   // frame state is final at the read because reads are at least two cycles apart.
-  assign lane_profile = framing ? read_profile1 : read_profile0;
+  // The framing carrier is predicted from the missing flags, without the frame-start
+  // tags, which arrive only with the capture. The two differ only for a symbol whose
+  // framing word is a frame start, which is never combined.
+  assign lane_missing0 = capture_valid ? capture_missing0 : read_missing0;
+  assign lane_missing1 = capture_valid ? capture_missing1 : read_missing1;
+  assign lane_gone0 = lane_missing0 | read_absent0;
+  assign lane_gone1 = lane_missing1 | read_absent1;
+  assign lane_framing = (lane_gone0 & !lane_gone1) | (framing & !(lane_gone1 & !lane_gone0));
+  assign lane_profile = lane_framing ? read_profile1 : read_profile0;
 
   assign lane_control_enable = (read_valid & in_frame) | data_now | stage2_valid | lane_enable[0];
 

@@ -1034,6 +1034,7 @@ def fades():
     leading_fades(run)
     detections_between_reads(run)
     older_kept_past_half_lap(run)
+    framing_fades(run)
     return run
 
 
@@ -1214,6 +1215,44 @@ def older_kept_past_half_lap(run):
     run.expect_detection(1, base + 4700, "take", entry=0)
     run.expect_detection(1, base + 4900, "merge newest")
     run.stream(1200)
+    run.read_all(run.now + 1000)
+
+
+def framing_fades(run):
+    """Fades of the framing carrier that start in its pilots or at its frame start, then carrier 1
+    fading while carrier 0 is still absent on the read side after a fade of its own.
+
+    Carrier 0 misses 100 words from pilot k of five frames, and from the first data symbol of a
+    sixth as the control, with carrier 1 whole. The symbol that reads carrier 0's first missing
+    word takes carrier 1's word as its framing word, so every codeword of those frames comes
+    from carrier 1 alone. Then carrier 0 stops 100 symbols into the data of one frame and
+    returns 50 symbols into the next, and carrier 1 stops 250 symbols into that frame's data
+    for three frames. Carrier 0's next frame start must start a frame, and its three frames
+    must come out whole.
+    """
+    skew = 12
+    run.continue_with(6065)
+    run.write(run.control + 40, CONTROL, 0x1000)
+    run.write(run.control, COARSE_OFFSET, skew)
+    reset = run.reset(run.control + 300, RESET_CORE)
+    run.now = reset + 220
+    base = len(run.tx.symbols)
+    run.tx.preroll(400)
+    first = len(run.tx.frames)
+    run.tx.frames_of([3] * 15, codewords=2)
+    run.tx.tail(400)
+    run.set_cursors(base + 340, skew)
+    start = run.frame_start
+
+    for number, pilot in enumerate((0, 1, 10, 40, 63, model.PILOTS)):
+        run.fade(0, start(first + 1 + number) + pilot, 100)
+
+    frame = first + 8
+    data = model.PILOTS
+    run.fade(0, start(frame) + data + 100, start(frame + 1) - start(frame) - 50)
+    run.fade(1, start(frame + 1) + data + 250, start(frame + 4) - start(frame + 1))
+    run.stream_to(len(run.tx.symbols) - 400 + skew + 30)
+    run.read_list(run.frame_read(frame + 3, skew, 340), [STATUS, WEIGHTS, OFFSET])
     run.read_all(run.now + 1000)
 
 
