@@ -1226,9 +1226,9 @@ def framing_fades(run):
     sixth as the control, with carrier 1 whole. The symbol that reads carrier 0's first missing
     word takes carrier 1's word as its framing word, so every codeword of those frames comes
     from carrier 1 alone. Then carrier 0 stops 100 symbols into the data of one frame and
-    returns 50 symbols into the next, and carrier 1 stops 250 symbols into that frame's data
+    returns 50 symbols into the next, and carrier 1 stops 150 symbols into that frame's data
     for three frames. Carrier 0's next frame start must start a frame, and its three frames
-    must come out whole.
+    must come out whole. Frames carry one codeword, to keep the run within the bench's memory.
     """
     skew = 12
     run.continue_with(6065)
@@ -1239,7 +1239,7 @@ def framing_fades(run):
     base = len(run.tx.symbols)
     run.tx.preroll(400)
     first = len(run.tx.frames)
-    run.tx.frames_of([3] * 15, codewords=2)
+    run.tx.frames_of([3] * 13, codewords=1)
     run.tx.tail(400)
     run.set_cursors(base + 340, skew)
     start = run.frame_start
@@ -1247,12 +1247,12 @@ def framing_fades(run):
     for number, pilot in enumerate((0, 1, 10, 40, 63, model.PILOTS)):
         run.fade(0, start(first + 1 + number) + pilot, 100)
 
-    frame = first + 8
+    frame = first + 7
     data = model.PILOTS
     run.fade(0, start(frame) + data + 100, start(frame + 1) - start(frame) - 50)
-    run.fade(1, start(frame + 1) + data + 250, start(frame + 4) - start(frame + 1))
+    run.fade(1, start(frame + 1) + data + 150, start(frame + 4) - start(frame + 1))
     run.stream_to(len(run.tx.symbols) - 400 + skew + 30)
-    run.read_list(run.frame_read(frame + 3, skew, 340), [STATUS, WEIGHTS, OFFSET])
+    run.read_list(run.frame_read(frame + 3, skew, 200), [STATUS, WEIGHTS, OFFSET])
     run.read_all(run.now + 1000)
 
 
