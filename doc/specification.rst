@@ -316,8 +316,9 @@ missing word and ends before the symbol that reads the carrier's next
 frame-start word. The forced weights are not the weights in use, and the
 ``WEIGHTS`` register never shows them.
 
-An offset load drops the pending offset update and the pending weights alike,
-so the weights in use stay until a later frame produces new ones.
+An offset load drops the offset update and the weights that are not yet
+applied, those still being computed included, so the weights in use stay until
+a later frame produces new ones.
 
 Offset loads
 ------------

@@ -791,7 +791,9 @@ module deskew_read (
       produced_weights <= 16'h8080;
       weights_pending <= 1'b0;
     end else begin
-      if (load_stage == 2'd3) begin
+      // A load drops the results in its last stage and again in the abort cycle, because a
+      // weight unit that finishes in the last stage raises done together with abort.
+      if ((load_stage == 2'd3) | abort) begin
         weights_pending <= 1'b0;
       end else if (weights_done & weights_valid) begin
         weights_pending <= 1'b1;
@@ -799,7 +801,7 @@ module deskew_read (
       end else if (frame_start) begin
         weights_pending <= 1'b0;
       end
-      if (load_stage == 2'd3) begin
+      if ((load_stage == 2'd3) | abort) begin
         update_pending <= 1'b0;
         update_arming <= 1'b0;
       end else if (weights_done & in_lock) begin

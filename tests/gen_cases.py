@@ -1034,6 +1034,7 @@ def fades():
     leading_fades(run)
     detections_between_reads(run)
     older_kept_past_half_lap(run)
+    loads_against_weights(run)
     framing_fades(run)
     return run
 
@@ -1218,6 +1219,77 @@ def older_kept_past_half_lap(run):
     run.read_all(run.now + 1000)
 
 
+def loads_against_weights(run):
+    """Coarse loads swept across the end of the weight computation.
+
+    Carrier 1 runs 6 symbols ahead of carrier 0. The frames are short ones of 64 pilots and 16
+    data symbols, each followed by a pause of both carriers. The first frame is combined at the
+    true offset and its weights are in use from the second, in whose pilots a load of the true
+    offset + 2 lands. From then on every frame's search asks for an update of -2, carrier 1's
+    constant pilot amplitude gives new weights, and a load of the same offset is written d
+    cycles after the read of the epoch's last symbol, one value of d per frame. Each load must
+    drop that update and those weights. A load reaches the core 11 to 14 cycles after its
+    write and takes its last stage 4 cycles later, and the weight unit finishes 203 + LAGS
+    cycles after that read, so one write of the band, 183 + LAGS to 188 + LAGS, puts the two
+    in one cycle. The band is written twice, because the write's phase against cfg_clk drifts
+    and can lengthen the transfer by a cfg_clk period within one pass. OFFSET and WEIGHTS are
+    read in every next frame, and the last frame carries a codeword. The sweep starts at 14,
+    because the model cannot place a load whose arrival window (the write and the 60 cycles
+    after it) meets the epoch's last symbol or carrier 1's next frame-start word, read two
+    symbols earlier.
+    """
+    skew = -6
+    band = list(range(183 + LAGS, 189 + LAGS))
+    sweep = [14, 100] + band + band + [340]
+    amplitudes = [3, 5, 7, 9, 11, 4, 6, 8, 10, 12]
+    run.continue_with(6080)
+    run.write(run.control + 40, COARSE_OFFSET, skew)
+    reset = run.reset(run.control + 300, RESET_CORE)
+    run.now = reset + 220
+    base = len(run.tx.symbols)
+    run.tx.preroll(LAGS + 8)
+    first = len(run.tx.frames)
+    run.tx.frame(3, codewords=0, channel1=Channel("constant", amplitude=1))
+    run.tx.preroll(model.EPOCH - model.PILOTS)
+    run.tx.frame(3, codewords=0, channel1=Channel("constant", amplitude=2))
+    for number in range(len(sweep)):
+        amplitude = amplitudes[number % len(amplitudes)]
+        run.tx.frame(3, codewords=0, channel1=Channel("constant", amplitude=amplitude))
+        run.tx.preroll(model.EPOCH - model.PILOTS)
+    run.tx.frame(3, codewords=1, channel1=Channel("constant", amplitude=2))
+    run.tx.tail(100)
+    run.set_cursors(base, skew)
+
+    start = run.frame_start
+    run.stream_to(start(first) + model.EPOCH)
+    run.pause(400)
+    run.stream_to(start(first + 1) + model.PILOTS)
+    quiet = run.now
+    run.pause(300)
+
+    # The frames take an even number of cycles, one less than a whole number of cfg_clk
+    # periods. The read slots then keep their phase and the band's writes theirs against
+    # cfg_clk, so that each load reaches the core one cycle later against its epoch.
+    period = run.spacing * model.EPOCH + 460
+    while period % 2 or (period + 1) % round(CFG_NS / CORE_NS):
+        period += 1
+    for number in range(len(sweep)):
+        run.stream_to(start(first + 2 + number) + model.EPOCH)
+        run.pause(period - run.spacing * model.EPOCH)
+    run.stream_to(len(run.tx.symbols) - 100 + 8)
+
+    run.write(quiet + 20, COARSE_OFFSET, skew + 2)
+    run.expect_search(first, HALF)
+    for number, delay in enumerate(sweep):
+        frame = first + 2 + number
+        wanted = run.frame_read(frame, skew + 2, model.EPOCH - 1) + delay
+        if run.write(wanted, COARSE_OFFSET, skew + 2) != wanted:
+            raise ValueError("fades: a swept load is written late")
+        run.read_list(run.frame_read(frame + 1, skew + 2, 20), [OFFSET, WEIGHTS])
+        run.expect_search(frame, HALF + 2)
+    run.expect_search(first + 2 + len(sweep), HALF + 2)
+
+
 def framing_fades(run):
     """Fades of the framing carrier that start in its pilots or at its frame start, then carrier 1
     fading while carrier 0 is still absent on the read side after a fade of its own.
@@ -1232,7 +1304,7 @@ def framing_fades(run):
     """
     skew = 12
     run.continue_with(6065)
-    run.write(run.control + 40, CONTROL, 0x1000)
+    run.write(max(run.control, run.now) + 200, CONTROL, 0x1000)
     run.write(run.control, COARSE_OFFSET, skew)
     reset = run.reset(run.control + 300, RESET_CORE)
     run.now = reset + 220
