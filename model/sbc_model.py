@@ -24,6 +24,7 @@ CODEWORD_LLRS = 1920
 CODEWORD_WORDS = 192
 Q_FLOOR = 1365
 DEFAULT_LIMIT = 16
+ALIGN_REACH = 2             # places a returning carrier's frame start may lie from its partner's
 LANES = 10
 
 # decoder port, idle with dec_ready high: cycles from the read of a codeword's last symbol to
@@ -368,15 +369,26 @@ class Segment:
     def __init__(self, data: SegmentInput):
         self.data = data
         self.slots = len(data.cycles[0])
-        self.status = {name: Timeline(value) for name, value in STATUS_FIELDS.items()}
-        self.codewords = []
-        self.steps = []
-        self.loads = []
-        self.frame_starts = []
-        self.epoch_results = []
-        self.frame_counter = 0
-        self._write_side()
-        self._read_side()
+        # A read step that finds a place unwritten moves that carrier's write pointer, so the
+        # write sides are worked out again until the reads that do so stay the same.
+        follows = {}
+        for _ in range(64):
+            self.status = {name: Timeline(value) for name, value in STATUS_FIELDS.items()}
+            self.codewords = []
+            self.steps = []
+            self.loads = []
+            self.frame_starts = []
+            self.epoch_results = []
+            self.alignments = []
+            self.frame_counter = 0
+            self.follows = {}
+            self._write_side(follows)
+            self._read_side()
+            if self.follows == follows:
+                break
+            follows = dict(self.follows)
+        else:
+            raise ModelError("reads that pass a write pointer do not settle")
 
     # configuration in force at a cycle
 
@@ -403,10 +415,9 @@ class Segment:
 
     # write side
 
-    def _write_side(self):
+    def _write_side(self, follows):
         data = self.data
-        self.stored = [[None] * self.slots, [None] * self.slots]
-        self.arrival = [[math.inf] * self.slots, [math.inf] * self.slots]
+        entries = [[None] * self.slots, [None] * self.slots]
         for carrier in range(2):
             register = [UNDEF] * LANES
             profile = UNDEF
@@ -427,23 +438,14 @@ class Segment:
                     taken = range(lanes_in_profile(profile))
                 for lane in taken:
                     register[lane] = lanes[lane]
-                self.stored[carrier][slot] = (frame_start, pilot, tag, list(register))
-                self.arrival[carrier][slot] = cycle + 1
+                entries[carrier][slot] = (frame_start, pilot, tag, list(register))
                 if frame_start:
                     profile = tag
                     self.status[f"profile{carrier}"].set(cycle, cycle, tag)
                     if tag != self.commanded_before(cycle):
                         self._count(f"mismatch{carrier}", cycle, cycle)
         self._commanded_timeline()
-        self._fades()
-
-        # an uncompensated gap takes no places, so the carrier's later words move up
-        for carrier in range(2):
-            kept = [slot for slot in range(self.slots) if slot not in self.skipped[carrier]]
-            self.stored[carrier] = [self.stored[carrier][slot] for slot in kept]
-            self.arrival[carrier] = [self.arrival[carrier][slot] for slot in kept]
-        self.places = [len(self.stored[0]), len(self.stored[1])]
-        self._write_edges()
+        self._pointers(entries, follows)
 
     def commanded_before(self, cycle):
         value = 3
@@ -461,117 +463,181 @@ class Segment:
         value = timeline.changes[-1].value if timeline.changes else timeline.initial
         timeline.set(t_lo, t_hi, (value + 1) & 0xFFFF)
 
-    def _fades(self):
-        """Missing runs of each carrier, their detection and the absence status."""
-        data = self.data
-        self.fades = [[], []]
-        self.detections = [[], []]
-        self.skipped = [set(), set()]
-        for carrier in range(2):
-            live = 1 - carrier
-            slot = 0
-            while slot < self.slots:
-                if data.words[carrier][slot] is not None or data.words[live][slot] is None:
-                    slot += 1
-                    continue
-                first = slot
-                while slot < self.slots and data.words[carrier][slot] is None:
-                    if data.words[live][slot] is None:
-                        raise ModelError(f"slot {slot} has no word on either carrier")
-                    slot += 1
-                last = slot
-                config = self.config_at(data.cycles[live][first])
-                limit = max(config.limit if config else DEFAULT_LIMIT, 4)
-                returned = last < self.slots
-                if returned and last - first <= limit - 2:
-                    for missing in range(first, last):
-                        self.check_config_clear(data.cycles[live][missing], "uncompensated gap",
-                                                ["limit"])
-                    self.skipped[carrier].update(range(first, last))
-                    continue
-                if first == 0:
-                    raise ModelError(f"carrier {carrier} is absent from the reset")
-                if last - first < limit + 2 and returned:
-                    raise ModelError(f"carrier {carrier} gap of {last - first} words at slot "
-                                     f"{first} is too close to the absence limit {limit}")
-                detect_slot = first - 1 + limit
-                if detect_slot >= self.slots:
-                    detect = math.inf
-                else:
-                    detect = data.cycles[live][detect_slot]
-                    self.check_config_clear(detect, "absence detection", ["limit"])
-                    self.status[f"absent{carrier}"].set(detect - 6, detect + 6, 1)
-                    self._count(f"absence_count{carrier}", detect - 6, detect + 6)
-                back = None
-                if returned:
-                    back = data.cycles[carrier][last]
-                    following = [s for s in range(last, self.slots)
-                                 if data.words[carrier][s] is not None
-                                 and tags_of(data.words[carrier][s])[0]]
-                    settle = data.cycles[carrier][following[0]] + 10 if following else math.inf
-                    self.status[f"absent{carrier}"].set(back, settle, 0)
-                self.fades[carrier].append((first, last, detect))
-                self.detections[carrier].append(self._detection(carrier, first, last, limit))
-                for missing in range(first, last):
-                    self.arrival[carrier][missing] = max(data.cycles[live][missing], detect) + 1
+    def _limits_at(self, t):
+        """Absence limits that may be in force at a cycle."""
+        limits = set()
+        current = self.config_at(t)
+        limits.add(max(current.limit if current else DEFAULT_LIMIT, 4))
+        for config in self.data.configs:
+            if config.t_lo - 4 <= t <= config.t_hi + 4:
+                limits.add(max(config.limit, 4))
+                previous = self.config_before(config)
+                limits.add(max(previous.limit if previous else DEFAULT_LIMIT, 4))
+        return limits
 
-    def _detection(self, carrier, first, last, limit):
-        """Edges of a fade's detection, of the live words that grow its range and of the return.
+    def _pointers(self, entries, follows):
+        """Both write sides cycle by cycle: write pointers, absence, pointer relations and the
+        places that each word takes.
 
-        The silence count takes the live words after the carrier's last word. A pointer
-        relation sampled at a live word in a later cycle than that word makes the jump one
-        place shorter, and the range then reaches the return one live word later.
+        A cycle's values are formed from the registers at its start, and the registers take the
+        new values at the edge that ends it. A read at that edge, read_at[(carrier, edge)], is
+        given where a read step finds the carrier's place unwritten.
         """
         data = self.data
-        live = 1 - carrier
-        quiet = data.cycles[carrier][first - 1]
-        back = data.cycles[carrier][last] if last < self.slots else None
-        counted = [data.cycles[live][slot] for slot in range(first - 1, min(last + 1, self.slots))
-                   if data.words[live][slot] is not None and data.cycles[live][slot] > quiet
-                   and (back is None or data.cycles[live][slot] < back)]
-        paired = data.words[live][first - 1] is not None and data.cycles[live][first - 1] == quiet
-        detected = len(counted) >= limit
-        return {"first": first, "last": last, "limit": limit, "short": 0 if paired else 1,
-                "edge": counted[limit - 1] if detected else math.inf,
-                "growth": counted[limit:] if detected else [], "back": back}
-
-    def _write_edges(self):
-        """Edge at which a read slot first finds each place written, and the range events."""
-        data = self.data
-        self.delivered = [[], []]
-        self.readable = [[], []]
+        word_at = [{}, {}]
+        for carrier in range(2):
+            for slot in range(self.slots):
+                if data.words[carrier][slot] is not None:
+                    word_at[carrier][data.cycles[carrier][slot]] = slot
+        cycles = set()
+        for carrier in range(2):
+            for cycle in word_at[carrier]:
+                cycles.update((cycle, cycle + 1))
+        reads = {}
+        for (carrier, first), (place, last) in follows.items():
+            reads[(carrier, last)] = (place, first)
+            cycles.add(last)
+        triggers = [[], []]
+        state = [{"w": 0, "silence": 0, "absent": False, "relation": 0, "armed": False, "due": False,
+                  "last": -1, "detect": None} for _ in range(2)]
+        placed = [{}, {}]
+        passed = [[], []]
         self.range_events = [[], []]
         self.advances = [set(), set()]
+        self.detections = [[], []]
+        self.returns = [[], []]
+        self.absences = [[], []]
+        for t in sorted(cycles):
+            before = [dict(item) for item in state]
+            for carrier in range(2):
+                other = 1 - carrier
+                old = before[carrier]
+                new = state[carrier]
+                rx = t in word_at[carrier]
+                live = t in word_at[other]
+                w = old["w"]
+                relation = old["relation"]
+                partner = before[other]["w"]
+                trigger = False
+                if not old["absent"] and not rx and live:
+                    decisions = {old["silence"] + 1 >= limit for limit in self._limits_at(t)}
+                    if len(decisions) > 1:
+                        raise ModelError(f"carrier {carrier} absence at cycle {t} meets a change of the "
+                                         f"absence limit")
+                    trigger = decisions.pop()
+                absence_pointer = partner + 1 - relation
+                return_pointer = partner - relation
+                ahead = not old["absent"] and 2 <= (return_pointer - w) % POINTERS <= 511
+                own_pointer = return_pointer if ahead else w
+                read = None
+                if (carrier, t) in reads:
+                    read, first = reads[(carrier, t)]
+                    # a read at either edge of its window must leave the same places
+                    if any(first <= cycle <= t for cycle in word_at[carrier]) or \
+                            any(first <= cycle for cycle in triggers[carrier]) or (first < t and trigger):
+                        raise ModelError(f"carrier {carrier} read of place {read} at edges {first}..{t} "
+                                         f"meets a word or an absence")
+                trail = read is not None and (read - w) % POINTERS < POINTERS // 2
+                own_behind = read is not None and (read - own_pointer) % POINTERS < POINTERS // 2
+                follow = trail and not old["absent"]
+                word_pointer = read + 1 if own_behind else own_pointer
+
+                if trigger:
+                    following = absence_pointer
+                elif rx:
+                    following = word_pointer + 1
+                elif follow:
+                    following = read + 1
+                elif old["absent"] and live:
+                    following = w + 1
+                else:
+                    following = w
+                new["w"] = following
+
+                # missing ranges and absence
+                if trigger:
+                    triggers[carrier].append(t)
+                    self.range_events[carrier].append((t, 1, (w, absence_pointer)))
+                    self.detections[carrier].append({"first": old["last"] + 1, "edge": t, "kind": "fade"})
+                    new["detect"] = t
+                    self.status[f"absent{carrier}"].set(t - 6, t + 6, 1)
+                    self._count(f"absence_count{carrier}", t - 6, t + 6)
+                elif rx and ahead:
+                    self.range_events[carrier].append((t, 1, (w, return_pointer)))
+                    self.range_events[carrier].append((t, 3, None))
+                    self.detections[carrier].append({"first": old["last"] + 1, "edge": t, "kind": "return"})
+                    self.returns[carrier].append((t, w, return_pointer))
+                elif old["absent"] and live and not rx:
+                    self.range_events[carrier].append((t, 2, None))
+                if rx and old["absent"]:
+                    self.absences[carrier].append((old["detect"], t))
+                    self.range_events[carrier].append((t, 3, None))
+                    slot = word_at[carrier][t]
+                    later = [s for s in range(slot, self.slots) if entries[carrier][s] is not None
+                             and entries[carrier][s][0]]
+                    settle = data.cycles[carrier][later[0]] + 10 if later else math.inf
+                    self.status[f"absent{carrier}"].set(t, settle, 0)
+                if rx or (old["absent"] and live):
+                    self.advances[carrier].add(t)
+
+                if rx:
+                    new["silence"] = 0
+                    new["absent"] = False
+                    new["last"] = word_at[carrier][t]
+                    placed[carrier][word_pointer] = word_at[carrier][t]
+                elif trigger:
+                    new["absent"] = True
+                elif live and not old["absent"] and old["silence"] != 255:
+                    new["silence"] = old["silence"] + 1
+                if live:
+                    new["armed"] = False
+                elif rx:
+                    new["armed"] = True
+
+                # pointer relation, completed a cycle after its sample
+                if live or old["due"]:
+                    if old["due"]:
+                        new["relation"] = partner - w
+                    new["due"] = live and (old["armed"] or rx)
+                for place in range(w, following):
+                    passed[carrier].append((place, t + 1))
+
         for carrier in range(2):
-            kept = [slot for slot in range(self.slots) if slot not in self.skipped[carrier]]
-            place_of = {slot: place for place, slot in enumerate(kept)}
-            delivered = [data.cycles[carrier][slot] for slot in kept]
-            readable = [math.inf if edge is None else edge + 1 for edge in delivered]
-            events = []
-            for fade in self.detections[carrier]:
-                old = place_of[fade["first"]]
-                new = old + fade["limit"] - fade["short"]
-                if fade["back"] is not None and place_of[fade["last"]] != new + len(fade["growth"]):
-                    raise ModelError(f"carrier {carrier} fade at slot {fade['first']} does not end at "
-                                     f"its return")
-                if fade["edge"] == math.inf:
-                    continue
-                for place in range(old, min(new, len(readable))):
-                    readable[place] = fade["edge"] + 1
-                for number, edge in enumerate(fade["growth"]):
-                    if new + number < len(readable):
-                        readable[new + number] = edge + 1
-                events.append((fade["edge"], 1, (old, new)))
-                events.extend((edge, 2, None) for edge in fade["growth"])
-                if fade["back"] is not None:
-                    events.append((fade["back"], 3, None))
-                self.advances[carrier].update(fade["growth"])
+            if state[carrier]["absent"]:
+                self.absences[carrier].append((state[carrier]["detect"], math.inf))
+        self.stored = [[], []]
+        self.readable = [[], []]
+        self.arrival = [[], []]
+        self.delivered = [[], []]
+        self.slot_at = [[], []]
+        self.places = [state[0]["w"], state[1]["w"]]
+        for carrier in range(2):
+            readable = [math.inf] * self.places[carrier]
+            for place, edge in passed[carrier]:
+                if 0 <= place < len(readable) and readable[place] == math.inf:
+                    readable[place] = edge
+            self.readable[carrier] = readable
+            self.arrival[carrier] = readable
+            stored = [None] * self.places[carrier]
+            slots = [None] * self.places[carrier]
+            delivered = [None] * self.places[carrier]
+            for place, slot in placed[carrier].items():
+                if not 0 <= place < self.places[carrier]:
+                    raise ModelError(f"carrier {carrier} word of slot {slot} placed outside its stream")
+                stored[place] = entries[carrier][slot]
+                slots[place] = slot
+                delivered[place] = data.cycles[carrier][slot]
+            self.stored[carrier] = stored
+            self.slot_at[carrier] = slots
+            self.delivered[carrier] = delivered
             if any(later < earlier for earlier, later in zip(readable, readable[1:])):
                 raise ModelError(f"carrier {carrier} places are written out of order")
-            self.advances[carrier].update(edge for edge in delivered if edge is not None)
-            self.delivered[carrier] = delivered
-            self.readable[carrier] = readable
-            self.range_events[carrier] = sorted(events, key=lambda event: event[:2])
+            self.triggers = triggers
+            self.range_events[carrier].sort(key=lambda event: event[:2])
+
+    def absent_at(self, carrier, edge):
+        """Write-side absence as the read decision of an edge sees it."""
+        return any(detect < edge <= back for detect, back in self.absences[carrier])
 
     def readable_at(self, carrier, place):
         if place < 0:
@@ -649,8 +715,49 @@ class Segment:
                 break
             if data.end is not None and t_read >= data.end + data.read_slack:
                 break
-            self._step(t_read)
+            plan = self._plan(p0, p1)
+            if plan is not None:
+                t_read = max(t_read, min(plan[3][1], plan[4]))
+                if config_index < len(configs) and configs[config_index].t <= t_read:
+                    raise ModelError(f"configuration at {configs[config_index].t} meets a frame-start "
+                                     f"alignment")
+            self._step(t_read, plan)
         self._check_loads()
+
+    def _plan(self, p0, p1):
+        """The alignment of the next read step with its window of edges, or None."""
+        align = self._alignment(p0, p1)
+        if align is None:
+            return None
+        lone, action, carrier, place = align
+        need = self.readable_at(carrier, place)
+        if action == "wait" and carrier == lone:
+            # no frame start is awaited from a carrier absent on the write side
+            lo, hi = self._read_window(p0, p1, commit=False)
+            absent = {self.absent_at(lone, edge) for edge in (lo, hi)}
+            if len(absent) > 1:
+                raise ModelError(f"frame-start alignment of carrier {lone} meets its absence at edges "
+                                 f"{lo}..{hi}")
+            if absent.pop():
+                need = -math.inf
+        lo, hi = self._read_window(p0, p1, need)
+        if action == "wait":
+            return lone, None, 0, (lo, hi), need
+        if lo < need <= hi:
+            raise ModelError(f"frame-start alignment of carrier {lone} at edges {lo}..{hi} meets the "
+                             f"write of its frame start at {need}")
+        if need > hi:
+            return lone, None, 0, (lo, hi), need
+        steps = place - (p0, p1)[lone] if action == "catch" else 1
+        offset = self.offset + (steps if lone == 1 else -steps)
+        if action == "stall":
+            offset = self.offset + (1 if lone == 0 else -1)
+        if not -511 <= offset <= 511:
+            return lone, None, 0, (lo, hi), need
+        if action == "catch" and self.framing == lone and self.pending is not None and \
+                self._frame_start_at(lone, (p0, p1)[lone]):
+            return lone, None, 0, (lo, hi), need
+        return lone, action, steps, (lo, hi), need
 
     def _apply_config(self, config):
         if config.load is None:
@@ -701,9 +808,64 @@ class Segment:
         self.in_frame = False
         self.llrs = []
 
-    def _step(self, t_read):
+    def _frame_start_at(self, carrier, place):
+        if not 0 <= place < self.places[carrier]:
+            return False
+        word = self.stored[carrier][place]
+        return word is not None and word[0]
+
+    def _alignment(self, p0, p1):
+        """Frame-start alignment of a carrier absent on the read side while the other is not.
+
+        Returns the aligned carrier, the action (catch: its read pointer moves onto its frame start
+        that many places ahead; stall: it holds at its frame start; wait: the read waits), the
+        carrier and place whose writing the read needs, and the place of a frame start found.
+        """
+        if self.read_absent[0] == self.read_absent[1]:
+            return None
+        lone = 0 if self.read_absent[0] else 1
+        partner = 1 - lone
+        places = (p0, p1)
+        own, other = places[lone], places[partner]
+        at_own = self._frame_start_at(lone, own)
+        at_other = self._frame_start_at(partner, other)
+        near_own = next((step for step in range(1, ALIGN_REACH + 1)
+                         if self._frame_start_at(lone, own + step)), None)
+        near_other = next((step for step in range(1, ALIGN_REACH + 1)
+                           if self._frame_start_at(partner, other + step)), None)
+        if at_other and (at_own or near_own is not None):
+            return lone, "catch", lone, own + (near_own or 0)
+        if at_other and not at_own:
+            return lone, "wait", lone, own + ALIGN_REACH
+        if at_own and not at_other and near_other is not None:
+            return lone, "stall", partner, other + near_other
+        if at_own and not at_other:
+            return lone, "wait", partner, other + ALIGN_REACH
+        return None
+
+    def _step(self, t_read, plan=None):
         critical = False
         framing = self.framing
+        action = None
+        if plan is not None:
+            lone, action, steps = plan[:3]
+            if action == "catch":
+                # an update due in this slot is dropped, since the frame starts now meet
+                pointer = self.r0 if framing == 0 else self.r0 + self.offset
+                peek = self.read_word(framing, pointer)
+                if self.pending is not None and peek not in (UNDEF, MISSING) and peek[0]:
+                    self.pending = None
+                old = self.offset
+                if lone == 1:
+                    self.offset += steps
+                else:
+                    self.r0 += steps
+                    self.offset -= steps
+                self.alignments.append((t_read, lone, action, steps))
+                if self.offset != old:
+                    self.status["offset"].set(t_read - self.data.read_slack,
+                                              t_read + self.data.read_slack, self.offset)
+                critical = True
         # a pending update applies at the read of the framing carrier's frame start
         if self.pending is not None:
             pointer = self.r0 if framing == 0 else self.r0 + self.offset
@@ -719,12 +881,18 @@ class Segment:
                 critical = True
         p0 = self.r0
         p1 = self.r0 + self.offset
-        lo, hi = self._read_window(p0, p1)
+        if plan is None:
+            lo, hi = self._read_window(p0, p1)
+        else:
+            lo, hi = plan[3]
         for carrier in range(2):
             self._range_events(carrier, lo)
         words = [self._read_place(0, p0, lo, hi), self._read_place(1, p1, lo, hi)]
         if self.r0 + self.offset != p1:
             raise ModelError("pointer relation lost")
+        if action == "stall":
+            words[plan[0]] = MISSING
+            self.alignments.append((t_read, plan[0], action, 1))
 
         # zeroing of lanes and read-side presence
         seen = []
@@ -847,25 +1015,37 @@ class Segment:
                                                t_read + FIRST_WORD_CYCLES, timed))
                 critical = True
 
+        if action == "stall":
+            self.offset += 1 if plan[0] == 0 else -1
+            self.status["offset"].set(t_read - self.data.read_slack,
+                                      t_read + self.data.read_slack, self.offset)
+            critical = True
         self.steps.append(StepRecord(t_read, p0, p1, critical))
         self.t_last = t_read
-        self.r0 += 1
+        if action != "stall" or plan[0] != 0:
+            self.r0 += 1
 
     # exact read edges and missing ranges
 
-    def _read_window(self, p0, p1):
-        """Earliest and latest edge of the read slot that reads places p0 and p1."""
+    def _read_window(self, p0, p1, need=-math.inf, commit=True):
+        """Earliest and latest edge of the read slot that reads places p0 and p1.
+
+        Unless it is forced, the read also waits for the edge need.
+        """
         edges = []
+        windows = {}
         for parity, (lo, hi) in self.windows.items():
-            lo = self._read_edge(p0, p1, max(lo + 2, self.read_after[0]), parity)
-            hi = self._read_edge(p0, p1, max(hi + 2, self.read_after[1]), parity)
-            self.windows[parity] = (lo, hi)
+            lo = self._read_edge(p0, p1, max(lo + 2, self.read_after[0]), parity, need)
+            hi = self._read_edge(p0, p1, max(hi + 2, self.read_after[1]), parity, need)
+            windows[parity] = (lo, hi)
             edges += [lo, hi]
+        if commit:
+            self.windows = windows
         return min(edges), max(edges)
 
-    def _read_edge(self, p0, p1, edge, parity):
+    def _read_edge(self, p0, p1, edge, parity, need=-math.inf):
         """First read-slot edge from edge on that reads the two places, forced reads included."""
-        written = max(self.readable_at(0, p0), self.readable_at(1, p1))
+        written = max(self.readable_at(0, p0), self.readable_at(1, p1), need)
         # a read is forced only once a carrier holds 512 unread words
         forced = min(self.readable_at(0, p0 + DEPTH - 1), self.readable_at(1, p1 + DEPTH - 1))
         if forced >= written:
@@ -929,6 +1109,16 @@ class Segment:
         word = self.read_word(carrier, place)
         ranges = self.ranges[carrier]
         written = self.readable_at(carrier, place)
+        passing = place >= 0 and written > lo and not (written == lo + 1 and lo in self.triggers[carrier])
+        if passing and word is MISSING and self.absent_at(carrier, lo) and self.absent_at(carrier, hi):
+            passing = False
+        if passing:
+            # The read passes the carrier's write pointer, which follows it, unless a fade
+            # detected at that edge moves the pointer instead.
+            if written <= hi:
+                raise ModelError(f"carrier {carrier} place {place} may be read before it is written "
+                                 f"({lo}..{hi})")
+            self.follows[(carrier, lo)] = (place, hi)
         if word is MISSING:
             # A faded place becomes readable only through the detection or growth that puts it
             # into the newest range, so a read that may come first finds it missing either way.

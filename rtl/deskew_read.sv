@@ -25,6 +25,7 @@ module deskew_read (
   output logic              read_enable0,
   output logic              read_enable1,
   output logic              read_done,
+  output logic              read_go,
   output logic       [10:0] read_pointer0,
   output logic       [10:0] read_pointer1,
   output logic       [10:0] base_pointer0,
@@ -77,6 +78,9 @@ module deskew_read (
   output logic       [15:0] weights_in_use,
   output logic       [15:0] lock_loss_count
 );
+
+  // places that a returning carrier's frame start may lie from its partner's
+  localparam logic [10:0] ALIGN_REACH = 11'd2;
 
   logic        [10:0] distance0;
   logic        [10:0] distance1;
@@ -232,6 +236,29 @@ module deskew_read (
   logic        [10:0] shifted0_plus;
   logic        [10:0] shifted1_plus;
 
+  logic               absent_now0;
+  logic               absent_now1;
+  logic               lone0;
+  logic               lone1;
+  logic        [10:0] head0;
+  logic        [10:0] head1;
+  logic               at_start0;
+  logic               at_start1;
+  logic               near0;
+  logic               near1;
+  logic               short0;
+  logic               short1;
+  logic               align_slot;
+  logic        [10:0] catch_offset;
+  logic               catch_fits;
+  logic               catch0;
+  logic               catch1;
+  logic               stall0;
+  logic               stall1;
+  logic               align_wait;
+  logic        [10:0] catch_distance0;
+  logic        [10:0] catch_distance1;
+
   // A pending tracking update moves the other carrier's pointer in the slot
   // that reads the framing carrier's frame-start word. The moved pointer is kept
   // ready in a register, so that the move also works when that word arrives in
@@ -239,8 +266,41 @@ module deskew_read (
   assign update_apply = (load_stage == 2'd0) & !load_wanted & update_pending
                       & (framing ? (start_valid1 & (pointer1 == start_pointer1))
                                  : (start_valid0 & (pointer0 == start_pointer0)));
-  assign read_pointer0 = (update_apply & framing) ? shifted0 : pointer0;
-  assign read_pointer1 = (update_apply & !framing) ? shifted1 : pointer1;
+
+  // frame-start alignment
+  // A carrier absent on the read side is placed by timing alone, which can put
+  // its words up to ALIGN_REACH places off. Its frame-start word is made to meet
+  // the other carrier's: its pointer moves onto a frame start that is a little
+  // ahead, or holds at its frame start until the other carrier's arrives.
+  // Absence is taken after the symbol in the capture stage, which the read of
+  // the next slot follows.
+  assign absent_now0 = capture_valid ? gone0 : read_absent0;
+  assign absent_now1 = capture_valid ? gone1 : read_absent1;
+  assign lone0 = absent_now0 & !absent_now1;
+  assign lone1 = absent_now1 & !absent_now0;
+
+  assign head0 = start_pointer0 - pointer0;
+  assign head1 = start_pointer1 - pointer1;
+  assign at_start0 = start_valid0 & (head0 == 11'd0);
+  assign at_start1 = start_valid1 & (head1 == 11'd0);
+  assign near0 = start_valid0 & (head0 != 11'd0) & (head0 <= ALIGN_REACH);
+  assign near1 = start_valid1 & (head1 != 11'd0) & (head1 <= ALIGN_REACH);
+  // fewer than ALIGN_REACH words beyond the read pointer, so a frame start may still come
+  assign short0 = base_distance0[10] | (base_distance0 <= ALIGN_REACH);
+  assign short1 = base_distance1[10] | (base_distance1 <= ALIGN_REACH);
+
+  assign align_slot = read_slot & !hold;
+  assign catch_offset = lone1 ? start_pointer1 - pointer0 : pointer1 - start_pointer0;
+  assign catch_fits = (catch_offset[10] == catch_offset[9]) & (catch_offset != 11'h600);
+  assign catch0 = align_slot & lone0 & at_start1 & (at_start0 | near0) & catch_fits & !(update_apply & !framing);
+  assign catch1 = align_slot & lone1 & at_start0 & (at_start1 | near1) & catch_fits & !(update_apply & framing);
+  assign stall0 = align_slot & lone0 & at_start0 & near1 & (offset != 10'h1ff);
+  assign stall1 = align_slot & lone1 & at_start1 & near0 & (offset != 10'h201);
+  assign align_wait = (lone1 & ((at_start0 & !at_start1 & !near1 & !absent1 & short1) | (at_start1 & !at_start0 & !near0 & short0)))
+                    | (lone0 & ((at_start1 & !at_start0 & !near0 & !absent0 & short0) | (at_start0 & !at_start1 & !near1 & short1)));
+
+  assign read_pointer0 = catch0 ? start_pointer0 : ((update_apply & framing) ? shifted0 : pointer0);
+  assign read_pointer1 = catch1 ? start_pointer1 : ((update_apply & !framing) ? shifted1 : pointer1);
 
   // read slot decision
   // Pointers have eleven bits, because the distance runs from -511 for a lagging
@@ -249,8 +309,10 @@ module deskew_read (
   // update's compare is not in series with the subtraction.
   assign base_distance0 = write_pointer0 - pointer0;
   assign base_distance1 = write_pointer1 - pointer1;
-  assign distance0 = (update_apply & framing) ? write_pointer0 - shifted0 : base_distance0;
-  assign distance1 = (update_apply & !framing) ? write_pointer1 - shifted1 : base_distance1;
+  assign catch_distance0 = write_pointer0 - start_pointer0;
+  assign catch_distance1 = write_pointer1 - start_pointer1;
+  assign distance0 = catch0 ? catch_distance0 : ((update_apply & framing) ? write_pointer0 - shifted0 : base_distance0);
+  assign distance1 = catch1 ? catch_distance1 : ((update_apply & !framing) ? write_pointer1 - shifted1 : base_distance1);
   assign available0 = !distance0[10] & (distance0 != 11'd0);
   assign available1 = !distance1[10] & (distance1 != 11'd0);
 
@@ -261,7 +323,8 @@ module deskew_read (
   assign must1 = (!distance1[10] & (distance1 > 11'd512)) | ((distance1 == 11'd512) & (rx1_valid | (absent1 & rx0_valid)));
 
   assign hold = !configured | load_wanted | (load_stage != 2'd0);
-  assign go = read_slot & !hold & ((available0 & available1) | (available0 & must0) | (available1 & must1));
+  assign go = read_slot & !hold & ((available0 & available1 & !align_wait) | (available0 & must0) | (available1 & must1));
+  assign read_go = go;
   // the sram is read for every available word, and the capture decides later
   assign read_enable0 = read_slot & !hold & available0;
   assign read_enable1 = read_slot & !hold & available1;
@@ -319,12 +382,12 @@ module deskew_read (
       read_missing1 <= 1'b0;
     end else begin
       read_valid <= go;
-      read_memory0 <= go & available0 & !bypass_hit0 & !range_hit0;
-      read_memory1 <= go & available1 & !bypass_hit1 & !range_hit1;
-      read_bypass0 <= go & available0 & bypass_hit0 & !range_hit0;
-      read_bypass1 <= go & available1 & bypass_hit1 & !range_hit1;
-      read_missing0 <= !available0 | range_hit0;
-      read_missing1 <= !available1 | range_hit1;
+      read_memory0 <= go & available0 & !bypass_hit0 & !range_hit0 & !stall0;
+      read_memory1 <= go & available1 & !bypass_hit1 & !range_hit1 & !stall1;
+      read_bypass0 <= go & available0 & bypass_hit0 & !range_hit0 & !stall0;
+      read_bypass1 <= go & available1 & bypass_hit1 & !range_hit1 & !stall1;
+      read_missing0 <= !available0 | range_hit0 | stall0;
+      read_missing1 <= !available1 | range_hit1 | stall1;
     end
   end
 
@@ -864,11 +927,18 @@ module deskew_read (
       pointer1 <= moved_base + skip;
       offset <= active_offset;
     end else begin
-      if (update_apply) begin
+      // an alignment replaces a tracking update of the same slot
+      if (catch0 | catch1) begin
+        offset <= catch_offset[9:0];
+      end else if (stall0 & advance) begin
+        offset <= offset + 10'd1;
+      end else if (stall1 & advance) begin
+        offset <= offset - 10'd1;
+      end else if (update_apply) begin
         offset <= update_target;
       end
-      pointer0 <= advance ? pointer0_plus : read_pointer0;
-      pointer1 <= advance ? pointer1_plus : read_pointer1;
+      pointer0 <= (advance & !stall0) ? pointer0_plus : read_pointer0;
+      pointer1 <= (advance & !stall1) ? pointer1_plus : read_pointer1;
     end
   end
 

@@ -13,6 +13,7 @@ module deskew_write (
   input  logic        read_slot,
   input  logic        read_enable,
   input  logic        read_done,
+  input  logic        read_go,
   input  logic [10:0] read_pointer,
   input  logic [10:0] base_pointer,
   input  logic        read_step,
@@ -59,13 +60,24 @@ module deskew_write (
   logic        at_limit;
   logic        trigger;
   logic        became_absent;
+  logic        record;
+  logic [10:0] absence_pointer;
+  logic [10:0] return_pointer;
+  logic [10:0] return_gap;
+  logic        return_ahead;
+  logic        compensate;
+  logic [10:0] own_pointer;
+  logic [10:0] own_trail;
+  logic [10:0] trail;
+  logic [10:0] read_plus;
+  logic        own_behind;
+  logic        follow;
+  logic [10:0] word_pointer;
+  logic [10:0] word_plus;
   logic [10:0] pointer_plus;
-  logic [10:0] pointer_gap;
   logic [10:0] relation;
   logic        relation_armed;
   logic        relation_due;
-  logic        relation_own;
-  logic [10:0] relation_gap;
   (* keep *) logic [10:0] start_on_growth;
   (* keep *) logic [10:0] end_on_growth;
   logic [10:0] pointer_next;
@@ -162,7 +174,7 @@ module deskew_write (
     end else begin
       input_tags <= rx_word[63:60];
       input_first <= rx_word[11:0];
-      input_pointer <= write_pointer;
+      input_pointer <= word_pointer;
       if (rx_word[60]) begin
         write_profile <= rx_word[63:62];
       end
@@ -198,20 +210,47 @@ module deskew_write (
   // the input paths stay short.
   assign at_limit = {1'b0, silence} + 9'd1 >= {1'b0, limit};
   assign trigger = !absent & !rx_valid & other_valid & at_limit;
-  assign jump_pointer = other_pointer + 11'd1 - relation;
+  assign absence_pointer = other_pointer + 11'd1 - relation;
   assign pointer_plus = write_pointer + 11'd1;
-  assign pointer_gap = other_pointer - write_pointer;
+
+  // return after a gap
+  // An own word takes the place that the pointer relation gives once that place
+  // lies two or more ahead. A difference of one comes from the word order alone.
+  assign return_pointer = other_pointer - relation;
+  assign return_gap = return_pointer - write_pointer;
+  assign return_ahead = !absent & (return_gap[10:9] == 2'b00) & (return_gap[8:1] != 8'd0);
+  assign compensate = rx_valid & return_ahead;
+  assign own_pointer = return_ahead ? return_pointer : write_pointer;
+
+  // A forced read that finds no word of this carrier takes its write pointer
+  // along, and a word arriving at that edge lands behind the read, so that the
+  // carrier is readable again at once.
+  assign read_plus = read_pointer + 11'd1;
+  assign trail = read_pointer - write_pointer;
+  assign own_trail = read_pointer - own_pointer;
+  assign follow = read_go & !trail[10] & !absent;
+  assign own_behind = read_go & !own_trail[10];
+  assign word_pointer = own_behind ? read_plus : own_pointer;
+  assign word_plus = own_behind ? read_plus + 11'd1 : (return_ahead ? absence_pointer : pointer_plus);
+
+  // a fade detection or a return records its missing places alike
+  assign record = trigger | compensate;
+  assign jump_pointer = rx_valid ? return_pointer : absence_pointer;
 
   always_comb begin
     pointer_next = write_pointer;
     if (trigger) begin
-      pointer_next = jump_pointer;
-    end else if (rx_valid | (absent & other_valid)) begin
+      pointer_next = absence_pointer;
+    end else if (rx_valid) begin
+      pointer_next = word_plus;
+    end else if (follow) begin
+      pointer_next = read_plus;
+    end else if (absent & other_valid) begin
       pointer_next = pointer_plus;
     end
   end
 
-  assign pointer_enable = rx_valid | other_valid | became_absent;
+  assign pointer_enable = rx_valid | other_valid | became_absent | follow;
 
   clock_gate u_pointer_gate (
     .clk         (clk),
@@ -264,8 +303,8 @@ module deskew_write (
   end
 
   // pointer relation, sampled by the first live word after each own word
-  // The sample is completed a cycle later from registered values, which is early
-  // enough because a jump needs at least four live words.
+  // The sample is taken a cycle later from the pointers that both words have
+  // moved, which is early enough because a jump needs at least four live words.
   assign relation_enable = other_valid | relation_due;
 
   clock_gate u_relation_gate (
@@ -279,14 +318,10 @@ module deskew_write (
     if (!rst_n) begin
       relation <= '0;
       relation_due <= 1'b0;
-      relation_own <= 1'b0;
-      relation_gap <= '0;
     end else begin
       relation_due <= other_valid & (relation_armed | rx_valid);
-      relation_own <= rx_valid;
-      relation_gap <= pointer_gap;
       if (relation_due) begin
-        relation <= relation_own ? relation_gap : relation_gap + 11'd1;
+        relation <= other_pointer - write_pointer;
       end
     end
   end
@@ -369,7 +404,7 @@ module deskew_write (
     end
   end
 
-  assign range_enable = (other_valid & (absent | at_limit)) | (read_step & (range_active | range1_active))
+  assign range_enable = (other_valid & (absent | at_limit)) | compensate | (read_step & (range_active | range1_active))
                       | (rx_valid & rx_word[60]) | !rst_n;
 
   clock_gate u_range_gate (
@@ -390,7 +425,7 @@ module deskew_write (
       start_since_newest <= 1'b0;
       start_between <= 1'b0;
     end else begin
-      if (trigger) begin
+      if (record) begin
         range_end <= jump_pointer;
         range_active <= 1'b1;
         range_start <= jump_start[read_done];
@@ -405,7 +440,7 @@ module deskew_write (
         start_since_newest <= 1'b1;
       end
 
-      if (trigger) begin
+      if (record) begin
         range1_start <= update_start[read_done];
         range1_end <= update_end[read_done];
         range1_active <= update_active[read_done];
@@ -446,7 +481,7 @@ module deskew_write (
       end
     end else begin
       if (queue_push) begin
-        queue[queue_head + queue_count[1:0]] <= write_pointer;
+        queue[queue_head + queue_count[1:0]] <= word_pointer;
       end
       if (queue_pop) begin
         queue_head <= queue_head + 2'd1;

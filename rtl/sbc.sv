@@ -91,6 +91,7 @@ module sbc #(
   logic               read_enable0;
   logic               read_enable1;
   logic               read_done;
+  logic               read_go;
   logic        [10:0] read_pointer0;
   logic        [10:0] read_pointer1;
   logic        [10:0] base_pointer0;
@@ -232,6 +233,7 @@ module sbc #(
     .read_slot         (read_slot),
     .read_enable       (read_enable0),
     .read_done         (read_done),
+    .read_go           (read_go),
     .read_pointer      (read_pointer0),
     .base_pointer      (base_pointer0),
     .read_step         (read_step),
@@ -265,6 +267,7 @@ module sbc #(
     .read_slot         (read_slot),
     .read_enable       (read_enable1),
     .read_done         (read_done),
+    .read_go           (read_go),
     .read_pointer      (read_pointer1),
     .base_pointer      (base_pointer1),
     .read_step         (read_step),
@@ -331,6 +334,7 @@ module sbc #(
     .read_enable0       (read_enable0),
     .read_enable1       (read_enable1),
     .read_done          (read_done),
+    .read_go            (read_go),
     .read_pointer0      (read_pointer0),
     .read_pointer1      (read_pointer1),
     .base_pointer0      (base_pointer0),

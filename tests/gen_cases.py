@@ -528,12 +528,11 @@ class Run:
         start = self.frame_start(frame)
         for segment in self.segments:
             found = segment["model"]
-            kept = [[slot for slot in range(found.slots) if slot not in found.skipped[carrier]]
-                    for carrier in range(2)]
             for number, (step, t_read, p0, p1, framing) in enumerate(found.frame_starts):
                 place = p0 if framing == 0 else p1
-                if 0 <= place < len(kept[framing]) and \
-                        segment["symbols"][framing][kept[framing][place]] == start:
+                slots = found.slot_at[framing]
+                if 0 <= place < len(slots) and slots[place] is not None and \
+                        segment["symbols"][framing][slots[place]] == start:
                     results = [result for result in found.epoch_results if result["frame"] == number + 1]
                     return results[0] if results else None
         raise ValueError(f"{self.name}: frame {frame} is never read")
@@ -1193,7 +1192,7 @@ def older_kept_past_half_lap(run):
         run.tx.frame(3, codewords=codewords)
     run.tx.tail(600)
     run.set_cursors(base + 100, -380)
-    run.stream(120, fade1=[(0, 120)])
+    run.stream(240, fade1=[(2 * slot, 2 * slot + 1) for slot in range(120)])
 
     # backlogs of 128 and 508, then the older and newest ranges of carrier 1, both unread
     run.fade(0, base + 1700, 140)
@@ -1386,7 +1385,8 @@ def absent():
         run.read_list(run.now, [STATUS, ABSENCE_COUNT, OFFSET, LOCK_LOSS_COUNT])
         run.now = run.control
 
-    # carrier 1 starts 20 words late under a limit of 40, so its pointer relation is 20 when it fades
+    # carrier 1 starts 20 words late under a limit of 40, which its first word makes up for, so its
+    # pointer relation is 0 when it fades
     skew = 60
     run.write(run.now + 40, CONTROL, 0x2800)
     start = run.write_reset(run.control + 40, COARSE_OFFSET, skew, RESET_CORE, delay_ns=20.0)
@@ -1399,7 +1399,6 @@ def absent():
     run.tx.tail(600)
     run.set_cursors(base + 600 - LAGS - 40, skew)
     run.stream(20, fade1=[(0, 20)])
-    run.shift1(20)
     run.fade(1, run.frame_start(first + 1) + 100, 60)
     run.stream_to(end + skew + 12)
     run.pause(200)

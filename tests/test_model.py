@@ -176,21 +176,24 @@ class Segments(unittest.TestCase):
         self.assertEqual(result["s1"], [3968, 3968])
         self.assertLess(result["s2"][0], 1 << 17)
 
-    def test_short_gap_moves_the_stream(self):
-        # five words of carrier 1 lost under a limit of 16 take no places, so the rest of its
-        # stream moves five symbols earlier and the next frame finds it at LAGS/2 + 5
+    def test_short_gap_is_compensated(self):
+        # five words of carrier 1 lost under a limit of 16 keep their places, which read as
+        # missing, so the next frame finds it at LAGS/2; a single lost word takes no place and
+        # moves the rest of the stream one symbol earlier
         pilots = [(11 * i, 11 * q) for i, q in signs(64, 7)]
         words0, words1 = frame(pilots, pilots)
         lead = data_words(60)
         tail = data_words(60)
-        stream1 = lead + words1 + tail
-        stream1[20:25] = [None] * 5
-        case = segment(lead + words0 + tail, stream1, 0)
-        self.assertEqual(case.places, [len(stream1), len(stream1) - 5])
-        self.assertTrue(case.stored[0][60][0] and case.stored[1][55][0])
-        result = case.epoch_results[0]
-        self.assertEqual((result["lag"], result["locked"]), (model.HALF + 5, True))
-        self.assertEqual(case.status["absence_count1"].changes, [])
+        for length, places, lag in ((5, 0, model.HALF), (1, 1, model.HALF + 1)):
+            stream1 = lead + words1 + tail
+            stream1[20:20 + length] = [None] * length
+            case = segment(lead + words0 + tail, stream1, 0)
+            self.assertEqual(case.places, [len(stream1), len(stream1) - places])
+            self.assertTrue(case.stored[0][60][0] and case.stored[1][60 - places][0])
+            result = case.epoch_results[0]
+            self.assertEqual((result["lag"], result["locked"]), (lag, True))
+            self.assertEqual(case.status["absence_count1"].changes, [])
+        self.assertEqual(case.range_events[1], [])
 
     def test_load_in_a_pause_keeps_the_frame_start(self):
         # both carriers pause before a frame start and the same offset is loaded in the pause:
