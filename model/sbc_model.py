@@ -533,8 +533,8 @@ class Segment:
                 if (carrier, t) in reads:
                     read, first = reads[(carrier, t)]
                     # a read at either edge of its window must leave the same places
-                    if any(first <= cycle <= t for cycle in word_at[carrier]) or \
-                            any(first <= cycle for cycle in triggers[carrier]) or (first < t and trigger):
+                    if first < t and (any(first <= cycle <= t for cycle in word_at[carrier]) or
+                                      any(first <= cycle for cycle in triggers[carrier]) or trigger):
                         raise ModelError(f"carrier {carrier} read of place {read} at edges {first}..{t} "
                                          f"meets a word or an absence")
                 trail = read is not None and (read - w) % POINTERS < POINTERS // 2

@@ -126,6 +126,7 @@ class Run:
         self.junk = junk
         self.flags = flags
         self.slots = []                   # [cycle0, cycle1, index0, index1]
+        self.offsets = [0, 0]             # cycle of each carrier's word within its symbol period
         self.cursor = [0, 0]
         self.now = 0
         self.events = []                  # dicts with cycle and fields
@@ -201,8 +202,8 @@ class Run:
     def stream(self, count, fade0=(), fade1=()):
         fades = (fade0, fade1)
         for number in range(count):
-            cycle0 = self.now
-            cycle1 = self.now + self.phase
+            cycle0 = self.now + self.offsets[0]
+            cycle1 = self.now + self.phase + self.offsets[1]
             entry = [cycle0, cycle1, None, None]
             for carrier in range(2):
                 faded = any(first <= number < last for first, last in fades[carrier])
@@ -1016,7 +1017,7 @@ def fades():
         (Channel("constant", amplitude=6), normal),  # and on carrier 0
         (zero, zero), (zero, zero),                  # both silent: the weights stay
         (Channel("deep"), Channel("nine_eleven")),   # deep fade: weights 27 and 229
-        (normal, normal), (normal, normal),
+        (normal, normal),
     ]
     run.tx.preroll(700)
     for channel0, channel1 in plan:
@@ -1034,7 +1035,8 @@ def fades():
     detections_between_reads(run)
     older_kept_past_half_lap(run)
     loads_against_weights(run)
-    framing_fades(run)
+    gaps_and_returns(run)
+    gaps_at_depth(run)
     return run
 
 
@@ -1168,7 +1170,8 @@ def older_kept_past_half_lap(run):
     """Two coarse loads carry carrier 1's read pointer more than half a lap past its older range
     without a read, so that the newest range is released while the older stays in force.
 
-    Carrier 1 starts 120 words after carrier 0 and leads it by 380 symbols, and a fade of carrier 0
+    Carrier 1 misses every other word of its first 240, single-word gaps that take no places, so
+    its write pointer runs 120 behind carrier 0's while it leads by 380 symbols, and a fade of carrier 0
     leaves both carriers with a backlog. While both carriers pause, the load of -511 skips carrier
     0's backlog, which moves carrier 1's read pointer past the older end without a read, and the
     load of +511 moves it 1,022 further. At the first read after that the newest end lies less than
@@ -1289,6 +1292,7 @@ def loads_against_weights(run):
     run.expect_search(first + 2 + len(sweep), HALF + 2)
 
 
+
 def framing_fades(run):
     """Fades of the framing carrier that start in its pilots or at its frame start, then carrier 1
     fading while carrier 0 is still absent on the read side after a fade of its own.
@@ -1326,6 +1330,95 @@ def framing_fades(run):
     run.read_list(run.frame_read(frame + 3, skew, 200), [STATUS, WEIGHTS, OFFSET])
     run.read_all(run.now + 1000)
 
+
+
+def gap_segment(run, seed, skew, frames, preroll, tail):
+    """A core segment of one-codeword frames at a skew, with the default absence limit and the
+    offset loaded before it."""
+    run.continue_with(seed)
+    run.write(max(run.control, run.now) + 40, CONTROL, 0x1000)
+    run.write(run.control, COARSE_OFFSET, skew)
+    reset = run.reset(run.control + 300, RESET_CORE)
+    run.now = reset + 220
+    base = len(run.tx.symbols)
+    run.tx.preroll(preroll)
+    first = len(run.tx.frames)
+    run.tx.frames_of([3] * frames, codewords=1)
+    run.tx.tail(tail)
+    run.set_cursors(base + preroll - max(0, -skew) - LAGS - 40, skew)
+    return first
+
+
+
+def gaps_and_returns(run):
+    """Gaps shorter than the absence limit and fades longer than it, at a skew of -9, each in the
+    data of a frame. Each returning carrier is combined with the matching symbols from its next
+    frame start on.
+
+    Gaps of 12 and 15 words lie beyond the correlator window, and 7 and 8 words of carrier 1 once
+    a frame would walk a tracked offset down. A core reset follows, after which the offset sent
+    must still be -9. Then fades of 30 to 100 words after which the carrier's word comes at
+    another cycle of its symbol period, first at full load, where it changes its order with the
+    other carrier's word, then at a symbol period of 5 cycles.
+    """
+    skew = -9
+    first = gap_segment(run, 6100, skew, 12, preroll=100, tail=100)
+    start = run.frame_start
+
+    def fade(frame, carrier, length, change=None):
+        run.stream_to(start(frame) + 90 + (skew if carrier == 1 else 0))
+        run.fade(carrier, run.cursor[carrier], length - 1)
+        if change is not None:
+            change()
+        run.fade(carrier, run.cursor[carrier], 1)
+
+    def other_cycle(carrier, cycle):
+        def change():
+            run.offsets[carrier] = cycle
+        return change
+
+    def slower():
+        run.spacing = 5
+        run.offsets[1] = 3
+
+    fade(first + 1, 1, 12)
+    fade(first + 2, 0, 15)
+    fade(first + 3, 1, 7)
+    fade(first + 4, 1, 8)
+    run.stream_to(start(first + 5) + 100)
+    reset_cycle = run.now - 6
+    fade(first + 7, 1, 30, other_cycle(1, 1))
+    fade(first + 8, 0, 60, other_cycle(0, 1))
+    fade(first + 9, 1, 40, slower)
+    fade(first + 10, 0, 100, other_cycle(0, 4))
+    run.stream_to(len(run.tx.symbols) - 100 + 30)
+    for frame in range(first + 2, first + 5):
+        run.read_list(run.frame_read(frame, skew, 240), [OFFSET, LOCK_LOSS_COUNT])
+    if run.reset(reset_cycle, RESET_CORE) != reset_cycle:
+        raise ValueError("fades: register accesses run into the core reset")
+    run.read_list(run.frame_read(first + 6, skew, 240), [OFFSET, STATUS, LOCK_LOSS_COUNT])
+    for frame in range(first + 8, first + 12):
+        run.read_list(run.frame_read(frame, skew, 240), [OFFSET, LOCK_LOSS_COUNT])
+    for frame in range(first + 1, first + 12):
+        run.expect_search(frame, HALF)
+    run.spacing = 2
+    run.offsets = [0, 0]
+
+
+
+def gaps_at_depth(run):
+    """At a skew of 510 the lagging carrier misses 5 and 11 words while forced reads keep the
+    leading carrier from overwriting: it is read again from its return and combined from its next
+    frame start."""
+    skew = 510
+    first = gap_segment(run, 6101, skew, 2, preroll=600, tail=600)
+    start = run.frame_start
+    run.fade(1, start(first) + 100, 5)
+    run.fade(1, start(first) + 180, 11)
+    run.stream_to(len(run.tx.symbols) - 600 + skew + 12)
+    run.pause(200)
+    run.read_list(run.now, [STATUS, OFFSET, LOCK_LOSS_COUNT, ABSENCE_COUNT])
+    run.now = run.control
 
 def absent():
     run = Run("absent", seed=707, phase=1)
@@ -1404,6 +1497,7 @@ def absent():
     run.pause(200)
     run.read_list(run.now, [STATUS, ABSENCE_COUNT, OFFSET, LOCK_LOSS_COUNT, CONTROL])
     leading_bursts(run)
+    framing_fades(run)
     return run
 
 
