@@ -297,10 +297,11 @@ edge or later returns the new snapshot or a later one.
 
 PROFILE0 and PROFILE1 read 3 after a core reset until the carrier's first
 frame-start word. The absent bits are the write side's absence, set when the
-carrier becomes absent and cleared by its next word. ``WEIGHTS`` gives the weights in
+carrier becomes absent and cleared by its next word. A gap shorter than the
+absence limit sets neither the bit nor the count. ``WEIGHTS`` gives the weights in
 use for the current frame, so the weights computed from a frame's pilots appear
 there after the next frame start. ``OFFSET`` changes at the read slot where an
-update is applied.
+update or a frame-start alignment is applied.
 
 Requests that meet
 ------------------

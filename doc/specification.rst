@@ -91,30 +91,44 @@ Absence and its compensation
 
 Carrier c is absent on the write side once the other carrier (the live one)
 has delivered ``absence limit`` words since c's last word. It is present again
-from its next word. Absence must not be
-taken from a gap of fewer words, so the register has a floor of 4.
+from its next word. Absence must not be taken from a gap of fewer words, so the
+register has a floor of 4.
 
 Both carriers run at one symbol rate, so the difference of the two write
 pointers is fixed while both deliver. The block keeps that relation for each
 carrier as ``relation_c = w_live - w_c``, sampled at the first word of the live
 carrier that follows each word of c (a word of the live carrier in the same
-cycle as c's word counts as following it). When c becomes absent, its write
-pointer is set to ``w_live - relation_c``. The words that c missed, from its
-old write pointer up to the new one, form c's missing range. While c is absent,
-its write pointer and the end of its missing range advance with every word of
-the live carrier, and nothing is written to its SRAM. The start of the range is
-kept within 512 words of its end.
+cycle as c's word counts as following it), from both pointers as that word
+leaves them. When c becomes absent, its write pointer is set to
+``w_live - relation_c``, with w_live counting the word that detects the
+absence. The words that c missed, from its old write pointer up to the new one,
+form c's missing range. While c is absent, its write pointer and the end of its
+missing range advance with every word of the live carrier, and nothing is
+written to its SRAM. The start of the range is kept within 512 words of its
+end.
 
-When c delivers again, its words are written from its write pointer as usual,
-so they take exactly the places that they would have taken without the fade,
-and the missing range stops growing. Every word of c inside a missing range
-reads as missing.
+A gap shorter than the absence limit is compensated by c's next word. That
+word takes the place ``w_live - relation_c``, with w_live not counting a live
+word of the same cycle, when that place lies 2 to 511 places ahead of c's
+write pointer. The places skipped form a missing range, recorded by the same
+rules as at a fade detection. A difference of one place comes from the word
+order of the two carriers alone and is left, so a gap of one word takes no
+place and moves c's stream by one symbol, which the correlator tracks out at
+the next frame. A compensated gap is not an absence: the ABSENT bit and the
+absence count do not change, and c's word clears the silence count as any word
+does.
 
-A carrier that has never delivered since reset has a relation of 0, so it is
-filled in the same way from the first words of the live carrier on. A gap
-shorter than the absence limit is not compensated. It moves the carrier's
-stream by the number of words missed, which the correlator tracks out at the
-next frame if the move is within +/- LAGS/2.
+When c delivers again, its words are written from its write pointer, so they
+take the places that they would have taken without the gap or fade. Timing
+alone cannot tell which symbol a returning word carries, so a word that comes
+on the other side of the live carrier's word of a symbol period than c's words
+did before lands one place off. Every word of c inside a missing range reads as
+missing, so c is absent on the read side until its next frame-start word is
+read, and the read side aligns it there (see Deskew read side).
+
+A carrier that has never delivered since reset has a relation of 0, so a late
+start is compensated or filled in the same way from the first words of the
+live carrier on.
 
 Missing ranges
 --------------
@@ -187,7 +201,11 @@ symbols holds in both slot phases.
 A read slot also proceeds when one carrier's word is not available and the
 other carrier would otherwise overwrite its oldest unread word before the next
 read slot. The unavailable word then reads as missing. This keeps the live
-carrier's data whole while a fade is being detected at a large skew.
+carrier's data whole while a fade is being detected at a large skew. Such a
+forced read finds the place at or beyond the carrier's write pointer, so while
+that carrier is not absent on the write side its write pointer moves to the
+place after the one read, and a word of that carrier taken at the same edge is
+written there. The carrier is then readable again from its next word.
 
 A word reads as missing when it lies in one of its carrier's missing ranges
 or was forced as above. A missing word has all lanes and tags zero and marks its
@@ -199,6 +217,26 @@ is loaded from the profile tag of its frame-start word when that word is read.
 
 Every read slot that reads is one symbol step. Symbol steps feed the
 correlator bank, the noise estimators and the lanes.
+
+While carrier c is absent on the read side and the other carrier is not, c is
+aligned by its frame-start word, since its words may lie up to 2 places off
+after a gap. In the read slot that reads the other carrier's frame-start word,
+c's read pointer moves onto c's next frame-start word when that lies 1 or 2
+places ahead of it. In a read slot that would read c's frame-start word while
+the other carrier's next frame-start word lies 1 or 2 places ahead, c's read
+pointer holds and c reads as missing, until both frame-start words are read in
+one slot. The offset changes with c's pointer, so ``r1 = r0 + offset`` holds.
+A tracking update that would move c's pointer while c is absent on the read side
+and the other carrier is not is dropped, since the alignment takes its place.
+An alignment that would take the offset beyond -511 to +511 is not made. Absence on the read
+side is taken after the symbol of the previous read slot.
+
+A frame-start word of one carrier is known to the read side once written. So
+that an alignment is not missed, a read slot that reads one carrier's
+frame-start word while c is absent on the read side waits, unless the read is
+forced, until the other carrier has written its frame-start word within 2
+places or 3 words from its read pointer on. The slot does not wait for c while
+c is absent on the write side.
 
 Framing
 -------
@@ -513,11 +551,13 @@ pipelines.
 
 The choice of offset after a core reset is right because the write pointers of
 both carriers restart together, or one word apart when the release falls
-between the two words of a symbol, and absence compensation keeps the pointer
-relation equal to the carriers' real skew through every fade. The tracked
-offset is therefore the right start unless software has loaded another since.
-When the pointers restart one word apart, the first frame after the reset can
-be combined one symbol off until its tracking update.
+between the two words of a symbol, and the compensation of fades and of gaps of
+two or more words keeps the pointer relation equal to the carriers' real skew.
+The tracked offset is therefore the right start unless software has loaded
+another since, up to the one-word gaps and the alignments listed under Known
+limitations, which tracking takes out at the first frame if they add up to
+LAGS/2 or less. When the pointers restart one word apart, the first frame after
+the reset can be combined one symbol off until its tracking update.
 
 Clock gating and power
 ----------------------
@@ -548,8 +588,10 @@ test enable is ``scan_en``.
    * - deskew write side
      - input register at each word of its carrier, lanes 2 to 9 in pairs and only
        for a data word whose write profile uses the pair; write pointer and
-       pointer relation at words of either carrier; absence count and flag only
-       at the words that change them; both missing ranges at a fade, at
+       pointer relation at words of either carrier, the write pointer also at a
+       forced read that passes it; absence count and flag only
+       at the words that change them; both missing ranges at a fade or a
+       compensated gap, at
        each word of the live carrier while absent, at each frame-start word and
        at each read step while either is active; frame-start queue and counters
        at their own events
@@ -879,8 +921,30 @@ from the mean clock arrival at the block's registers.
 Known limitations
 -----------------
 
-- A gap of fewer words than the absence limit is not compensated (see Absence
-  and its compensation).
+- A gap of one word takes no place, so it moves the carrier's stream by one
+  symbol and the tracking moves the offset with it, although the real skew
+  stays. One-word gaps of carrier 1 lower the tracked offset and those of
+  carrier 0 raise it, so 511 - |skew| more of one carrier than of the other
+  take OFFSET to its limit (502 at a skew of -9), after which the pointer
+  relation can pass it while OFFSET stays. The offset sent after a core reset
+  is off by the net count since the last load, and outside the window beyond
+  LAGS/2.
+- A carrier that returns with its word on the other side of the other
+  carrier's word of a symbol period lands one place off, and its alignment
+  moves the offset by one. The moves alternate in sign with the word order, so
+  the tracked offset stays within one of the skew that restarted pointers need,
+  and after a core reset the first frame can be combined one symbol apart until
+  tracking takes it out.
+- Alignment reaches 2 places. A carrier that returns further off, after its
+  skew moved by more than 2 symbols during the fade, is combined from its
+  frame start at the offset in use and tracked as before. A frame-start word
+  dropped by a full frame-start queue is not used for alignment.
+- The wait of a frame-start slot for the words of a carrier whose frame start
+  is not yet known adds up to 2 symbols of latency at full load, which stays
+  like the latency of a fade.
+- The places that a forced read passes lie outside any missing range. They are
+  behind the read pointer, but an offset load that moves the read pointer back
+  over them reads words from the previous lap.
 - The frame-start queue has four entries, enough for frames of at least 128
   symbols in a 512-word buffer. A fifth unread frame start is dropped.
 - After a core reset the newest missing range of each carrier covers the half lap

@@ -870,7 +870,12 @@ class Segment:
         if self.pending is not None:
             pointer = self.r0 if framing == 0 else self.r0 + self.offset
             peek = self.read_word(framing, pointer)
-            if peek not in (UNDEF, MISSING) and peek[0]:
+            moved = 1 - framing
+            if peek not in (UNDEF, MISSING) and peek[0] and \
+                    self.read_absent[moved] and not self.read_absent[framing]:
+                # the carrier to be moved is aligned by its frame start instead
+                self.pending = None
+            elif peek not in (UNDEF, MISSING) and peek[0]:
                 new_offset = clamp_offset(self.offset + self.pending)
                 if framing == 1:
                     self.r0 -= new_offset - self.offset

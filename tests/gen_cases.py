@@ -1357,12 +1357,13 @@ def gaps_and_returns(run):
 
     Gaps of 12 and 15 words lie beyond the correlator window, and 7 and 8 words of carrier 1 once
     a frame would walk a tracked offset down. A core reset follows, after which the offset sent
-    must still be -9. Then fades of 30 to 100 words after which the carrier's word comes at
+    must still be -9. Then fades of 25 to 100 words after which the carrier's word comes at
     another cycle of its symbol period, first at full load, where it changes its order with the
-    other carrier's word, then at a symbol period of 5 cycles.
+    other carrier's word, then at a symbol period of 5 cycles. The returns land one place late
+    or early and are aligned both ways.
     """
     skew = -9
-    first = gap_segment(run, 6100, skew, 12, preroll=100, tail=100)
+    first = gap_segment(run, 6100, skew, 13, preroll=100, tail=100)
     start = run.frame_start
 
     def fade(frame, carrier, length, change=None):
@@ -1388,18 +1389,19 @@ def gaps_and_returns(run):
     run.stream_to(start(first + 5) + 100)
     reset_cycle = run.now - 6
     fade(first + 7, 1, 30, other_cycle(1, 1))
-    fade(first + 8, 0, 60, other_cycle(0, 1))
+    fade(first + 8, 1, 60, other_cycle(1, 0))
     fade(first + 9, 1, 40, slower)
     fade(first + 10, 0, 100, other_cycle(0, 4))
+    fade(first + 11, 0, 25, other_cycle(0, 0))
     run.stream_to(len(run.tx.symbols) - 100 + 30)
     for frame in range(first + 2, first + 5):
         run.read_list(run.frame_read(frame, skew, 240), [OFFSET, LOCK_LOSS_COUNT])
     if run.reset(reset_cycle, RESET_CORE) != reset_cycle:
         raise ValueError("fades: register accesses run into the core reset")
     run.read_list(run.frame_read(first + 6, skew, 240), [OFFSET, STATUS, LOCK_LOSS_COUNT])
-    for frame in range(first + 8, first + 12):
+    for frame in range(first + 8, first + 13):
         run.read_list(run.frame_read(frame, skew, 240), [OFFSET, LOCK_LOSS_COUNT])
-    for frame in range(first + 1, first + 12):
+    for frame in range(first + 1, first + 13):
         run.expect_search(frame, HALF)
     run.spacing = 2
     run.offsets = [0, 0]
