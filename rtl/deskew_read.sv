@@ -288,7 +288,7 @@ module deskew_read (
   assign at_start1 = start_valid1 & (head1 == 11'd0);
   assign near0 = start_valid0 & (head0 != 11'd0) & (head0 <= ALIGN_REACH);
   assign near1 = start_valid1 & (head1 != 11'd0) & (head1 <= ALIGN_REACH);
-  // fewer than ALIGN_REACH words beyond the read pointer, so a frame start may still come
+  // at most ALIGN_REACH words written from the read pointer on, so a frame start may still come
   assign short0 = base_distance0[10] | (base_distance0 <= ALIGN_REACH);
   assign short1 = base_distance1[10] | (base_distance1 <= ALIGN_REACH);
 
@@ -930,7 +930,7 @@ module deskew_read (
       pointer1 <= moved_base + skip;
       offset <= active_offset;
     end else begin
-      // an alignment replaces a tracking update of the same slot
+      // an alignment comes before a tracking update of the same slot
       if (catch0 | catch1) begin
         offset <= catch_offset[9:0];
       end else if (stall0 & advance) begin

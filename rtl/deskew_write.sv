@@ -223,8 +223,8 @@ module deskew_write (
   assign own_pointer = return_ahead ? return_pointer : write_pointer;
 
   // A forced read that finds no word of this carrier takes its write pointer
-  // along, and a word arriving at that edge lands behind the read, so that the
-  // carrier is readable again at once.
+  // along, and a word taken at that edge lands on the place after the one read,
+  // so that the carrier is readable again at once.
   assign read_plus = read_pointer + 11'd1;
   assign trail = read_pointer - write_pointer;
   assign own_trail = read_pointer - own_pointer;
