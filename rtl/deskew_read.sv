@@ -568,13 +568,6 @@ module deskew_read (
     end
   end
 
-  // A lane outside the framing profile keeps its multiplier inputs still.
-  always_comb begin
-    for (int lane = 0; lane < 10; lane++) begin
-      lane_start[lane] = capture_valid & (lane < 4 + 2 * int'(lane_profile));
-    end
-  end
-
   assign lane_round = stage3_valid;
 
   assign step = capture_valid;
@@ -661,6 +654,20 @@ module deskew_read (
       for (int lane = 0; lane < 10; lane++) begin
         lane_enable[lane] <= (((read_valid & in_frame) | data_now) & (lane < 4 + 2 * int'(lane_profile)))
                            | (stage2_valid & (lane < 4 + 2 * int'(stage2_profile)));
+      end
+    end
+  end
+
+  // Product-edge flags, taken at the read so that the capture cycle selects the
+  // multiplier inputs from a register. A lane outside the framing profile keeps its
+  // multiplier inputs still. The gate is open at the end of every capture in a
+  // frame, which clears the flags before the sum edge.
+  always_ff @(posedge lane_control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_start <= '0;
+    end else begin
+      for (int lane = 0; lane < 10; lane++) begin
+        lane_start[lane] <= read_valid & in_frame & (lane < 4 + 2 * int'(lane_profile));
       end
     end
   end
