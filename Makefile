@@ -178,7 +178,7 @@ stress-fault:
 	$(call stress_run,stress_fault,$(S)/release11/deskew_write.sv)
 	test $$(grep -c '^STRESS FAIL' $(S)/logs/stress_fault.log) -eq $(words $(STRESS_SEEDS))
 
-# A fresh range never holds more than 512 words, so the clip of deskew_write that
+# A fresh range never holds more than 513 words, so the clip of deskew_write that
 # bounds it can not be reached (k-induction on both write sides as wired in sbc).
 # The fault run offsets the sampled relation by 600 words and must fail.
 F := $(BUILD)/fresh_range

@@ -67,10 +67,12 @@ Deskew write side
 Each carrier has an input register at its port, a write pointer and a deskew
 buffer (a 512 x 64 single-port SRAM). The write pointer ``w`` counts the words
 taken into the input register. It has 11 bits, the low 9 of which address the
-SRAM. At a skew of 511 the distance from a read pointer to its write pointer
-reaches 513 (512 words in the SRAM and one in the input register), and a lagging
-carrier's read pointer can stand 511 behind the other's, so two bits above the
-address are needed to keep "written" and "not yet overwritten" exact compares.
+SRAM. The distance from a read pointer to its write pointer runs from -511 for
+a lagging carrier to 513 for a leading one (512 words in the SRAM and one in the
+input register), so two bits above the address are needed to keep "written" and
+"not yet overwritten" exact compares. A leading carrier reaches 513 at a skew of
+511, and at a smaller skew once a fade of the lagging carrier has forced reads
+(see Deskew read side).
 
 The input register always takes the four tag bits. Of the LLR lanes it takes
 lanes 0 and 1 of a pilot word, and lanes 0 to 3 + 2p of a data word, where p is
@@ -104,8 +106,7 @@ leaves them. When c becomes absent, its write pointer is set to
 absence. The words that c missed, from its old write pointer up to the new one,
 form c's missing range. While c is absent, its write pointer and the end of its
 missing range advance with every word of the live carrier, and nothing is
-written to its SRAM. The start of the range is kept within 512 words of its
-end.
+written to its SRAM.
 
 A gap shorter than the absence limit is compensated by c's next word. That
 word takes the place ``w_live - relation_c``, with w_live not counting a live
@@ -170,21 +171,22 @@ frame-start word. The block keeps this with two flags per carrier, set by the
 frame-start words delivered since the newest end and between the two entries.
 A frame-start word dropped by a full frame-start queue counts too.
 
-The start of every entry is kept within 512 words of its end. A start more than
-512 words behind the end is moved to the end less 512, and a jump that would
-give a start ahead of the end leaves the entry empty. No unread word is lost by
-this, because the read pointer of a carrier is at most 513 words behind its
-write pointer.
+The start of every entry is kept within 513 words of its end, the largest
+distance of a read pointer behind its write pointer (see Deskew write side). A
+start more than 513 words behind the end is moved to the end less 513, and a
+jump that would give a start ahead of the end leaves the entry empty. No unread
+word is lost by this.
 
 While c is absent, each word of the live carrier advances the newest end by
-one, and the newest start too once the entry holds 512 words. An entry is
-released once a read slot reads a word at or past its end. The newest entry is
+one, and the newest start too once the entry holds 513 words, so a read pointer
+513 words behind still finds its word in the entry. An entry is released once a
+read slot reads a word at or past its end. The newest entry is
 released so only while c is present, since it can still grow. The older entry
 is released whether c is absent or not, so that a long fade cannot hold it for
 more than a buffer lap.
 
-A merge marks up to 512 delivered words as missing for at most one buffer lap,
-so the other carrier's weighted LLRs alone go out for them. It never gives
+A merge marks fewer than 513 delivered words as missing for at most one buffer
+lap, so the other carrier's weighted LLRs alone go out for them. It never gives
 stale data.
 
 Deskew read side

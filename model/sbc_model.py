@@ -51,6 +51,9 @@ MISSING = Missing()
 
 POINTERS = 2048
 DEPTH = 512
+# longest missing range: a read pointer stands at most 513 words behind its write pointer, the
+# word in the input register included
+RANGE_SPAN = DEPTH + 1
 
 
 # words
@@ -247,7 +250,7 @@ class MissingRanges:
 
     def grow(self, edge):
         entry = self.newest
-        if pointer_gap(self.start[entry], self.end[entry]) == DEPTH:
+        if pointer_gap(self.start[entry], self.end[entry]) == RANGE_SPAN:
             self._drop(entry, (self.start[entry] + 1) % POINTERS, edge)
         self.end[entry] = (self.end[entry] + 1) % POINTERS
 
@@ -258,8 +261,8 @@ class MissingRanges:
         size = pointer_gap(self.start[entry], self.end[entry])
         if size >= POINTERS // 2:
             self._drop(entry, self.end[entry], edge)
-        elif size > DEPTH:
-            self._drop(entry, (self.end[entry] - DEPTH) % POINTERS, edge)
+        elif size > RANGE_SPAN:
+            self._drop(entry, (self.end[entry] - RANGE_SPAN) % POINTERS, edge)
 
     def _drop(self, entry, start, edge):
         """Moves an entry's start up, where no read can meet the words it leaves."""

@@ -339,7 +339,7 @@ module deskew_write (
   assign newest_reached = (read_pointer - range_end) < 11'd1024;
   assign older_reached = (read_pointer - range1_end) < 11'd1024;
 
-  // start candidates from registers only, each within 512 words of its end
+  // start candidates from registers only, each within 513 words of its end
   assign extend_newest = range_active & (range_end == write_pointer);
   assign fresh_size = jump_pointer - write_pointer;
   assign extended_size = jump_pointer - range_start;
@@ -348,26 +348,26 @@ module deskew_write (
   always_comb begin
     if (fresh_size[10]) begin
       fresh_start = jump_pointer;
-    end else if (fresh_size > 11'd512) begin
-      fresh_start = jump_pointer - 11'd512;
+    end else if (fresh_size > 11'd513) begin
+      fresh_start = jump_pointer - 11'd513;
     end else begin
       fresh_start = write_pointer;
     end
     if (extended_size[10]) begin
       extended_start = jump_pointer;
-    end else if (extended_size > 11'd512) begin
-      extended_start = jump_pointer - 11'd512;
+    end else if (extended_size > 11'd513) begin
+      extended_start = jump_pointer - 11'd513;
     end else begin
       extended_start = range_start;
     end
-    if (merged_size > 11'd512) begin
-      merged_start = range_end - 11'd512;
+    if (merged_size > 11'd513) begin
+      merged_start = range_end - 11'd513;
     end else begin
       merged_start = range1_start;
     end
   end
 
-  assign start_on_growth = (hit_size == 11'd512) ? range_start + 11'd1 : range_start;
+  assign start_on_growth = (hit_size == 11'd513) ? range_start + 11'd1 : range_start;
   assign end_on_growth = range_end + 11'd1;
 
   // A third range merges two. An entry released by the read in the same cycle

@@ -79,8 +79,8 @@ reason = "no writable register field lies above bit 15, so writes ignore the upp
 # unreachable branch, proved by make proof-fresh-range
 [[coverage.exclude]]
 module = "deskew_write"
-text = ["fresh_size > 11'd512"]
-reason = "a fresh range holds at most the absence limit of 255 words, so its 512-word clip is never taken (k-induction over both write sides as wired in sbc, tests/fresh_range)"
+text = ["fresh_size > 11'd513"]
+reason = "a fresh range holds at most the absence limit of 255 words, so its 513-word clip is never taken (k-induction over both write sides as wired in sbc, tests/fresh_range)"
 
 # IHP's extra rules, which a release run of this size leaves out; the density rules are
 # the chip's and are held by the project's own density check

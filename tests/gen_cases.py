@@ -1037,6 +1037,7 @@ def fades():
     loads_against_weights(run)
     gaps_and_returns(run)
     gaps_at_depth(run)
+    fades_at_full_backlog(run)
     return run
 
 
@@ -1421,6 +1422,48 @@ def gaps_at_depth(run):
     run.pause(200)
     run.read_list(run.now, [STATUS, OFFSET, LOCK_LOSS_COUNT, ABSENCE_COUNT])
     run.now = run.control
+
+def fades_at_full_backlog(run):
+    """Long fades of the leading carrier while it stands 513 words behind its write pointer.
+
+    A compensated fade of the lagging carrier holds the reads until the leading carrier's
+    backlog forces them, and at full load the backlog of 513 then stays. A later fade of the
+    leading carrier grows its newest range past 512 words, so the range must keep 513 for its
+    first word to read as missing. The backlog reaches 513 only with the words off the edges
+    that end read slots. Carrier 0 leads at a skew of 511, then carrier 1 with an absence limit
+    of 200 at a skew of 321, where the lagging carrier's fade is longer than the spare backlog.
+    In frames of 256 symbols a stale read returns the word 512 places back, at the same place
+    of its frame, so a stale frame-start word makes the faded carrier present again and its
+    stale LLRs reach the codewords. The leading carrier stops once it has sent the last frame
+    start, which saves the words that would never be read.
+    """
+    run.continue_with(6090)
+    for skew, limit, lagging_miss, leading_miss in ((511, 16, 40, 700), (-321, 200, 240, 900)):
+        run.write(run.control + 40, CONTROL, limit << 8)
+        run.write(run.control, COARSE_OFFSET, skew)
+        reset = run.reset(run.control + 300, RESET_CORE)
+        parity = run._read_parity(run.resets[-1])
+        if parity is None:
+            raise ValueError("fades: read-slot phase unknown after the core reset")
+        run.now = reset + 220 + (parity == (reset + 220) % 2)
+        base = len(run.tx.symbols)
+        run.tx.preroll(600)
+        first = len(run.tx.frames)
+        run.tx.frames_of([3] * 6, codewords=1)
+        end = len(run.tx.symbols)
+        run.tx.tail(600)
+        run.set_cursors(base + 600 - max(0, -skew) - LAGS - 40, skew)
+        lagging, leading = (1, 0) if skew > 0 else (0, 1)
+        run.fade(lagging, run.frame_start(first) + 100, lagging_miss)
+        run.fade(leading, run.cursor[leading] + 100, leading_miss)
+        run.stream(end + 12 - run.cursor[leading])
+        run.stream(abs(skew), **{f"fade{leading}": [(0, abs(skew))]})
+        # the forced reads leave up to one absence limit of backlog on both carriers
+        run.pause(400 + 2 * limit)
+        run.read_list(run.now, [STATUS, ABSENCE_COUNT, OFFSET, LOCK_LOSS_COUNT])
+        run.now = run.control
+    run.write(run.control + 40, CONTROL, 0x1000)
+
 
 def absent():
     run = Run("absent", seed=707, phase=1)

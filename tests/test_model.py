@@ -314,19 +314,20 @@ class Ranges(unittest.TestCase):
         ranges.read(1247, 2002, 2002, False)
         self.assertEqual(ranges.active, [False, False])
 
-    def test_long_fade_keeps_512_words(self):
-        # 2,200 silent words: the range holds the last 512 and never wraps (E1)
+    def test_long_fade_keeps_513_words(self):
+        # 2,200 silent words: the range holds the last 513, the most that a read pointer can
+        # stand behind its write pointer, and never wraps (E1)
         ranges = self.fresh()
         ranges.detect(100, 1000, 1016, [])
         for number in range(2184):
             ranges.grow(102 + 2 * number)
         self.assertEqual(ranges.end[1], (1000 + 2200) % 2048)
-        self.assertEqual(model.pointer_gap(ranges.start[1], ranges.end[1]), 512)
-        self.assertTrue(ranges.covers(3199) and ranges.covers(2688))
-        self.assertFalse(ranges.covers(2687))
+        self.assertEqual(model.pointer_gap(ranges.start[1], ranges.end[1]), 513)
+        self.assertTrue(ranges.covers(3199) and ranges.covers(2687))
+        self.assertFalse(ranges.covers(2686))
 
-    def test_merged_start_within_512(self):
-        # entries 500 words apart merge into the older one, which keeps only the last 512 words
+    def test_merged_start_within_513(self):
+        # entries 500 words apart merge into the older one, which keeps only the last 513 words
         ranges = self.fresh()
         ranges.detect(100, 1000, 1400, [])
         ranges.back()
@@ -334,7 +335,15 @@ class Ranges(unittest.TestCase):
         ranges.back()
         ranges.detect(300, 1600, 1616, [1550])
         self.assertEqual(ranges.decisions[-1]["outcome"], "merge entries")
-        self.assertEqual((ranges.start[1], ranges.end[1]), (1520 - 512, 1520))
+        self.assertEqual((ranges.start[1], ranges.end[1]), (1520 - 513, 1520))
+
+    def test_extended_start_within_513(self):
+        # a jump that extends the newest range past 513 words moves its start to the end less 513
+        ranges = self.fresh()
+        ranges.detect(100, 1000, 1400, [])
+        ranges.detect(200, 1400, 1600, [])
+        self.assertEqual(ranges.decisions[-1]["outcome"], "extend")
+        self.assertEqual((ranges.start[1], ranges.end[1]), (1600 - 513, 1600))
 
 
 class Detection(unittest.TestCase):
@@ -367,7 +376,7 @@ class Detection(unittest.TestCase):
 
     def test_fresh_range_at_the_largest_limit(self):
         # A fade takes at most as many words as the absence limit, 255, so the start of a fresh
-        # range is never moved to its end less 512.
+        # range is never moved to its end less 513.
         for phase, size in ((0, 255), (1, 254)):
             case = self.fade(phase, limit=255, length=300, slots=600)
             self.assertEqual(case.ranges[0].decisions[0]["outcome"], "take")

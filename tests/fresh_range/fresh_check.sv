@@ -32,10 +32,10 @@ module fresh_check (
         assert (fresh_size <= 11'd255);
       end
 `ifdef BOUND
-      assert (fresh_size[10] || fresh_size <= 11'd512);
+      assert (fresh_size[10] || fresh_size <= 11'd513);
 `endif
 `else
-      assert (fresh_size[10] || fresh_size <= 11'd512);
+      assert (fresh_size[10] || fresh_size <= 11'd513);
 `endif
 `ifdef COVER
       cover (trigger);

@@ -78,6 +78,10 @@ module range_stress_tb;
   longint      store_count;
   int          seed;
   int          skew;
+  logic        phase;
+  logic [10:0] own_distance;
+  logic [10:0] live_distance;
+  logic        forced;
   int          fade;
   int          gap;
   int          fades;
@@ -90,8 +94,10 @@ module range_stress_tb;
       seed = 1;
     end
     void'($urandom(seed));
-    skew = $urandom_range(0, 511);
+    // a skew above 511 stands for a lagging carrier, read only when forced
+    skew = ($urandom_range(0, 2) == 0) ? $urandom_range(512, 520) : $urandom_range(0, 511);
     absence_limit = 8'($urandom_range(4, 40));
+    phase = 1'($urandom_range(0, 1));
     for (int address = 0; address < 512; address++) begin
       stored[address] = -1;
     end
@@ -144,12 +150,17 @@ module range_stress_tb;
       end
       other_pointer = live_pointer;
 
-      // reads trail the write pointer by the skew, and are forced once the live
-      // carrier's buffer is full, as the read side does
-      read_slot = !other_valid;
+      // Reads trail the write pointer by the skew, and are forced with the rule of
+      // the read side: beyond 512 words, or at 512 with a word arriving.
+      read_slot = phase ^ !other_valid;
+      own_distance = write_pointer - read_pointer;
+      live_distance = live_pointer - read_pointer;
+      forced = (own_distance > 11'd512 && own_distance < 11'd1024)
+             || (own_distance == 11'd512 && (rx_valid || (absent && other_valid)))
+             || (live_distance > 11'd512 && live_distance < 11'd1024)
+             || (live_distance == 11'd512 && other_valid);
       read_done = read_slot && cycle > 20
-                && (((write_pointer - read_pointer) > 11'(skew) && (write_pointer - read_pointer) < 11'd1024)
-                 || ((live_pointer - read_pointer) >= 11'd512 && (live_pointer - read_pointer) < 11'd1024));
+                && ((own_distance > 11'(skew) && own_distance < 11'd1024) || forced);
 
       #0.5;
       if (read_done) begin
@@ -188,8 +199,8 @@ module range_stress_tb;
       end
     end
 
-    $display("seed %0d skew %0d limit %0d fades %0d reads %0d stale %0d written-but-missing %0d",
-             seed, skew, absence_limit, fades, reads, stale, merged);
+    $display("seed %0d skew %0d limit %0d phase %0d fades %0d reads %0d stale %0d written-but-missing %0d",
+             seed, skew, absence_limit, phase, fades, reads, stale, merged);
     if (stale == 0) begin
       $display("STRESS PASS");
     end else begin
