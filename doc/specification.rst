@@ -141,6 +141,15 @@ end, compared as 11-bit differences. A word reads as missing when it lies in
 either active entry. After a core reset the newest entry is active with start
 0x600 and end 0, and the older entry is inactive.
 
+A word that its carrier has not written since the core reset also reads as
+missing, whenever an offset load or update places a read pointer there. Until
+the write pointer first reaches 1,024, every place written since the reset lies
+below 1,024, so a read pointer with bit 10 set lies below pointer 0 and its SRAM
+word dates from before the reset. A flag per carrier records that the write
+pointer has reached 1,024, and until then such a read is missing. From then on
+a read pointer at most 513 words behind its write pointer cannot fall below
+pointer 0.
+
 At the detection of a fade the write pointer moves from ``w`` to ``j``, and the
 words from ``w`` to ``j`` are missing. An entry counts as free when it is
 inactive or is released in the same cycle. The fade is recorded as follows.
@@ -589,14 +598,13 @@ test enable is ``scan_en``.
      - clocked
    * - deskew write side
      - input register at each word of its carrier, lanes 2 to 9 in pairs and only
-       for a data word whose write profile uses the pair; write pointer and
-       pointer relation at words of either carrier, the write pointer also at a
-       forced read that passes it; absence count and flag only
+       for a data word whose write profile uses the pair; write pointer, its
+       first-lap flag and pointer relation at words of either carrier, the write
+       pointer also at a forced read that passes it; absence count and flag only
        at the words that change them; both missing ranges at a fade or a
-       compensated gap, at
-       each word of the live carrier while absent, at each frame-start word and
-       at each read step while either is active; frame-start queue and counters
-       at their own events
+       compensated gap, at each word of the live carrier while absent, at each
+       frame-start word and at each read step while either is active;
+       frame-start queue and counters at their own events
    * - deskew read side
      - read-slot flags and capture registers at each read, capture lanes 4 to 9
        only in a frame and when the carrier's read profile uses them; framing state at each
@@ -949,9 +957,6 @@ Known limitations
   over them reads words from the previous lap.
 - The frame-start queue has four entries, enough for frames of at least 128
   symbols in a 512-word buffer. A fifth unread frame start is dropped.
-- After a core reset the newest missing range of each carrier covers the half lap
-  below pointer 0, so a read of a word from before the reset (a negative offset
-  loaded before the first words) reads as missing rather than as a stale entry.
 - A fade longer than the absence limit leaves the live carrier up to one
   absence limit of words further behind its write pointer. At full load there
   are no spare read slots, so this latency stays until an offset load or a

@@ -661,8 +661,9 @@ class Segment:
     # read side
 
     def read_word(self, carrier, place):
+        # a place below 0 holds an SRAM word from before the reset
         if place < 0:
-            return UNDEF
+            return MISSING
         if place >= self.places[carrier]:
             raise ModelError("read beyond the stream")
         entry = self.stored[carrier][place]
@@ -794,6 +795,9 @@ class Segment:
             return max(r0, min(self.written(0, t), self.written(1, t) - value))
         resume_lo = resume(config.t_lo, self.r0)
         resume_hi = resume(config.t_hi, bound)
+        if any(resume_lo + shift < 0 <= resume_hi + shift for shift in (0, value)):
+            raise ModelError(f"offset load at {config.t_lo}..{config.t_hi} may or may not resume "
+                             f"below place 0")
         self.r0 = resume(config.t, self.r0)
         self.offset = value
 
@@ -911,7 +915,9 @@ class Segment:
                 self.read_profile[carrier] = UNDEF
                 continue
             if word is MISSING:
-                if not self.read_absent[carrier]:
+                # only a load or an update takes a pointer below place 0, so the first read there
+                # follows it wherever it lands
+                if not self.read_absent[carrier] and (p0, p1)[carrier] >= 0:
                     critical = True
                 self.read_absent[carrier] = True
                 seen.append(("missing", False, False, [0] * LANES))
@@ -1130,7 +1136,7 @@ class Segment:
         if word is MISSING:
             # A faded place becomes readable only through the detection or growth that puts it
             # into the newest range, so a read that may come first finds it missing either way.
-            if lo >= written and not ranges.covers(place):
+            if place >= 0 and lo >= written and not ranges.covers(place):
                 self._stale(carrier, place, lo)
         elif word is not UNDEF:
             if hi < written or ranges.covers(place):

@@ -90,6 +90,8 @@ module deskew_write (
   logic        range1_active;
   logic        start_since_newest;
   logic        start_between;
+  logic        first_lap_done;
+  logic        first_lap_hit;
   logic [10:0] hit_offset;
   logic [10:0] hit_size;
   logic [10:0] hit1_offset;
@@ -326,15 +328,30 @@ module deskew_write (
     end
   end
 
+  // words not written since the reset
+  // Until the write pointer first reaches 1024, every place written since the
+  // reset has bit 10 clear, so a read pointer with bit 10 set lies below pointer 0
+  // and its SRAM word dates from before the reset. Later no read pointer that is
+  // at most 513 behind can fall below pointer 0.
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_lap_done <= 1'b0;
+    end else if (write_pointer[10]) begin
+      first_lap_done <= 1'b1;
+    end
+  end
+
+  assign first_lap_hit = !first_lap_done & !write_pointer[10] & read_pointer[10];
+
   // missing ranges
   // Entry 0 holds the newest range and entry 1 the older one. Entry 0 resets to
-  // the half lap below pointer 0, so that a read pointer placed there by a
-  // negative offset never returns words from before the reset.
+  // the half lap below pointer 0.
   assign hit_offset = read_pointer - range_start;
   assign hit_size = range_end - range_start;
   assign hit1_offset = read_pointer - range1_start;
   assign hit1_size = range1_end - range1_start;
-  assign range_hit = (range_active & (hit_offset < hit_size)) | (range1_active & (hit1_offset < hit1_size));
+  assign range_hit = (range_active & (hit_offset < hit_size)) | (range1_active & (hit1_offset < hit1_size))
+                   | first_lap_hit;
 
   assign newest_reached = (read_pointer - range_end) < 11'd1024;
   assign older_reached = (read_pointer - range1_end) < 11'd1024;

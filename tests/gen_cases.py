@@ -1038,6 +1038,7 @@ def fades():
     gaps_and_returns(run)
     gaps_at_depth(run)
     fades_at_full_backlog(run)
+    negative_load_after_reset(run)
     return run
 
 
@@ -1389,6 +1390,9 @@ def gaps_and_returns(run):
     fade(first + 4, 1, 8)
     run.stream_to(start(first + 5) + 100)
     reset_cycle = run.now - 6
+    # both carriers pause over the reset and the load that follows it, so that the load's skip
+    # is exact and carrier 1's read pointer starts below place 0 for certain
+    run.pause(300)
     fade(first + 7, 1, 30, other_cycle(1, 1))
     fade(first + 8, 1, 60, other_cycle(1, 0))
     fade(first + 9, 1, 40, slower)
@@ -1463,6 +1467,36 @@ def fades_at_full_backlog(run):
         run.read_list(run.now, [STATUS, ABSENCE_COUNT, OFFSET, LOCK_LOSS_COUNT])
         run.now = run.control
     run.write(run.control + 40, CONTROL, 0x1000)
+
+
+def negative_load_after_reset(run):
+    """A negative coarse load after a core reset whose first reads have passed pointer 0.
+
+    Carrier 1 leads by 300 symbols and the offset after the reset is 0. The load of -300, written
+    0.7 us after the release, puts carrier 1's read pointer about 250 places below 0, on SRAM
+    words written before the reset, which must read as missing. Carrier 0 reads its frame start
+    about 60 symbols after the load. Carrier 1's first words after the reset belong to that
+    frame, which is sent at profile 0 because the model leaves lanes 4 to 9 of a carrier's
+    words undefined until its first frame-start word.
+    """
+    run.continue_with(6091)
+    skew = -300
+    run.write(run.control + 40, COARSE_OFFSET, 0)
+    run.reset(run.control + 300, RESET_CORE)
+    release = cycle_at(run.resets[-1]["release"])
+    run.now = release + 4
+    base = len(run.tx.symbols)
+    run.tx.preroll(412)
+    run.tx.frames_of([0], codewords=1)
+    end = len(run.tx.symbols)
+    run.tx.tail(400)
+    run.set_cursors(base + 300, skew)
+    run.write(release + 84, COARSE_OFFSET, skew)
+    run.stream(end + 12 - run.cursor[1])
+    run.stream(-skew, fade1=[(0, -skew)])
+    run.pause(200)
+    run.read_list(run.now, [STATUS, OFFSET, ESTIMATE0, ESTIMATE1])
+    run.now = run.control
 
 
 def absent():

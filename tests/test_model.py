@@ -215,6 +215,20 @@ class Segments(unittest.TestCase):
         self.assertEqual(len(case.codewords), 1)
         self.assertEqual(case.epoch_results[0]["lag"], model.HALF)
 
+    def test_places_below_zero_read_missing(self):
+        # At an offset of -70, carrier 1's places -70 to -1 hold words from before the reset.
+        # They read as missing, so the first six data symbols take carrier 0 alone at weight
+        # 255 (5 * 255 / 128 rounds to 10). Carrier 1's frame start at place 0 is read with
+        # carrier 0's seventh data symbol and makes it present again (5 + 5).
+        words0 = pilot_words([(9, 9)] * 64) + data_words(192)
+        words1 = pilot_words([(5, 5)]) + data_words(255)
+        case = segment(words0, words1, -70)
+        self.assertIs(case.read_word(1, -1), model.MISSING)
+        llrs = [model.signed6(word >> (6 * lane)) for word in case.codewords[0].words for lane in range(10)]
+        self.assertEqual(llrs[:60], [10] * 60)
+        self.assertEqual(llrs[60:62], [10, 10])
+        self.assertEqual(llrs[62:70], [5] * 8)
+
     def test_faded_carrier_holds_offset(self):
         # carrier 1 at zero LLRs: every accumulator is 0, out of lock (DR4)
         pilots = [(9 * i, 9 * q) for i, q in signs(64, 3)]

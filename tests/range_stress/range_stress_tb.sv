@@ -2,7 +2,8 @@
 
 // Random fades of one carrier against a live one, with the read side trailing by
 // a random skew. Every read of a word that was never written at its pointer must
-// hit a missing range.
+// hit a missing range, and so must a read placed below pointer 0 by a negative
+// offset after the first reads.
 module range_stress_tb;
 
   logic        clk = 1'b0;
@@ -79,6 +80,9 @@ module range_stress_tb;
   int          seed;
   int          skew;
   logic        phase;
+  int          rewind_after;
+  int          rewind;
+  int          backlog;
   logic [10:0] own_distance;
   logic [10:0] live_distance;
   logic        forced;
@@ -98,8 +102,9 @@ module range_stress_tb;
     skew = ($urandom_range(0, 2) == 0) ? $urandom_range(512, 520) : $urandom_range(0, 511);
     absence_limit = 8'($urandom_range(4, 40));
     phase = 1'($urandom_range(0, 1));
+    rewind_after = $urandom_range(1, 100);
     for (int address = 0; address < 512; address++) begin
-      stored[address] = -1;
+      stored[address] = -1000000;
     end
     rx_valid = 1'b0;
     other_valid = 1'b0;
@@ -118,6 +123,7 @@ module range_stress_tb;
     reads = 0;
     stale = 0;
     merged = 0;
+    rewind = 0;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
 
@@ -149,6 +155,21 @@ module range_stress_tb;
         end
       end
       other_pointer = live_pointer;
+
+      // A negative offset load after the first reads puts the read pointer below
+      // pointer 0, as far as the backlog of 513 allows.
+      if (rewind == 0 && read_count >= rewind_after) begin
+        backlog = int'(write_pointer - read_pointer);
+        if (int'(live_pointer - read_pointer) > backlog) begin
+          backlog = int'(live_pointer - read_pointer);
+        end
+        rewind = -1;
+        if (513 - backlog > read_count) begin
+          rewind = $urandom_range(int'(read_count) + 1, 513 - backlog);
+          read_pointer = read_pointer - 11'(rewind);
+          read_count = read_count - rewind;
+        end
+      end
 
       // Reads trail the write pointer by the skew, and are forced with the rule of
       // the read side: beyond 512 words, or at 512 with a word arriving.
@@ -199,8 +220,8 @@ module range_stress_tb;
       end
     end
 
-    $display("seed %0d skew %0d limit %0d phase %0d fades %0d reads %0d stale %0d written-but-missing %0d",
-             seed, skew, absence_limit, phase, fades, reads, stale, merged);
+    $display("seed %0d skew %0d limit %0d phase %0d rewind %0d fades %0d reads %0d stale %0d written-but-missing %0d",
+             seed, skew, absence_limit, phase, rewind, fades, reads, stale, merged);
     if (stale == 0) begin
       $display("STRESS PASS");
     end else begin
