@@ -112,6 +112,9 @@ module deskew_write (
   logic  [1:0] merge_older;
   logic  [1:0] newest_jump;
   (* keep *) logic [10:0] jump_start [2];
+  (* keep *) logic [10:0] return_start [2];
+  logic [10:0] return_extended_size;
+  (* keep *) logic [10:0] return_extended_start;
   logic [10:0] update_start [2];
   logic [10:0] update_end [2];
   logic  [1:0] update_active;
@@ -357,25 +360,36 @@ module deskew_write (
   assign older_reached = (read_pointer - range1_end) < 11'd1024;
 
   // start candidates from registers only, each within 513 words of its end
+  // A fade detection jumps to absence_pointer and a return to return_pointer. Both
+  // sets of starts are formed, and the port valid only selects one. A return's
+  // fresh range is under 512 words, so it needs no clip.
   assign extend_newest = range_active & (range_end == write_pointer);
-  assign fresh_size = jump_pointer - write_pointer;
-  assign extended_size = jump_pointer - range_start;
+  assign fresh_size = absence_pointer - write_pointer;
+  assign extended_size = absence_pointer - range_start;
+  assign return_extended_size = return_pointer - range_start;
   assign merged_size = range_end - range1_start;
 
   always_comb begin
     if (fresh_size[10]) begin
-      fresh_start = jump_pointer;
+      fresh_start = absence_pointer;
     end else if (fresh_size > 11'd513) begin
-      fresh_start = jump_pointer - 11'd513;
+      fresh_start = absence_pointer - 11'd513;
     end else begin
       fresh_start = write_pointer;
     end
     if (extended_size[10]) begin
-      extended_start = jump_pointer;
+      extended_start = absence_pointer;
     end else if (extended_size > 11'd513) begin
-      extended_start = jump_pointer - 11'd513;
+      extended_start = absence_pointer - 11'd513;
     end else begin
       extended_start = range_start;
+    end
+    if (return_extended_size[10]) begin
+      return_extended_start = return_pointer;
+    end else if (return_extended_size > 11'd513) begin
+      return_extended_start = return_pointer - 11'd513;
+    end else begin
+      return_extended_start = range_start;
     end
     if (merged_size > 11'd513) begin
       merged_start = range_end - 11'd513;
@@ -399,6 +413,7 @@ module deskew_write (
     assign merge_older[read] = merge[read] & start_since_newest & !start_between;
     assign newest_jump[read] = extend_newest | (merge[read] & !merge_older[read]);
     assign jump_start[read] = newest_jump[read] ? extended_start : fresh_start;
+    assign return_start[read] = newest_jump[read] ? return_extended_start : write_pointer;
 
     always_comb begin
       update_start[read] = range1_start;
@@ -445,7 +460,7 @@ module deskew_write (
       if (record) begin
         range_end <= jump_pointer;
         range_active <= 1'b1;
-        range_start <= jump_start[read_done];
+        range_start <= rx_valid ? return_start[read_done] : jump_start[read_done];
         start_since_newest <= 1'b0;
       end else if (absent & !rx_valid & other_valid) begin
         range_end <= end_on_growth;
