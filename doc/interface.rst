@@ -328,5 +328,12 @@ Requests that meet
      - performed once the configuration domain leaves reset, two to three cycles later
    * - a write just before ``core_rst_n`` is asserted
      - held in the register file and sent with the configuration after the core reset
+   * - ``cfg_rst_n`` asserted while a configuration transfer is in flight
+     - the transfer is lost if the reset comes before the second ``core_clk`` edge after the
+       request toggles (the second ``cfg_clk`` edge after the write), and lands whole if it comes
+       after the third. The default configuration follows in either case.
+   * - ``core_rst_n`` asserted while a status transfer is in flight
+     - the snapshot lands whole or not at all, and a status read returns a snapshot from before
+       the reset up to the sixth ``cfg_clk`` edge after the release
    * - ``acm_update`` and a frame-start word in one cycle
      - the word is compared with the previous commanded profile

@@ -486,7 +486,12 @@ handshakes with held data: the sender loads its held-data register, toggles its
 request, and the receiver, two flops later, copies the held data and toggles the
 acknowledge back. The held-data registers have no reset and are loaded only
 when a transfer starts, so a reset on the other side can never change data that
-is being sampled.
+is being sampled. The receiver's capture flag, which opens the clock gate of the
+copy, is reset only by the reset of the copy itself and otherwise changes only
+at an edge of its own clock. A reset of the sending side clears the receiver's
+synchronizer and request flops at once, so the flag falls at the next receiving
+edge, and a copy that the flag has already called for completes from the held
+data, which does not change while a transfer is in flight.
 
 The configuration bundle holds the weight override enable and values, the
 absence limit, the offset, a load flag and a 4-bit load sequence. A transfer
@@ -525,8 +530,9 @@ Resets
 Each domain has an active-low reset port, asserted asynchronously and released
 through a two-flop synchronizer in its own clock. Each reset port is also
 synchronized into the other domain, where it returns that domain's side of
-both handshakes to idle. The minimum assertion of either reset is 50 ns and
-at least two cfg_clk periods. Assertion reaches every flop asynchronously, so
+both handshakes to idle, apart from a copy already called for (see
+Configuration and status transfers). The minimum assertion of either reset is
+50 ns and at least two cfg_clk periods. Assertion reaches every flop asynchronously, so
 that length covers the release of both synchronizers, the handshakes and the
 pipelines.
 

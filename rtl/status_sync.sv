@@ -76,14 +76,23 @@ module status_sync #(
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       request_taken <= 1'b0;
-      capture <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       request_taken <= request_seen;
-      capture <= request_seen ^ request_taken;
       if (capture) begin
         acknowledge <= request_taken;
       end
+    end
+  end
+
+  // The copy gate's enable has the reset of the registers it gates. A core reset
+  // clears request_seen and request_taken at once, so capture falls at the next
+  // edge, and a copy already decided is completed from the held data.
+  always_ff @(posedge cfg_clk or negedge copy_rst_n) begin
+    if (!copy_rst_n) begin
+      capture <= 1'b0;
+    end else begin
+      capture <= request_seen ^ request_taken;
     end
   end
 

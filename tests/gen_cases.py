@@ -59,10 +59,36 @@ CONFIG_LATENCY = (0, 20, 60)
 RESET_CONFIG_LATENCY = (0, 5, 100)    # sent first, ahead of any write that follows the release
 STATUS_SETTLE = 160         # cycles after a reset release before a snapshot is certain
 POWER_ON_NS = 100.0         # both resets are released here at the start of every run
+BENCH_CORE_NS = 8.334       # the bench's core_clk period, its half rounded up to whole picoseconds
 
 
 def posedge_ns(cycle):
     return (cycle - 0.5) * CORE_NS
+
+
+def copy_delay(cycle):
+    """Delay after the cfg_clk edge that performs a write presented at core cycle cycle, such
+    that a reset then falls in the core cycle in which the core's copy flag for that write's
+    transfer is set, by the bench's own clocks.
+
+    The bench presents the write at the first cfg_clk fall after the core edge and performs it
+    at the rise after that. The request toggles two cfg_clk edges later, the core's synchronizer
+    shows it at the second core edge after that, the copy flag is set at the third and the copy
+    is made at the fourth.
+    """
+    def core_edge(number):
+        return (number - 0.5) * BENCH_CORE_NS
+
+    event = core_edge(cycle)
+    presented = 17.5 + 25.0 * (math.floor((event - 17.5) / 25.0) + 1)
+    if presented - event < 0.5:
+        return None
+    performed = presented + 12.5
+    toggle = performed + 2 * CFG_NS
+    first = math.floor(toggle / BENCH_CORE_NS + 0.5) + 1
+    if core_edge(first) - toggle < 1.0 or core_edge(first) - toggle > BENCH_CORE_NS - 1.0:
+        return None
+    return (core_edge(first + 2) + core_edge(first + 3)) / 2 - performed
 
 
 def cycle_at(time_ns):
@@ -375,8 +401,12 @@ class Run:
             else:
                 self.reads.append(self.events[-1])
 
-    def write_reset(self, cycle, address, value, kind, delay_ns, length_ns=50.0):
-        """A write, then a reset delay_ns after the edge that performs it."""
+    def write_reset(self, cycle, address, value, kind, delay_ns, length_ns=50.0, copied=False):
+        """A write, then a reset delay_ns after the edge that performs it.
+
+        copied says that delay_ns comes from copy_delay, so that a configuration reset meets the
+        transfer after the core has decided to copy it.
+        """
         start = self.control_slot(cycle, int((CFG_NS + delay_ns + length_ns) / CORE_NS) + 12)
         self.event(start, OP_WRITE_RESET, sub=address, arg=int(length_ns), data=value,
                    alt=int(delay_ns * 1000), mask=kind)
@@ -388,6 +418,11 @@ class Run:
         # more of its own edges to see it, so a configuration reset by then loses the transfer.
         if kind & RESET_CFG and delay_ns <= 2 * CFG_NS + 2.0 and len(self.writes) > count:
             self.writes[-1]["lost"] = True
+        # Up to the fourth core edge after the request toggles the core may or may not take it.
+        elif kind & RESET_CFG and delay_ns <= 2 * CFG_NS + 4 * CORE_NS + 1.0 and not copied \
+                and len(self.writes) > count and self.writes[-1]["load"] is not None:
+            raise model.ModelError(f"{self.name}: configuration reset at {delay_ns} ns may or may "
+                                   f"not cut a coarse load")
         self._reset(kind, performed_ns + delay_ns, performed_ns + delay_ns + length_ns,
                     uncertain=CFG_NS)
         return start
@@ -1039,6 +1074,7 @@ def fades():
     gaps_at_depth(run)
     fades_at_full_backlog(run)
     negative_load_after_reset(run)
+    reset_handshakes(run)
     return run
 
 
@@ -1497,6 +1533,42 @@ def negative_load_after_reset(run):
     run.pause(200)
     run.read_list(run.now, [STATUS, OFFSET, ESTIMATE0, ESTIMATE1])
     run.now = run.control
+def reset_handshakes(run):
+    """Resets of one domain that meet the transfers after a reset of the other.
+
+    Carrier 1 runs 40 symbols behind, and the offset is 40. A configuration reset meets a
+    coarse write once the core has decided to copy it, and a frame follows, so that the core
+    is seen to combine at the offset loaded.
+    """
+    skew = 40
+    run.continue_with(6070)
+    run.write(run.control + 40, COARSE_OFFSET, skew)
+    run.reset(run.control + 300, RESET_CORE)
+
+    def frame():
+        base = len(run.tx.symbols)
+        run.tx.preroll(100)
+        number = len(run.tx.frames)
+        run.tx.frame(3, codewords=1)
+        run.tx.preroll(skew + 40)
+        if run.cursor[0] > base:
+            raise ValueError("fades: traffic runs past the symbols set aside")
+        run.now = max(run.now, run.control) + 20
+        run.stream(run.frame_start(number) + 256 + skew + 20 - run.cursor[0])
+        run.read_list(run.now + 150, [OFFSET, STATUS, CORRELATION])
+
+    # A coarse write 20 out, then the right one, which a configuration reset meets once the
+    # core has decided to copy it. The copy completes and the load lands.
+    run.write(run.control + 200, COARSE_OFFSET, skew + 20)
+    cycle = run.control + 100
+    while copy_delay(cycle) is None:
+        cycle += 1
+    run.write_reset(cycle, COARSE_OFFSET, skew, RESET_CFG, copy_delay(cycle), copied=True)
+    run.read_list(run.control + STATUS_SETTLE + 20, [OFFSET, STATUS, COARSE_OFFSET])
+    run.tx.preroll(skew)
+    run.set_cursors(len(run.tx.symbols), skew)
+    frame()
+    run.read_all(run.control + 200)
 
 
 def absent():
