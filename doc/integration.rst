@@ -516,9 +516,11 @@ Resets
 released through a two-flop synchronizer in their own clock. Each must be held
 low for at least 50 ns and at least two ``cfg_clk`` periods, with both clocks
 running. The specification (Resets) sets no order between them, and gives the
-effect of each alone. The interface
-document gives what the ports do meanwhile. In shift mode both resets reach the
-flops straight from the pins, so the tester holds them high.
+effect of each alone. The interface document gives what the ports do meanwhile.
+At power-on both must be low together for at least 50 ns, because the core's
+copy of its tracked offset has no reset and is dropped only when both ports are
+low at one ``core_clk`` edge. In shift mode both resets reach the flops straight
+from the pins, so the tester holds them high.
 
 Scan
 ----

@@ -497,13 +497,15 @@ The configuration bundle holds the weight override enable and values, the
 absence limit, the offset, a load flag and a 4-bit load sequence. A transfer
 starts whenever the register file's copy differs from the one last sent, or an
 offset load is due, and the handshake is idle. The load flag is set when the
-bundle carries an offset load. A later transfer always carries the latest
-values, so back-to-back writes converge on the last one, and several writes of
-the coarse offset during one transfer give one load, of the last value. A
-written value reaches the core at most 2 cfg_clk and 4 core_clk periods after
-the edge that performs the write, or at most 4 cfg_clk and 8 core_clk periods
-after it while another transfer is in flight. An offset load takes effect 5
-core_clk periods after it reaches the core.
+bundle carries a coarse offset load. The first bundle that the core receives
+after a core reset loads the offset whether the flag is set or not (see
+Resets). A later transfer always carries the latest values, so back-to-back
+writes converge on the last one, and several writes of the coarse offset during
+one transfer give one load, of the last value. A written value reaches the core
+at most 2 cfg_clk and 4 core_clk periods after the edge that performs the
+write, or at most 4 cfg_clk and 8 core_clk periods after it while another
+transfer is in flight. An offset load takes effect 5 core_clk periods after it
+reaches the core.
 
 The core starts a status snapshot when the previous one has been acknowledged
 and the status differs from it, and once after each reset of either side of
@@ -518,11 +520,9 @@ holds the reset state. It is loaded into the register file at the sixth
 cfg_clk edge after the reset port rises: two edges release the reset
 synchronizer, two carry the request through its synchronizer, one sets the
 capture flag and one copies the held data. Until then the register file keeps
-its snapshot, which a configuration reset clears. The configuration sent after
-a core reset loads its held data at the fourth cfg_clk edge, so the tracked
-offset it carries comes from the snapshot taken before the reset. Both counts
-assume that four core_clk periods are shorter than two cfg_clk periods, as they
-are at the nominal clocks.
+its snapshot, which a configuration reset clears. These counts assume that
+four core_clk periods are shorter than two cfg_clk periods, as they are at the
+nominal clocks.
 
 Resets
 ------
@@ -551,12 +551,13 @@ pipelines.
        the side-band and ``dec_ready`` are ignored until the release, and
        ``dec_valid`` is low.
        The register file keeps its contents. Once the core is out of reset, the
-       whole configuration is sent again with an offset load. The offset sent is
-       the last tracked offset of the status snapshot, unless the coarse offset
-       has been written since that snapshot's load was applied, in which case it
-       is the coarse offset. When the status copy holds no snapshot
-       (SNAPSHOT_VALID low), the coarse offset is sent. The core reads no
-       symbol until this transfer has arrived.
+       whole configuration is sent again, and the first bundle that arrives
+       loads the offset. The offset loaded is the tracked offset that the core
+       held when the reset was asserted, which it keeps through the reset,
+       unless the coarse offset has been written since the last load that the
+       status snapshot reports. The bundle then carries the coarse offset with
+       its load flag set. The core reads no symbol until this bundle has
+       arrived.
    * - ``cfg_rst_n``
      - Returns the register file to its reset values and the configuration side
        of both handshakes to idle, clears the status copy, and drives
@@ -564,7 +565,8 @@ pipelines.
        running. Once the configuration domain is out of reset the default
        configuration is sent as an ordinary transfer without an offset load, so
        the core's copy agrees with the register file and the tracked offset
-       holds.
+       holds. If the core has not yet received a bundle since a core reset, this
+       default bundle is its first and loads the kept offset.
 
 The choice of offset after a core reset is right because the write pointers of
 both carriers restart together, or one word apart when the release falls
@@ -574,7 +576,16 @@ The tracked offset is therefore the right start unless software has loaded
 another since, up to the one-word gaps and the alignments listed under Known
 limitations, which tracking takes out at the first frame if they add up to
 LAGS/2 or less. When the pointers restart one word apart, the first frame after
-the reset can be combined one symbol off until its tracking update.
+the reset can be combined one symbol off until its tracking update. The core
+keeps its own copy because a configuration reset after the core reset can clear
+the status snapshot, and with it the register file's record of the tracked
+offset, before the first bundle arrives.
+
+The kept offset has no reset. Both reset ports are sampled in the core domain
+through two-flop synchronizers, and when both are low at one core_clk edge, as at
+power-on, the kept offset is dropped. The first bundle after that core reset
+then loads the coarse offset of the register file, which is 0 unless it has been
+written since the configuration reset.
 
 Clock gating and power
 ----------------------
@@ -638,11 +649,12 @@ test enable is ``scan_en``.
    * - status snapshot
      - at the start of a status transfer
 
-The reset synchronizers, both handshakes, the read-slot phase, each carrier's
-word valid and profile mismatch flag, and the commanded profile are clocked in
-every cycle. With no carrier, these with the branches of the gates held open
-that clock them, the integrated clock gates, the SRAM clock buffers, the ungated
-top of the ``core_clk`` tree and the ``cfg_clk`` tree are all that toggle.
+The reset synchronizers, both handshakes with the kept offset, the read-slot
+phase, each carrier's word valid and profile mismatch flag, and the commanded
+profile are clocked in every cycle. With no carrier, these with the branches of
+the gates held open that clock them, the integrated clock gates, the SRAM clock
+buffers, the ungated top of the ``core_clk`` tree and the ``cfg_clk`` tree are
+all that toggle.
 
 Data driven on a carrier port between words is masked with the port's valid, so
 it toggles nothing behind the port. Ahead of the mask each data bit passes only

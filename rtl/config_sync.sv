@@ -15,9 +15,18 @@ module config_sync #(
   input  logic             core_clk,
   input  logic             core_rst_n,
   input  logic             copy_rst_n,
+  input  logic             core_port_n,
+  input  logic             cfg_port_n,
+  input  logic       [9:0] tracked_offset,
+  input  logic             load_applied,
   output logic [WIDTH-1:0] received,
-  output logic             arrived
+  output logic             load_request,
+  output logic       [9:0] load_offset
 );
+
+  // bundle fields as the register file packs them
+  localparam int LoadBit = 35;
+  localparam int OffsetLow = 25;
 
   logic             request;
   logic             acknowledge_seen;
@@ -30,6 +39,16 @@ module config_sync #(
   logic             capture;
   logic             acknowledge;
   logic             copy_clk;
+  logic             arrived;
+
+  logic             served;
+  logic             following;
+  logic             follow_seen;
+  logic [2:0][9:0] offset_delay;
+  logic       [9:0] kept;
+  logic             kept_valid;
+  logic             core_port_seen_n;
+  logic             cfg_port_seen_n;
 
   // sender
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
@@ -46,7 +65,7 @@ module config_sync #(
 
   assign sent = starting;
 
-  // a core reset asks for the whole configuration with an offset load
+  // a core reset asks for the whole configuration again
   always_ff @(posedge cfg_clk or negedge core_reset_seen_n) begin
     if (!core_reset_seen_n) begin
       reload <= 1'b1;
@@ -127,5 +146,67 @@ module config_sync #(
       arrived <= capture;
     end
   end
+
+  // first bundle and first load since the core reset
+  always_ff @(posedge core_clk or negedge copy_rst_n) begin
+    if (!copy_rst_n) begin
+      served <= 1'b0;
+      following <= 1'b0;
+    end else begin
+      if (arrived) begin
+        served <= 1'b1;
+      end
+      if (load_applied) begin
+        following <= 1'b1;
+      end
+    end
+  end
+
+  // The kept offset has no reset, so that it outlasts a core reset, and no clock gate,
+  // whose enable the reset could change. It takes the tracked offset through three
+  // stages and stops loading within three edges of the core reset's assertion, before
+  // a value that the assertion disturbs leaves the last stage.
+  sync_bit u_follow_sync (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .data_in  (following),
+    .data_out (follow_seen)
+  );
+
+  always_ff @(posedge core_clk) begin
+    offset_delay[0] <= tracked_offset;
+    offset_delay[1] <= offset_delay[0];
+    offset_delay[2] <= offset_delay[1];
+    if (follow_seen) begin
+      kept <= offset_delay[2];
+    end
+  end
+
+  // both reset ports low at one edge, as at power-on, lose the kept offset
+  sync_bit u_core_port_sync (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .data_in  (core_port_n),
+    .data_out (core_port_seen_n)
+  );
+
+  sync_bit u_cfg_port_sync (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .data_in  (cfg_port_n),
+    .data_out (cfg_port_seen_n)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (!core_port_seen_n & !cfg_port_seen_n) begin
+      kept_valid <= 1'b0;
+    end else if (follow_seen) begin
+      kept_valid <= 1'b1;
+    end
+  end
+
+  // the first bundle after a core reset loads the kept offset unless it carries a load
+  assign load_request = arrived & (received[LoadBit] | !served);
+  assign load_offset = (received[LoadBit] | !kept_valid) ? received[OffsetLow +: 10] : kept;
 
 endmodule

@@ -45,8 +45,7 @@ module register_file #(
   logic        dirty;
   logic        load_due;
   logic        coarse_written;
-  logic        use_tracked;
-  logic  [9:0] send_offset;
+  logic        load_flag;
 
   assign take = reg_req & !reg_ack;
   assign write_control = take & reg_write & (reg_addr == 8'h02);
@@ -116,12 +115,11 @@ module register_file #(
     end
   end
 
-  // After a core reset the tracked offset of the last snapshot is sent, unless
-  // the coarse offset was written after the load that the snapshot reports.
-  assign use_tracked = reload & !load_due & !coarse_written & snapshot_valid;
-  assign send_offset = use_tracked ? snapshot[23:14] : coarse_offset;
+  // After a core reset the core loads the offset it kept, unless the coarse offset
+  // was written after the load that the last snapshot reports.
+  assign load_flag = load_due | (reload & coarse_written);
   assign send = dirty | load_due | reload;
-  assign send_data = {load_sequence, load_due | reload, send_offset, absence_limit, override_weight1, override_weight0, override_enable};
+  assign send_data = {load_sequence, load_flag, coarse_offset, absence_limit, override_weight1, override_weight0, override_enable};
 
   // read port
   always_comb begin

@@ -50,8 +50,12 @@ module sbc #(
   logic        [39:0] config_data;
   logic               config_sent;
   logic               config_reload;
+  // the load flag and offset reach the core through load_request and load_offset
+  // verilator lint_off UNUSEDSIGNAL
   logic        [39:0] configuration;
-  logic               config_arrived;
+  // verilator lint_on UNUSEDSIGNAL
+  logic               load_request;
+  logic         [9:0] load_offset;
   logic       [217:0] status;
   logic       [217:0] snapshot;
   logic               snapshot_valid;
@@ -341,8 +345,8 @@ module sbc #(
     .base_pointer1      (base_pointer1),
     .read_step          (read_step),
     .read_jump          (read_jump),
-    .load_request       (config_arrived & configuration[35]),
-    .load_offset        (configuration[34:25]),
+    .load_request       (load_request),
+    .load_offset        (load_offset),
     .load_sequence_in   (configuration[39:36]),
     .override_enable    (configuration[0]),
     .override_weight0   (configuration[8:1]),
@@ -599,8 +603,13 @@ module sbc #(
     .core_clk          (core_clk),
     .core_rst_n        (core_handshake_reset_n),
     .copy_rst_n        (core_reset_n),
+    .core_port_n       (core_rst_n),
+    .cfg_port_n        (cfg_rst_n),
+    .tracked_offset    (offset),
+    .load_applied      (abort),
     .received          (configuration),
-    .arrived           (config_arrived)
+    .load_request      (load_request),
+    .load_offset       (load_offset)
   );
 
   // status snapshot, every field from one core cycle

@@ -58,7 +58,7 @@ reason = "held data, loaded only at the start of a transfer and copied after the
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "both reset ports are asserted asynchronously and released through reset_sync in each domain. An assertion also clears, at once, each handshake's request synchronizer and request flop on the other side. The capture flag that samples them, the enable of that side's copy gate, has only the reset of the registers that it gates, so it changes at an edge of the clock that it gates and has a period to settle before the gate's latch closes, and the copy that it calls for is taken whole from held data, which the sender does not change during a transfer"
+reason = "both reset ports are asserted asynchronously and released through reset_sync in each domain. An assertion also clears, at once, each handshake's request synchronizer and request flop on the other side. The capture flag that samples them, the enable of that side's copy gate, has only the reset of the registers that it gates, so it changes at an edge of the clock that it gates and has a period to settle before the gate's latch closes, and the copy that it calls for is taken whole from held data, which the sender does not change during a transfer. The kept offset of config_sync, which has no reset, takes the tracked offset through three stages and stops loading within three core edges of a core reset's assertion, before a value that the assertion disturbs reaches it. The core also samples both ports as data through sync_bit, to find the two resets low together"
 
 [[crossing]]
 scheme = "other"

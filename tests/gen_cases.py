@@ -401,6 +401,22 @@ class Run:
             else:
                 self.reads.append(self.events[-1])
 
+    def reset_after(self, kind, delay_ns, length_ns=50.0):
+        """A reset delay_ns after the release of the reset event just before it.
+
+        The bench takes events in order, and one whose cycle has passed starts as soon as the
+        one before it ends, here at that release.
+        """
+        before = self.events[-1]
+        if before["op"] != OP_RESET or before["sub"] & (RESET_ACCESS | RESET_HOLD):
+            raise ValueError("reset_after follows a reset event without accesses")
+        release_ns = self.resets[-1]["release"]
+        self.control = cycle_at(release_ns)
+        start = self.control_slot(self.control, int((delay_ns + length_ns) / CORE_NS) + 8)
+        self.event(start, OP_RESET, sub=kind, arg=int(length_ns), data=int(delay_ns * 1000))
+        self._reset(kind, release_ns + delay_ns, release_ns + delay_ns + length_ns)
+        return start
+
     def write_reset(self, cycle, address, value, kind, delay_ns, length_ns=50.0, copied=False):
         """A write, then a reset delay_ns after the edge that performs it.
 
@@ -616,11 +632,40 @@ class Run:
         return sorted(self.writes, key=lambda write: write["cycle"])
 
     def _tracked(self, previous):
+        """The offset that the core keeps through the core reset that ends a segment."""
         end = previous["end"]
+        loads = previous["model"].loads
+        if not loads or loads[0][0].t_hi + 10 >= end:
+            raise model.ModelError(f"{self.name}: core reset at {end} before the segment's first load")
         values = previous["model"].status["offset"].at(end - SNAPSHOT_BEFORE, end)
         if len(values) != 1:
             raise model.ModelError(f"{self.name}: tracked offset uncertain at the reset {end}")
         return values[0]
+
+    def _ports_overlap(self, reset):
+        """Whether both reset ports are low at one core_clk edge around a core reset, which
+        loses the offset that the core keeps."""
+        found = False
+        for other in self.resets:
+            if not other["kind"] & RESET_CFG:
+                continue
+            if other is reset:
+                return True
+            spread = reset["uncertain"] + other["uncertain"]
+            low = max(reset["assert"], other["assert"])
+            high = min(reset["release"], other["release"])
+            if high - low - spread > CORE_NS + 1.0:
+                found = True
+                continue
+            if high - low + spread < 0.0:
+                continue
+            if spread:
+                raise model.ModelError(f"{self.name}: reset ports may overlap at {low:.1f} ns")
+            edges = [posedge_ns(cycle) for cycle in range(cycle_at(low) - 1, cycle_at(high) + 2)]
+            if any(abs(edge - low) < 0.5 or abs(edge - high) < 0.5 for edge in edges):
+                raise model.ModelError(f"{self.name}: reset ports overlap near a core edge at {low:.1f} ns")
+            found = found or any(low < edge < high for edge in edges)
+        return found
 
     def _configs(self, start, end, reset, previous, number):
         """Configuration bundles that reach the core in one segment."""
@@ -628,16 +673,20 @@ class Run:
         registers = dict(RW_RESET)
         sequence = 0
         last_coarse = None
-        cfg_release = None
-        for write in history:
-            if write["cycle"] > start - 3:
+        taken = set()
+        for index, write in enumerate(history):
+            # a configuration reset asserted before the core leaves reset precedes the bundle
+            if write["kind"] == "reset" and write["reset"]["kind"] & RESET_CFG:
+                if write["reset"]["assert"] > reset["release"] + reset["uncertain"]:
+                    break
+            elif write["cycle"] > start - 3:
                 break
+            taken.add(index)
             registers = write["registers"]
             if write["kind"] == "reset":
                 if write["reset"]["kind"] & RESET_CFG:
                     sequence = 0
                     last_coarse = None
-                    cfg_release = write["cycle"]
             elif write["load"] is not None:
                 sequence = write["load"][1]
                 last_coarse = write
@@ -652,18 +701,34 @@ class Run:
             elif last_coarse is not None and last_coarse["cycle"] > assert_cycle - 200 \
                     and signed10(registers[COARSE_OFFSET]) != self._tracked(previous):
                 raise model.ModelError(f"{self.name}: coarse write too close to the core reset")
-            elif cfg_release is not None and cfg_release + STATUS_SETTLE > assert_cycle:
-                if cfg_release > assert_cycle + 3 or reset["kind"] & RESET_CFG:
-                    offset = 0
-                else:
-                    raise model.ModelError(f"{self.name}: status copy uncertain at the core reset")
+            elif self._ports_overlap(reset):
+                offset = signed10(registers[COARSE_OFFSET])
             else:
                 offset = self._tracked(previous)
-        configs = [self._bundle(start + RESET_CONFIG_LATENCY[1], start + RESET_CONFIG_LATENCY[0],
-                                start + RESET_CONFIG_LATENCY[2], registers, (offset, sequence))]
+        lo, mid, hi = RESET_CONFIG_LATENCY
+        first = self._bundle(start + mid, start + lo, start + hi, registers, (offset, sequence))
 
+        # A configuration reset before the core has its bundle may drop it, and the core then
+        # loads the same offset from the default bundle that follows that reset.
         for write in history:
-            if write["cycle"] <= start - 3:
+            if write["kind"] != "reset" or not write["reset"]["kind"] & RESET_CFG:
+                continue
+            cut = write["reset"]
+            if not reset["release"] < cut["assert"] <= posedge_ns(start + hi):
+                continue
+            if cut["kind"] & RESET_CORE or cut["uncertain"]:
+                raise model.ModelError(f"{self.name}: reset at {cut['assert']:.1f} ns meets the "
+                                       f"configuration after a core reset")
+            default = self._bundle(0, 0, 0, RW_RESET, (offset, 0))
+            if (first.override, first.w0, first.w1, first.limit, first.load) != \
+                    (default.override, default.w0, default.w1, default.limit, default.load):
+                raise model.ModelError(f"{self.name}: configuration reset at {cut['assert']:.1f} ns "
+                                       f"leaves the load after the core reset open")
+            first.t_hi = max(first.t_hi, write["cycle"] + hi)
+        configs = [first]
+
+        for index, write in enumerate(history):
+            if index in taken or write["cycle"] <= start - 3 and write["kind"] != "reset":
                 continue
             if end is not None and write["cycle"] >= end:
                 break
@@ -1536,9 +1601,11 @@ def negative_load_after_reset(run):
 def reset_handshakes(run):
     """Resets of one domain that meet the transfers after a reset of the other.
 
-    Carrier 1 runs 40 symbols behind, and the offset is 40. A configuration reset meets a
-    coarse write once the core has decided to copy it, and a frame follows, so that the core
-    is seen to combine at the offset loaded.
+    Carrier 1 runs 40 symbols behind, and the offset is 40. A configuration reset first meets a
+    coarse write once the core has decided to copy it. Then each reset of the sweeps falls in a
+    burst of 40 symbols without a frame start, and OFFSET and STATUS are read once both domains
+    have settled, so that a lost load reads 0. A frame follows each part, so that the core is
+    seen to combine. Last, both resets together drop the offset that the core keeps.
     """
     skew = 40
     run.continue_with(6070)
@@ -1557,8 +1624,19 @@ def reset_handshakes(run):
         run.stream(run.frame_start(number) + 256 + skew + 20 - run.cursor[0])
         run.read_list(run.now + 150, [OFFSET, STATUS, CORRELATION])
 
+    def burst(kind, delay, other):
+        run.tx.preroll(40)
+        run.now = max(run.now, run.control) + 20
+        start = run.now
+        run.stream(40)
+        run.reset(start + 20, kind)
+        if other:
+            run.reset_after(other, delay)
+        run.read_list(run.control + STATUS_SETTLE + 20, [OFFSET, STATUS])
+
     # A coarse write 20 out, then the right one, which a configuration reset meets once the
-    # core has decided to copy it. The copy completes and the load lands.
+    # core has decided to copy it. The copy completes and the load lands, and the configuration
+    # reset leaves the load sequence at 0 for the sweeps.
     run.write(run.control + 200, COARSE_OFFSET, skew + 20)
     cycle = run.control + 100
     while copy_delay(cycle) is None:
@@ -1568,6 +1646,18 @@ def reset_handshakes(run):
     run.tx.preroll(skew)
     run.set_cursors(len(run.tx.symbols), skew)
     frame()
+
+    # the configuration reset at each delay across the configuration sent after a core reset
+    for number in range(17):
+        burst(RESET_CORE, number * 9.2, RESET_CFG)
+
+    # the core reset at each delay across the first snapshot after a configuration reset
+    for number in range(6):
+        burst(RESET_CFG, number * 30.0, RESET_CORE)
+    frame()
+
+    # both resets together, as at power-on, drop the kept offset, and the core loads 0
+    burst(RESET_CORE | RESET_CFG, 0.0, 0)
     run.read_all(run.control + 200)
 
 
