@@ -520,12 +520,15 @@ class Run:
     def _segments(self):
         self.segments = []
         previous = None
+        # words whose symbol period has the other carrier's word at another cycle
+        apart = [{entry[carrier] for entry in self.slots
+                  if entry[2 + carrier] is not None and entry[0] != entry[1]} for carrier in range(2)]
         for number, (start, end, reset) in enumerate(self._core_windows()):
             if reset is not None:
                 first = cycle_at(reset["assert"] - reset["uncertain"])
                 for carrier in range(2):
                     for cycle, _ in self.delivered[carrier]:
-                        if self.phase != 0 and first - 1 <= cycle <= start + 2:
+                        if cycle in apart[carrier] and first - 1 <= cycle <= start + 2:
                             raise ValueError(f"{self.name}: carrier word at {cycle} meets the reset "
                                              f"window with the carriers out of phase")
             cycles = [[], []]
@@ -1121,15 +1124,19 @@ def fades():
     ]
     run.tx.preroll(700)
     for channel0, channel1 in plan:
-        run.tx.frame(3, codewords=2, channel0=channel0, channel1=channel1)
+        run.tx.frame(3, codewords=1, channel0=channel0, channel1=channel1)
     run.tx.tail(200)
     run.write(180, COARSE_OFFSET, skew)
     run.now = 400
-    run.set_cursors(400, skew)
-    run.stream_to(len(run.tx.symbols) - 100)
-    checks = [WEIGHTS, ESTIMATE0, ESTIMATE1, CORRELATION, OFFSET, STATUS, LOCK_LOSS_COUNT]
+    run.set_cursors(700 - LAGS - 40, skew)
+    run.stream_to(len(run.tx.symbols) - 200 + skew + 12)
+
+    # An epoch's results may land up to 320 cycles after it, late in a frame of one codeword, so
+    # each frame's results are read early in the next. WEIGHTS and OFFSET come last, clear of
+    # the frame start that loads them.
+    checks = [ESTIMATE0, ESTIMATE1, CORRELATION, STATUS, LOCK_LOSS_COUNT, WEIGHTS, OFFSET]
     for frame in range(1, len(plan)):
-        run.read_list(run.frame_read(frame, skew, 340), checks)
+        run.read_list(run.frame_read(frame, skew, 32), checks)
     run.read_all(run.now + 1000)
     leading_fades(run)
     detections_between_reads(run)
@@ -1139,7 +1146,6 @@ def fades():
     gaps_at_depth(run)
     fades_at_full_backlog(run)
     negative_load_after_reset(run)
-    reset_handshakes(run)
     return run
 
 
@@ -1161,7 +1167,7 @@ def leading_fades(run):
     base = len(run.tx.symbols)
     run.tx.preroll(400)
     first = len(run.tx.frames)
-    for codewords in [2] * 8 + [1, 1, 2] * 3 + [2] * 12:
+    for codewords in [2] * 8 + [1, 1, 2] * 3 + [2] * 11:
         run.tx.frame(3, codewords=codewords)
     run.tx.tail(400)
     run.set_cursors(base + 340, skew)
@@ -1228,7 +1234,7 @@ def leading_fades(run):
     if run.reset(reset_cycle, RESET_CORE) != reset_cycle:
         raise ValueError("fades: register accesses run into the core reset")
     run.read_list(run.control + STATUS_SETTLE + 20, [OFFSET, STATUS, ABSENCE_COUNT])
-    for frame in (first + 21, first + 23, first + 27):
+    for frame in (first + 21, first + 23, first + 26):
         run.read_list(run.frame_read(frame, skew, 340), [STATUS, ABSENCE_COUNT, WEIGHTS])
     run.read_all(run.now + 1000)
 
@@ -1294,7 +1300,7 @@ def older_kept_past_half_lap(run):
         raise ValueError("fades: carrier words in the read slots' phase")
     base = len(run.tx.symbols)
     run.tx.preroll(1600)
-    for codewords in [2, 12, 2, 2, 2, 2, 2]:
+    for codewords in [2, 12, 2, 2]:
         run.tx.frame(3, codewords=codewords)
     run.tx.tail(600)
     run.set_cursors(base + 100, -380)
@@ -1320,7 +1326,7 @@ def older_kept_past_half_lap(run):
     run.fade(1, base + 4900, 130)
     run.expect_detection(1, base + 4700, "take", entry=0)
     run.expect_detection(1, base + 4900, "merge newest")
-    run.stream(1200)
+    run.stream_to(len(run.tx.symbols) - 600 + 12)
     run.read_all(run.now + 1000)
 
 
@@ -1609,7 +1615,8 @@ def reset_handshakes(run):
     """
     skew = 40
     run.continue_with(6070)
-    run.write(run.control + 40, COARSE_OFFSET, skew)
+    run.phase = 0
+    run.write(max(run.control, run.now) + 40, COARSE_OFFSET, skew)
     run.reset(run.control + 300, RESET_CORE)
 
     def frame():
@@ -1669,7 +1676,7 @@ def absent():
     run.tx.tail(200)
     run.write(180, COARSE_OFFSET, skew)
     run.now = 400
-    run.set_cursors(400, skew)
+    run.set_cursors(700 - LAGS - 40, skew)
     fade_checks = [STATUS, ABSENCE_COUNT, OFFSET]
     checks = [STATUS, ABSENCE_COUNT, WEIGHTS, OFFSET, LOCK_LOSS_COUNT]
 
@@ -1690,7 +1697,7 @@ def absent():
     # fades just longer than an absence limit of 4 (written as 2) and of 40
     run.fade(1, run.frame_start(11) + 300, 8)
     run.fade(0, run.frame_start(12) + 200, 44)
-    run.stream_to(len(run.tx.symbols) - 100)
+    run.stream_to(len(run.tx.symbols) - 200 + skew + 12)
     for frame in (4, 7):
         run.read_list(run.frame_read(frame, skew, 340), checks)
     run.write(run.frame_read(11, skew, 150), CONTROL, 0x0200)
@@ -1699,21 +1706,23 @@ def absent():
     run.write(run.frame_read(12, skew, 300), CONTROL, 0x1000)
     run.read_list(run.frame_read(13, skew, 340), checks)
 
-    # fades at offsets near the buffer depth: reads are forced while the fade is detected on the
-    # late carrier, and the early one is read about 500 words behind its missing range
-    for skew, carrier in ((508, 1), (-508, 0), (-508, 1)):
+    # Fades at offsets near the buffer depth: reads are forced while the fade is detected on the
+    # late carrier, and the early one is read about 500 words behind its missing range. At -508
+    # carrier 1 fades first and carrier 0 two frames later.
+    for skew, carriers in ((508, [1]), (-508, [1, 0])):
         run.pause(300)
         start = run.write_reset(run.now, COARSE_OFFSET, skew, RESET_CORE, delay_ns=20.0)
         run.now = start + 220
         base = len(run.tx.symbols)
         run.tx.preroll(600)
         first = len(run.tx.frames)
-        run.tx.frames_of([3] * 4, codewords=1)
+        run.tx.frames_of([3] * (3 + len(carriers)), codewords=1)
         end = len(run.tx.symbols)
         run.tx.tail(600)
         lead = max(0, -skew) + LAGS + 40
         run.set_cursors(base + 600 - lead, skew)
-        run.fade(carrier, run.frame_start(first + 1) + 100, 60)
+        for number, carrier in enumerate(carriers):
+            run.fade(carrier, run.frame_start(first + 1 + 2 * number) + 100, 60)
         run.stream_to(end + max(skew, 0) + 12)
         run.pause(200)
         run.read_list(run.now, [STATUS, ABSENCE_COUNT, OFFSET, LOCK_LOSS_COUNT])
@@ -1739,6 +1748,7 @@ def absent():
     run.read_list(run.now, [STATUS, ABSENCE_COUNT, OFFSET, LOCK_LOSS_COUNT, CONTROL])
     leading_bursts(run)
     framing_fades(run)
+    reset_handshakes(run)
     return run
 
 
@@ -1753,32 +1763,33 @@ def leading_bursts(run):
     run.now = start + 220
     base = len(run.tx.symbols)
     run.tx.preroll(600)
-    run.tx.frames_of([3] * 25, codewords=2)
+    run.tx.frames_of([3] * 22, codewords=2)
     end = len(run.tx.symbols)
     run.tx.tail(600)
     run.set_cursors(base + 600 - LAGS - 40, skew)
     origin = run.cursor[0]
 
-    # the second range crosses pointer 2,048 and a third fade merges it with the new one
-    run.fade(0, origin + 2000, 20)
-    run.fade(0, origin + 2035, 30)
-    run.fade(0, origin + 2100, 20)
-    run.expect_detection(0, origin + 2035, "take")
-    run.expect_detection(0, origin + 2100, "merge newest")
-
     # 20 words silent in every 100 for 2,500 symbols (E1)
     for number in range(25):
-        run.fade(0, origin + 2600 + 100 * number, 20)
+        run.fade(0, origin + 360 + 100 * number, 20)
 
     # a short fade, then 2,000 silent words while the first range is read, then a third (E2)
-    run.fade(0, origin + 5600, 40)
-    run.fade(0, origin + 5690, 2000)
-    run.fade(0, origin + 7790, 30)
-    run.expect_detection(0, origin + 7790, "take")
+    run.fade(0, origin + 3360, 40)
+    run.fade(0, origin + 3450, 2000)
+    run.fade(0, origin + 5550, 30)
+    run.expect_detection(0, origin + 5550, "take")
 
-    # a fade of more than four buffer laps, whose range must stay within 512 words of its end
-    run.fade(0, origin + 8300, 2200)
-    run.fade(0, origin + 10600, 20)
+    # the second range crosses a wrap of the 11-bit pointers, and a third fade merges it with
+    # the new one
+    run.fade(0, origin + 6096, 20)
+    run.fade(0, origin + 6131, 30)
+    run.fade(0, origin + 6196, 20)
+    run.expect_detection(0, origin + 6131, "take")
+    run.expect_detection(0, origin + 6196, "merge newest")
+
+    # a fade of more than four buffer laps, whose range must stay within 513 words of its end
+    run.fade(0, origin + 6956, 2200)
+    run.fade(0, origin + 9256, 20)
     run.stream_to(end + skew + 12)
     run.pause(200)
     run.read_list(run.now, [STATUS, ABSENCE_COUNT, OFFSET, LOCK_LOSS_COUNT])
