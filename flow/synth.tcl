@@ -30,7 +30,22 @@ set file [open $constraints w]
 puts $file "set_driving_cell sg13g2_buf_4"
 puts $file "set_load 0.010"
 close $file
-abc -script flow/abc_area.script -liberty $liberty {*}$dont_use_args \
+# ABC takes the wire-load table from the mapped area, and the design now lies just
+# above the 190,512 um2 boundary of the 30k table. The 50k table made ABC buffer and
+# upsize nearly every net (17% more cell area in a trial), so ABC reads a copy of the
+# Liberty that names the 30k table, with which every earlier release was mapped.
+set file [open $liberty]
+set text [read $file]
+close $file
+set abc_liberty $design_dir/abc_[file tail $liberty]
+set file [open $abc_liberty w]
+regsub {wire_load_selection *\([^)]*\) *\{[^\}]*\}} $text {} text
+regsub -line {^ *default_wire_load_selection *:.*$} $text {} text
+regsub -line {^( *default_wire_load *:).*$} $text {\1 "30k";} text
+puts -nonewline $file $text
+close $file
+
+abc -script flow/abc_area.script -liberty $abc_liberty {*}$dont_use_args \
   -D [expr {round([lindex $period 1] * 1000)}] -constr $constraints
 setundef -zero
 splitnets
