@@ -95,8 +95,9 @@ First review
      - A core reset alone restarts from the stale coarse offset, which is out
        of the window after a drift of more than LAGS/2.
      - minor
-     - The last tracked offset is sent after a core reset unless software has
-       written the coarse offset since.
+     - The core keeps its tracked offset through its own reset and loads it
+       from the first configuration that arrives, unless software has written
+       the coarse offset since.
      - ``resets``: core reset after a tracked drift of more than LAGS/2,
        output bit-exact after the next frame.
    * - DR11
@@ -448,12 +449,12 @@ are in the ``fades`` and ``absent`` runs of the patched bench
        span is 2,120 words, which 11 bits hold as 72, so unread missing words
        read old SRAM data.
      - serious
-     - Every start is kept within 512 words of its end, merged starts too. No
+     - Every start is kept within 513 words of its end, merged starts too. No
        unread word is lost, since the read pointer is at most 513 words behind
        the write pointer.
      - ``absent``: 25 periodic fades of 20 in 100 words over more than four
-       laps (21 merges), and a 2,200-word fade, bit-exact. Stress bench
-       ``make eco1-stress``.
+       laps (18 merges), and a 2,200-word fade, bit-exact. Stress bench
+       ``make stress``.
    * - E2
      - Fade 1 gives [1000, 1100). After 50 words carrier 0 is silent until
        3150. Held until the carrier is present, the first range outlives a lap,
@@ -595,3 +596,95 @@ changes, and against the budgets.
        release 1.3's second run) and ``check-fill-cap-fault`` with four times
        the load. On that run the crosstalk bound passes and the fill bound's
        hold misses by 8.5 ps (``signoff/pending``).
+
+Port test of release 1.3
+------------------------
+
+Release 1.3 was tested at its ports against the specification, the interface
+document and the statement of work. Each defect below lost or corrupted data, or
+hung the block, with legal input, and changed the specification with the RTL.
+Segments are named by their generator function in ``tests/gen_cases.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Carrier 0 back from a fade, absent on the read side, and carrier 1
+       silent for three frames. Framing stays on carrier 1, no symbol starts a
+       frame, and 2 of 6 codewords come out right.
+     - serious
+     - The framing carrier of a symbol is taken from the carriers present in
+       it, so carrier 0 frames while carrier 1 is absent.
+     - ``absent``: ``framing_fades``.
+   * - P2
+     - Carrier 0 misses 100 words from pilot k of a frame. The symbol with its
+       first missing word still takes carrier 0's framing, and every codeword
+       of the frame is one symbol off.
+     - serious
+     - As P1, from that same symbol on. The lane enables take the framing from
+       the missing flags at the read.
+     - ``absent``: ``framing_fades`` at k = 0, 1, 10, 40, 63 and the first data
+       symbol; the periodic fades of ``leading_bursts``.
+   * - P3
+     - Skew 511, the lagging carrier misses 40 words and the leading one 700.
+       The newest range keeps 512 words while the read pointer stands 513
+       behind, and the 513th word is read from the previous lap.
+     - serious
+     - Every range clip is at 513 words, on both carriers.
+     - ``fades``: ``fades_at_full_backlog`` at +511 and at -321 with a limit
+       of 200. Stress bench ``make stress``.
+   * - P4
+     - An offset load whose last stage meets the weight unit's finishing cycle.
+       The dropped update and weights are armed again and applied.
+     - medium
+     - The pending weights, update and arming are cleared while the abort is
+       high as well.
+     - ``fades``: ``loads_against_weights``, a load swept across the weight
+       unit's end.
+   * - P5
+     - Gaps shorter than the absence limit. Gaps of 9 to 15 words at the
+       defaults are neither compensated nor tracked, repeated gaps walk the
+       offset to its limit, the offset after a core reset is wrong, and at a
+       skew near 511 forced reads leave the lagging carrier unreadable.
+     - serious
+     - A gap of 2 or more words is compensated at the carrier's next word, and
+       a forced read takes a passed write pointer along. One-word gaps stay a
+       known limitation.
+     - ``fades``: ``gaps_and_returns`` (gaps of 7, 8, 12 and 15 words, a core
+       reset after them) and ``gaps_at_depth`` (skew 510).
+   * - P6
+     - A carrier back from a fade at the other cycle of its symbol period lands
+       one place off, and the frame after its return is combined from symbols
+       one apart.
+     - serious
+     - A carrier absent on the read side is aligned by its frame-start word.
+     - ``fades``: ``gaps_and_returns``, returns at the other cycle at full
+       load and at a 5-cycle symbol period.
+   * - P7
+     - A coarse offset of -300 loaded after a core reset's first reads puts
+       carrier 1's read pointer on SRAM words written before the reset.
+     - serious
+     - A flag per carrier marks the places not written since the reset.
+     - ``fades``: ``negative_load_after_reset``.
+   * - P8
+     - A configuration reset during the transfer that follows a core reset.
+       The offset load is lost and ``dec_valid`` stays low for good.
+     - serious
+     - The core keeps its tracked offset through its own reset and loads it
+       from the first configuration that arrives.
+     - ``absent``: ``reset_handshakes``, 17 configuration resets across that
+       transfer and 6 core resets across the first snapshot after a
+       configuration reset.
+   * - P9
+     - A reset of one domain clears the other domain's copy-gate enable
+       asynchronously, so a partial snapshot or configuration can be taken.
+     - medium
+     - Each copy gate's enable is reset only with the registers it gates.
+     - ``absent``: ``reset_handshakes``, a configuration reset in the cycle in
+       which the core's copy flag is set. Sign-off's crossing check.

@@ -954,9 +954,9 @@ Known limitations
   stays. One-word gaps of carrier 1 lower the tracked offset and those of
   carrier 0 raise it, so 511 - |skew| more of one carrier than of the other
   take OFFSET to its limit (502 at a skew of -9), after which the pointer
-  relation can pass it while OFFSET stays. The offset sent after a core reset
-  is off by the net count since the last load, and outside the window beyond
-  LAGS/2.
+  relation can pass it while OFFSET stays. The offset that the core loads
+  after its reset is off by the net count since the last load, and outside the
+  window beyond LAGS/2.
 - A carrier that returns with its word on the other side of the other
   carrier's word of a symbol period lands one place off, and its alignment
   moves the offset by one. The moves alternate in sign with the word order, so
