@@ -840,8 +840,17 @@ class Segment:
                          if self._frame_start_at(lone, own + step)), None)
         near_other = next((step for step in range(1, ALIGN_REACH + 1)
                            if self._frame_start_at(partner, other + step)), None)
-        if at_other and (at_own or near_own is not None):
-            return lone, "catch", lone, own + (near_own or 0)
+        # a tracking update applied in this slot moves the absent carrier first, and the
+        # frame starts are matched from its moved place
+        moved = own
+        if at_other and self.pending is not None and self.framing == partner:
+            change = clamp_offset(self.offset + self.pending) - self.offset
+            moved = own + change if lone == 1 else own - change
+        at_moved = self._frame_start_at(lone, moved)
+        near_moved = next((step for step in range(1, ALIGN_REACH + 1)
+                           if self._frame_start_at(lone, moved + step)), None)
+        if at_other and (at_moved or near_moved is not None):
+            return lone, "catch", lone, moved + (near_moved or 0)
         if at_other and not at_own:
             return lone, "wait", lone, own + ALIGN_REACH
         if at_own and not at_other and near_other is not None:
@@ -877,12 +886,7 @@ class Segment:
         if self.pending is not None:
             pointer = self.r0 if framing == 0 else self.r0 + self.offset
             peek = self.read_word(framing, pointer)
-            moved = 1 - framing
-            if peek not in (UNDEF, MISSING) and peek[0] and \
-                    self.read_absent[moved] and not self.read_absent[framing]:
-                # the carrier to be moved is aligned by its frame start instead
-                self.pending = None
-            elif peek not in (UNDEF, MISSING) and peek[0]:
+            if peek not in (UNDEF, MISSING) and peek[0]:
                 new_offset = clamp_offset(self.offset + self.pending)
                 if framing == 1:
                     self.r0 -= new_offset - self.offset

@@ -225,7 +225,6 @@ module deskew_read (
   logic signed [10:0] tracked_sum;
   logic         [9:0] tracked_target;
   logic               update_apply;
-  logic               update_move;
   logic               update_arming;
   logic        [10:0] pointer0;
   logic        [10:0] pointer1;
@@ -242,6 +241,12 @@ module deskew_read (
   logic               lone0;
   logic               lone1;
   logic        [10:0] head0;
+  logic        [10:0] moved_head0;
+  logic        [10:0] moved_head1;
+  logic               aligned0;
+  logic               aligned1;
+  logic               reach0;
+  logic               reach1;
   logic        [10:0] head1;
   logic               at_start0;
   logic               at_start1;
@@ -267,8 +272,6 @@ module deskew_read (
   assign update_apply = read_slot & (load_stage == 2'd0) & !load_wanted & update_pending
                       & (framing ? (start_valid1 & (pointer1 == start_pointer1))
                                  : (start_valid0 & (pointer0 == start_pointer0)));
-  // an update is dropped without a move when the carrier it moves is to be aligned
-  assign update_move = update_apply & !(framing ? lone0 : lone1);
 
   // frame-start alignment
   // A carrier absent on the read side is placed by timing alone, which can put
@@ -288,6 +291,16 @@ module deskew_read (
   assign at_start1 = start_valid1 & (head1 == 11'd0);
   assign near0 = start_valid0 & (head0 != 11'd0) & (head0 <= ALIGN_REACH);
   assign near1 = start_valid1 & (head1 != 11'd0) & (head1 <= ALIGN_REACH);
+
+  // A tracking update in the same slot moves the absent carrier first, and the
+  // alignment is taken from the moved pointer, which can be more than
+  // ALIGN_REACH away from the unmoved one.
+  assign moved_head0 = start_pointer0 - shifted0;
+  assign moved_head1 = start_pointer1 - shifted1;
+  assign aligned0 = (update_apply & framing) ? (start_valid0 & (moved_head0 == 11'd0)) : at_start0;
+  assign aligned1 = (update_apply & !framing) ? (start_valid1 & (moved_head1 == 11'd0)) : at_start1;
+  assign reach0 = (update_apply & framing) ? (start_valid0 & (moved_head0 != 11'd0) & (moved_head0 <= ALIGN_REACH)) : near0;
+  assign reach1 = (update_apply & !framing) ? (start_valid1 & (moved_head1 != 11'd0) & (moved_head1 <= ALIGN_REACH)) : near1;
   // at most ALIGN_REACH words written from the read pointer on, so a frame start may still come
   assign short0 = base_distance0[10] | (base_distance0 <= ALIGN_REACH);
   assign short1 = base_distance1[10] | (base_distance1 <= ALIGN_REACH);
@@ -295,15 +308,15 @@ module deskew_read (
   assign align_slot = read_slot & !hold;
   assign catch_offset = lone1 ? start_pointer1 - pointer0 : pointer1 - start_pointer0;
   assign catch_fits = (catch_offset[10] == catch_offset[9]) & (catch_offset != 11'h600);
-  assign catch0 = align_slot & lone0 & at_start1 & (at_start0 | near0) & catch_fits & !(update_move & !framing);
-  assign catch1 = align_slot & lone1 & at_start0 & (at_start1 | near1) & catch_fits & !(update_move & framing);
+  assign catch0 = align_slot & lone0 & at_start1 & (aligned0 | reach0) & catch_fits & !(update_apply & !framing);
+  assign catch1 = align_slot & lone1 & at_start0 & (aligned1 | reach1) & catch_fits & !(update_apply & framing);
   assign stall0 = align_slot & lone0 & at_start0 & near1 & (offset != 10'h1ff);
   assign stall1 = align_slot & lone1 & at_start1 & near0 & (offset != 10'h201);
   assign align_wait = (lone1 & ((at_start0 & !at_start1 & !near1 & !absent1 & short1) | (at_start1 & !at_start0 & !near0 & short0)))
                     | (lone0 & ((at_start1 & !at_start0 & !near0 & !absent0 & short0) | (at_start0 & !at_start1 & !near1 & short1)));
 
-  assign read_pointer0 = catch0 ? start_pointer0 : ((update_move & framing) ? shifted0 : pointer0);
-  assign read_pointer1 = catch1 ? start_pointer1 : ((update_move & !framing) ? shifted1 : pointer1);
+  assign read_pointer0 = catch0 ? start_pointer0 : ((update_apply & framing) ? shifted0 : pointer0);
+  assign read_pointer1 = catch1 ? start_pointer1 : ((update_apply & !framing) ? shifted1 : pointer1);
 
   // read slot decision
   // Pointers have eleven bits, because the distance runs from -511 for a lagging
@@ -314,8 +327,8 @@ module deskew_read (
   assign base_distance1 = write_pointer1 - pointer1;
   assign catch_distance0 = write_pointer0 - start_pointer0;
   assign catch_distance1 = write_pointer1 - start_pointer1;
-  assign distance0 = catch0 ? catch_distance0 : ((update_move & framing) ? write_pointer0 - shifted0 : base_distance0);
-  assign distance1 = catch1 ? catch_distance1 : ((update_move & !framing) ? write_pointer1 - shifted1 : base_distance1);
+  assign distance0 = catch0 ? catch_distance0 : ((update_apply & framing) ? write_pointer0 - shifted0 : base_distance0);
+  assign distance1 = catch1 ? catch_distance1 : ((update_apply & !framing) ? write_pointer1 - shifted1 : base_distance1);
   assign available0 = !distance0[10] & (distance0 != 11'd0);
   assign available1 = !distance1[10] & (distance1 != 11'd0);
 
@@ -944,7 +957,7 @@ module deskew_read (
         offset <= offset + 10'd1;
       end else if (stall1 & advance) begin
         offset <= offset - 10'd1;
-      end else if (update_move) begin
+      end else if (update_apply) begin
         offset <= update_target;
       end
       pointer0 <= (advance & !stall0) ? pointer0_plus : read_pointer0;

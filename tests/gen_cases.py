@@ -1668,6 +1668,38 @@ def reset_handshakes(run):
     run.read_all(run.control + 200)
 
 
+def update_at_alignment(run):
+    """A tracking update due in the slot that aligns a carrier absent on the read side.
+
+    Carrier 1 catches up 4 symbols in the data of one frame, so the next frame's search asks for
+    an update of -4, and carrier 0 then misses 3 words 40 symbols before the frame start after
+    that. Carrier 0 is absent on the read side at that frame start and lies 4 places off. The
+    update moves its read pointer in the slot of carrier 1's frame start, and the alignment is
+    taken from the moved pointer, so that frame is combined aligned.
+    """
+    skew = 40
+    run.continue_with(6066)
+    run.write(max(run.control, run.now) + 40, CONTROL, 0x1000)
+    run.write(run.control, COARSE_OFFSET, skew)
+    reset = run.reset(run.control + 300, RESET_CORE)
+    run.now = reset + 220
+    base = len(run.tx.symbols)
+    run.tx.preroll(100)
+    first = len(run.tx.frames)
+    run.tx.frames_of([3] * 5, codewords=1)
+    run.tx.tail(200)
+    run.set_cursors(base + 100 - LAGS - 40, skew)
+    start = run.frame_start
+    run.stream_to(start(first + 1) + 150)
+    run.shift1(-4)
+    run.fade(0, start(first + 3) - 40, 3)
+    run.stream_to(len(run.tx.symbols) - 200 + skew + 12)
+    run.read_list(run.frame_read(first + 3, skew - 4, 200), [OFFSET, LOCK_LOSS_COUNT])
+    run.expect_search(first + 2, HALF + 4)
+    run.expect_search(first + 3, HALF)
+    run.read_all(run.now + 1000)
+
+
 def absent():
     run = Run("absent", seed=707, phase=1)
     skew = 40
@@ -1749,6 +1781,7 @@ def absent():
     leading_bursts(run)
     framing_fades(run)
     reset_handshakes(run)
+    update_at_alignment(run)
     return run
 
 
