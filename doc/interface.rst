@@ -331,9 +331,11 @@ Requests that meet
    * - ``cfg_rst_n`` asserted after a core reset, before the core has received a configuration
      - the core still loads the offset that it kept through the core reset, from the configuration
        sent for the core reset or from the default one after the configuration reset
-   * - ``core_rst_n`` and ``cfg_rst_n`` low at the same time, as at power-on
+   * - ``core_rst_n`` and ``cfg_rst_n`` low together for at least two ``core_clk`` periods, as
+       at power-on
      - the kept offset is dropped, and the load after the core reset is of ``COARSE_OFFSET``,
-       0 unless written since
+       0 unless written since. It is kept when no ``core_clk`` edge falls while both are low,
+       and either outcome can follow a shorter overlap
    * - ``cfg_rst_n`` asserted while a configuration transfer is in flight
      - the transfer is lost if the reset comes before the second ``core_clk`` edge after the
        request toggles (the second ``cfg_clk`` edge after the write), and lands whole if it comes

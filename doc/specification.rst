@@ -237,8 +237,10 @@ places ahead of it. In a read slot that would read c's frame-start word while
 the other carrier's next frame-start word lies 1 or 2 places ahead, c's read
 pointer holds and c reads as missing, until both frame-start words are read in
 one slot. The offset changes with c's pointer, so ``r1 = r0 + offset`` holds.
-A tracking update that would move c's pointer while c is absent on the read side
-and the other carrier is not is dropped, since the alignment takes its place.
+A tracking update due in the slot that reads the other carrier's frame-start
+word moves c's pointer first, and c's frame-start word is then sought from the
+moved pointer, so that a move of up to LAGS/2 and a misplacement of up to 2
+are taken out together.
 An alignment that would take the offset beyond -511 to +511 is not made. Absence on the read
 side is taken after the symbol of the previous read slot.
 
@@ -382,6 +384,13 @@ load that leaves a read pointer more than 513 words behind its write pointer
 reads words of a later buffer lap until an offset that matches the carriers is
 loaded. Any partial codeword is discarded, and symbols are discarded up to the
 framing carrier's next frame start. A pending tracking update is dropped.
+
+Until the first load after a core reset the read side only drains the buffers.
+In a read slot in which a carrier would otherwise overwrite its oldest unread
+word, both read pointers move on by one without a symbol step, and the read
+releases the missing ranges and frame-start queue entries that it passes as any
+read does. Both backlogs therefore stay within the reach of the load's skip,
+however late the first configuration arrives.
 
 Combining lanes
 ---------------
@@ -973,8 +982,8 @@ Known limitations
 - The places that a forced read passes lie outside any missing range. They are
   behind the read pointer, but an offset load that moves the read pointer back
   over them reads words from the previous lap.
-- The frame-start queue has four entries, enough for frames of at least 128
-  symbols in a 512-word buffer. A fifth unread frame start is dropped.
+- The frame-start queue has four entries, enough for frames of at least 129
+  symbols at a backlog of 513 words. A fifth unread frame start is dropped.
 - A fade longer than the absence limit leaves the live carrier up to one
   absence limit of words further behind its write pointer. At full load there
   are no spare read slots, so this latency stays until an offset load or a

@@ -706,6 +706,12 @@ class Segment:
         self.read_after = (data.start, data.start)
         config_index = 0
         t_ready = configs[0].t
+        # Before the first load the read side only drains the buffers, which the model does not
+        # follow, so the first configuration must arrive before either buffer fills.
+        for carrier in range(2):
+            if self.written(carrier, configs[0].t_hi) >= DEPTH:
+                raise ModelError(f"carrier {carrier} fills its buffer before the first configuration "
+                                 f"arrives")
         while True:
             p0 = self.r0
             p1 = self.r0 + self.offset

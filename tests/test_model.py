@@ -215,6 +215,18 @@ class Segments(unittest.TestCase):
         self.assertEqual(len(case.codewords), 1)
         self.assertEqual(case.epoch_results[0]["lag"], model.HALF)
 
+    def test_late_first_configuration_raises(self):
+        # 600 words of each carrier before the first configuration can arrive: the read side
+        # drains the buffers then, which the model does not follow
+        words = data_words(600)
+        cycles = [100 + 2 * slot for slot in range(600)]
+        config = model.ConfigArrival(t=1400, t_lo=1380, t_hi=1420, override=False, w0=128, w1=128,
+                                     limit=16, load=(0, 1))
+        data = model.SegmentInput(start=10, end=None, cycles=[cycles, list(cycles)],
+                                  words=[words, list(words)], configs=[config])
+        with self.assertRaises(model.ModelError):
+            model.Segment(data)
+
     def test_places_below_zero_read_missing(self):
         # At an offset of -70, carrier 1's places -70 to -1 hold words from before the reset.
         # They read as missing, so the first six data symbols take carrier 0 alone at weight
