@@ -688,3 +688,55 @@ Segments are named by their generator function in ``tests/gen_cases.py``.
      - Each copy gate's enable is reset only with the registers it gates.
      - ``absent``: ``reset_handshakes``, a configuration reset in the cycle in
        which the core's copy flag is set. Sign-off's crossing check.
+
+Review of release 1.4
+---------------------
+
+The repaired plan (the rules changed for P1 to P9) was reviewed with the statement
+of work, the specification and the interface document, working cases with the
+numbers of the full-load and slower word timings, skews up to +/-511, absence limits
+from 4 to 255 and resets of either domain at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - Skew 40. Carrier 1 catches up 4 symbols, so an update of -4 is due at
+       the next frame start, and carrier 0 misses 3 words 40 symbols before it.
+       The update is dropped because carrier 0 is to be aligned, its frame start
+       lies 4 places off, beyond the alignment's reach of 2, and the frame is
+       combined 4 symbols apart.
+     - medium
+     - The update moves the absent carrier's pointer in that slot, and the
+       alignment is sought from the moved pointer.
+     - ``absent``: ``update_at_alignment``.
+   * - Q2
+     - The first configuration after a core reset arrives after a buffer has
+       filled (a configuration reset released some 17 us after the core reset).
+       The RTL drains the buffers before the first load, which the plan did not
+       state and the model did not follow.
+     - medium
+     - The drain is stated under Offset loads. The model refuses a first
+       configuration that arrives after a buffer has filled.
+     - ``tests/test_model.py``: a late first configuration must raise. Not
+       reached by the bench, since only the core reset can be held.
+   * - Q3
+     - Both resets low together for 5 ns. Whether the kept offset is dropped
+       depends on a core_clk edge in the overlap, which the interface did not
+       say.
+     - minor
+     - The interface bounds the overlap (two core_clk periods drop it, no edge
+       keeps it).
+     - 
+   * - Q4
+     - Frame starts at r, r + 128, ... r + 512 at a backlog of 513 are five
+       unread starts, against the stated four-entry bound for 128-symbol frames.
+     - minor
+     - The figure is 129 symbols. Frames have at least 256.
+     - 
