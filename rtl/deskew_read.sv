@@ -82,8 +82,16 @@ module deskew_read (
   // places that a returning carrier's frame start may lie from its partner's
   localparam logic [10:0] ALIGN_REACH = 11'd2;
 
-  logic        [10:0] distance0;
-  logic        [10:0] distance1;
+  logic        [10:0] shifted_distance0;
+  logic        [10:0] shifted_distance1;
+  logic               shifted_available0;
+  logic               shifted_available1;
+  logic               catch_available0;
+  logic               catch_available1;
+  logic               shifted_must0;
+  logic               shifted_must1;
+  logic               catch_must0;
+  logic               catch_must1;
   logic        [10:0] base_distance0;
   logic        [10:0] base_distance1;
   logic               base_available0;
@@ -327,16 +335,31 @@ module deskew_read (
   assign base_distance1 = write_pointer1 - pointer1;
   assign catch_distance0 = write_pointer0 - start_pointer0;
   assign catch_distance1 = write_pointer1 - start_pointer1;
-  assign distance0 = catch0 ? catch_distance0 : ((update_apply & framing) ? write_pointer0 - shifted0 : base_distance0);
-  assign distance1 = catch1 ? catch_distance1 : ((update_apply & !framing) ? write_pointer1 - shifted1 : base_distance1);
-  assign available0 = !distance0[10] & (distance0 != 11'd0);
-  assign available1 = !distance1[10] & (distance1 != 11'd0);
+  assign shifted_distance0 = write_pointer0 - shifted0;
+  assign shifted_distance1 = write_pointer1 - shifted1;
+
+  // The alignment and the update decide late in the slot, so each pointer that the
+  // slot can read from gets its own compares, and the decision selects the results.
+  assign shifted_available0 = !shifted_distance0[10] & (shifted_distance0 != 11'd0);
+  assign shifted_available1 = !shifted_distance1[10] & (shifted_distance1 != 11'd0);
+  assign catch_available0 = !catch_distance0[10] & (catch_distance0 != 11'd0);
+  assign catch_available1 = !catch_distance1[10] & (catch_distance1 != 11'd0);
+  assign available0 = catch0 ? catch_available0 : ((update_apply & framing) ? shifted_available0 : base_available0);
+  assign available1 = catch1 ? catch_available1 : ((update_apply & !framing) ? shifted_available1 : base_available1);
 
   // A read is forced once the next word of a carrier would overwrite its oldest
   // unread word before the next read slot. The input register counts as a place,
   // so the distance can reach 513.
-  assign must0 = (!distance0[10] & (distance0 > 11'd512)) | ((distance0 == 11'd512) & (rx0_valid | (absent0 & rx1_valid)));
-  assign must1 = (!distance1[10] & (distance1 > 11'd512)) | ((distance1 == 11'd512) & (rx1_valid | (absent1 & rx0_valid)));
+  assign shifted_must0 = (!shifted_distance0[10] & (shifted_distance0 > 11'd512))
+                       | ((shifted_distance0 == 11'd512) & (rx0_valid | (absent0 & rx1_valid)));
+  assign shifted_must1 = (!shifted_distance1[10] & (shifted_distance1 > 11'd512))
+                       | ((shifted_distance1 == 11'd512) & (rx1_valid | (absent1 & rx0_valid)));
+  assign catch_must0 = (!catch_distance0[10] & (catch_distance0 > 11'd512))
+                     | ((catch_distance0 == 11'd512) & (rx0_valid | (absent0 & rx1_valid)));
+  assign catch_must1 = (!catch_distance1[10] & (catch_distance1 > 11'd512))
+                     | ((catch_distance1 == 11'd512) & (rx1_valid | (absent1 & rx0_valid)));
+  assign must0 = catch0 ? catch_must0 : ((update_apply & framing) ? shifted_must0 : base_must0);
+  assign must1 = catch1 ? catch_must1 : ((update_apply & !framing) ? shifted_must1 : base_must1);
 
   assign hold = !configured | load_wanted | (load_stage != 2'd0);
   assign go = read_slot & !hold & ((available0 & available1 & !align_wait) | (available0 & must0) | (available1 & must1));
@@ -825,8 +848,8 @@ module deskew_read (
         end
         2'd1: begin
           load_stage <= 2'd2;
-          backlog0 <= 12'($signed(distance0));
-          backlog1 <= 12'($signed(distance1)) + 12'($signed(offset)) - 12'($signed(active_offset));
+          backlog0 <= 12'($signed(base_distance0));
+          backlog1 <= 12'($signed(base_distance1)) + 12'($signed(offset)) - 12'($signed(active_offset));
           arrived0 <= advance0;
           arrived1 <= advance1;
         end
