@@ -92,6 +92,33 @@ proc bound_buffers {margin} {
   puts "eco: $inserted buffers after weak drivers on the coupling bound"
 }
 
+# carrier data paths near their hold margin
+# Hold repair stays off the carrier port nets, which are dont_touch, and on release
+# 1.3's second run left rx0_data[0] to input_word0[0]_reg at +0.038 ns, which the
+# fill's load on the capture clock, outside sign-off's extraction, took to
+# -0.0085 ns. In the last round every register input that a carrier data port
+# reaches with less hold slack than the margin gets a delay cell in front of it,
+# behind the valid mask. These paths have several nanoseconds of setup slack.
+proc port_hold_delays {margin} {
+  set inserted 0
+  foreach path [find_timing_paths -path_delay min -from [get_ports {rx0_data* rx1_data*}] \
+                  -group_path_count 256 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    lassign [$iterm getAvgXY] found x y
+    set name eco_port_hold_[expr {$inserted + 1}]
+    if {[catch {insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets [$net getName]] -load_pins [list $pin] \
+                  -location [list [um $x] [um $y]] -buffer_name ${name}_cell -net_name ${name}_net} message]} {
+      puts "eco: no delay cell before [get_full_name $pin]: $message"
+      continue
+    }
+    incr inserted
+  }
+  puts "eco: $inserted delay cells on carrier data paths"
+}
+
 remove_fillers
 global_route -start_incremental
 if {$round eq "repair"} {
@@ -181,6 +208,9 @@ if {$round eq "repair"} {
 }
 bound_buffers 0.05
 repair_setup_swapping 0.05
+if {$round eq "bound"} {
+  port_hold_delays 0.08
+}
 repair_timing -hold -hold_margin 0.03 -max_utilization 80
 if {$round ne "repair"} {
   repair_setup_swapping 0.02
