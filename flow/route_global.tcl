@@ -30,13 +30,7 @@ repair_design -slew_margin 10 -cap_margin 10
 # Buffer chains are not removed here, since the incremental router loses track of
 # deleted nets (GRT crash in addDirtyNet).
 repair_timing -setup -setup_margin 0.05 -max_utilization 80 -repair_tns 100
-# Hold repair may cost setup here. With setup still short after the repair above
-# (-0.082 ns at 29 endpoints on a trial of the repaired RTL), the resizer took the
-# hold cells a handful at a time, each followed by a full legalization, and had
-# placed some 300 after 25 minutes. The paths that need hold delay are mostly scan
-# links and register port outputs, and the ECO rounds repair setup on the routed
-# wires.
-repair_timing -hold -hold_margin 0.08 -max_utilization 80 -allow_setup_violations
+repair_timing -hold -hold_margin 0.08 -max_utilization 80
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
