@@ -1700,6 +1700,31 @@ def update_at_alignment(run):
     run.read_all(run.now + 1000)
 
 
+def leading_carrier1_long_fade(run):
+    """Carrier 1 leads by 300 symbols and is silent for 2,300 words, more than four buffer laps,
+    while carrier 0 frames.
+
+    Its last words before the fade hold two frame starts and their pilots. Its newest range must
+    follow its end at 513 words, so that no read of its places, 300 words behind, returns one of
+    those words from the SRAM while the range outgrows the 11-bit compare.
+    """
+    skew = -300
+    run.continue_with(6067)
+    run.write(max(run.control, run.now) + 40, CONTROL, 0x1000)
+    run.write(run.control, COARSE_OFFSET, skew)
+    reset = run.reset(run.control + 300, RESET_CORE)
+    run.now = reset + 220
+    base = len(run.tx.symbols)
+    run.tx.preroll(100)
+    first = len(run.tx.frames)
+    run.tx.frames_of([3] * 11, codewords=1)
+    run.tx.tail(400)
+    # carrier 1 starts at a frame start, so that its lanes are defined from its first word
+    run.set_cursors(run.frame_start(first + 1) + skew, skew)
+    run.fade(1, run.frame_start(first + 2) + 100, 2300)
+    run.read_all(run.now + 1000)
+
+
 def absent():
     run = Run("absent", seed=707, phase=1)
     skew = 40
@@ -1782,6 +1807,7 @@ def absent():
     framing_fades(run)
     reset_handshakes(run)
     update_at_alignment(run)
+    leading_carrier1_long_fade(run)
     return run
 
 
