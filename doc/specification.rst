@@ -961,8 +961,9 @@ Known limitations
 - A gap of one word takes no place, so it moves the carrier's stream by one
   symbol and the tracking moves the offset with it, although the real skew
   stays. One-word gaps of carrier 1 lower the tracked offset and those of
-  carrier 0 raise it, so 511 - |skew| more of one carrier than of the other
-  take OFFSET to its limit (502 at a skew of -9), after which the pointer
+  carrier 0 raise it, so an excess of 511 less the skew's magnitude of one
+  carrier's one-word gaps over the other's takes OFFSET to its limit (502 at a
+  skew of -9), after which the pointer
   relation can pass it while OFFSET stays. The offset that the core loads
   after its reset is off by the net count since the last load, and outside the
   window beyond LAGS/2.
