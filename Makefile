@@ -178,23 +178,30 @@ stress-fault:
 	$(call stress_run,stress_fault,$(S)/release11/deskew_write.sv)
 	test $$(grep -c '^STRESS FAIL' $(S)/logs/stress_fault.log) -eq $(words $(STRESS_SEEDS))
 
-# A fresh range never holds more than 513 words, so the clip of deskew_write that
-# bounds it can not be reached (k-induction on both write sides as wired in sbc).
-# The fault run offsets the sampled relation by 600 words and must fail.
+# The fresh range at a fade detection must hold at most 513 words, so that the
+# clip of deskew_write that bounds it is never taken. k-induction on both write
+# sides as wired in sbc: trigger lets the read side force reads by its own rule,
+# with free read pointers; quiet holds read_go low, so that no forced read moves
+# a write pointer. The fault run offsets the sampled relation by 600 words
+# without forced reads and must fail.
 F := $(BUILD)/fresh_range
+FRESH_TASKS := trigger quiet cover
 .PHONY: proof-fresh-range proof-fresh-range-fault
 proof-fresh-range:
 	rm -rf $(F) && mkdir -p $(F)
 	cp tests/fresh_range/* rtl/clock_gate.sv rtl/deskew_write.sv $(F)/
-	cd $(F) && sby -f fresh.sby trigger > trigger.log && sby -f fresh.sby cross > cross.log && sby -f fresh.sby cover > cover.log
-	grep -h 'DONE' $(F)/trigger.log $(F)/cross.log $(F)/cover.log
+	status=0; \
+	for task in $(FRESH_TASKS); do (cd $(F) && sby -f fresh.sby $$task > $$task.log) || status=1; done; \
+	grep -h 'DONE' $(foreach task,$(FRESH_TASKS),$(F)/$(task).log); \
+	grep -h 'failed assertion' $(foreach task,$(FRESH_TASKS),$(F)/$(task).log) | head -3; \
+	exit $$status
 
 proof-fresh-range-fault:
 	mkdir -p $(F)
 	cp tests/fresh_range/* rtl/clock_gate.sv $(F)/
-	sed 's/relation <= relation_own ? relation_gap : relation_gap + 11.d1;/relation <= (relation_own ? relation_gap : relation_gap + 11'"'"'d1) - 11'"'"'d600;/' \
+	sed 's/relation <= other_pointer - write_pointer;/relation <= other_pointer - write_pointer - 11'"'"'d600;/' \
 	  rtl/deskew_write.sv > $(F)/deskew_write_fault.sv
-	! cmp -s rtl/deskew_write.sv $(F)/deskew_write_fault.sv
+	test $$(grep -c "relation <= other_pointer - write_pointer - 11'd600;" $(F)/deskew_write_fault.sv) -eq 1
 	cd $(F) && (sby -f fresh.sby fault > fault.log; true)
 	grep -q 'DONE (FAIL' $(F)/fault.log
 	grep -h 'failed assertion' $(F)/fault.log | head -1

@@ -76,12 +76,6 @@ what = "unread_input"
 names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no writable register field lies above bit 15, so writes ignore the upper half of the bus"
 
-# unreachable branch, proved by make proof-fresh-range
-[[coverage.exclude]]
-module = "deskew_write"
-text = ["fresh_size > 11'd513"]
-reason = "a fresh range holds at most the absence limit of 255 words, so its 513-word clip is never taken (k-induction over both write sides as wired in sbc, tests/fresh_range)"
-
 # IHP's extra rules, which a release run of this size leaves out; the density rules are
 # the chip's and are held by the project's own density check
 [decks]

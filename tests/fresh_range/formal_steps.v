@@ -8,6 +8,6 @@ module formal_clock (output reg clk, output reg first);
   end
 endmodule
 
-module formal_hold (input [191:0] d, output reg [191:0] q);
+module formal_hold (input [255:0] d, output reg [255:0] q);
   always @($global_clock) q <= d;
 endmodule

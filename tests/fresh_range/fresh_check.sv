@@ -2,16 +2,13 @@
 module fresh_check (
   input logic        rst_n,
   input logic        trigger,
+  input logic        compensate,
   input logic [10:0] fresh_size,
   input logic  [7:0] limit,
   input logic  [7:0] silence,
   input logic        absent,
   input logic        relation_armed,
-  input logic        relation_due,
-  input logic        relation_own,
-  input logic [10:0] relation_gap,
-  input logic [10:0] other_pointer,
-  input logic [10:0] write_pointer
+  input logic        relation_due
 );
 
   logic settled;
@@ -24,24 +21,27 @@ module fresh_check (
       assert (silence <= 8'd254);
       assert (!relation_armed || (silence == 8'd0 && !absent));
       assert (!relation_due || (silence <= 8'd1 && !absent));
-      assert (!relation_due || !relation_own || (relation_gap == other_pointer - write_pointer && silence == 8'd0));
-      assert (!relation_due || relation_own || (relation_gap == other_pointer - write_pointer - 11'd1 && silence == 8'd1));
       assert (!absent || (fresh_size == 11'd1 && !relation_armed && !relation_due && silence >= 8'd3));
       assert (!settled || fresh_size == {3'd0, silence} || fresh_size == {3'd0, silence} + 11'd1);
+      assert (!relation_due || $signed(fresh_size) <= 11'sd2);
+
+      // the clip is not even evaluated in any cycle
+      assert (fresh_size[10] || fresh_size <= 11'd513);
       if (trigger) begin
         assert (fresh_size <= 11'd255);
       end
-`ifdef BOUND
-      assert (fresh_size[10] || fresh_size <= 11'd513);
 `endif
-`else
-      assert (fresh_size[10] || fresh_size <= 11'd513);
-`endif
+
+      // the bound at a fade detection
+      if (trigger) begin
+        assert (fresh_size[10] || fresh_size <= 11'd513);
+      end
 `ifdef COVER
       cover (trigger);
       cover (trigger && fresh_size == {3'd0, limit});
       cover (trigger && fresh_size == {3'd0, limit} - 11'd1);
-      cover (trigger && fresh_size == 11'd20);
+      cover (trigger && fresh_size == 11'd8);
+      cover (compensate);
 `endif
     end
   end
@@ -51,14 +51,11 @@ endmodule
 bind deskew_write fresh_check u_fresh_check (
   .rst_n          (rst_n),
   .trigger        (trigger),
+  .compensate     (compensate),
   .fresh_size     (fresh_size),
   .limit          (limit),
   .silence        (silence),
   .absent         (absent),
   .relation_armed (relation_armed),
-  .relation_due   (relation_due),
-  .relation_own   (relation_own),
-  .relation_gap   (relation_gap),
-  .other_pointer  (other_pointer),
-  .write_pointer  (write_pointer)
+  .relation_due   (relation_due)
 );

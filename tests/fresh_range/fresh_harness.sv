@@ -11,6 +11,7 @@ module fresh_harness (
   input logic        read_slot_in,
   input logic  [1:0] read_enable_in,
   input logic        read_done_in,
+  input logic        read_go_in,
   input logic        read_step_in,
   input logic        read_jump_in,
   input logic [10:0] read_pointer0_in,
@@ -28,18 +29,26 @@ module fresh_harness (
   );
 
   // inputs move only in the step of a rising core clock edge, once per cycle
-  localparam int WIDTH = 1 + 1 + 1 + 1 + 64 + 64 + 8 + 2 + 1 + 2 + 1 + 1 + 1 + 11 * 4;
+  localparam int WIDTH = 1 + 1 + 1 + 1 + 64 + 64 + 8 + 2 + 1 + 2 + 1 + 1 + 1 + 1 + 11 * 4;
   logic [WIDTH-1:0] inputs;
   logic [WIDTH-1:0] held;
   assign inputs = {rst_n_in, scan_en_in, rx0_valid_in, rx1_valid_in, rx0_data_in, rx1_data_in,
-                   absence_limit_in, commanded_profile_in, read_slot_in, read_enable_in, read_done_in,
+                   absence_limit_in, commanded_profile_in, read_slot_in, read_enable_in, read_done_in, read_go_in,
                    read_step_in, read_jump_in, read_pointer0_in, read_pointer1_in, base_pointer0_in,
                    base_pointer1_in};
 
+  logic [255:0] held_wide;
+
   formal_hold u_hold (
-    .d (inputs),
-    .q (held)
+    .d (256'(inputs)),
+    .q (held_wide)
   );
+
+  assign held = held_wide[WIDTH-1:0];
+
+  if (WIDTH > 256) begin : g_width
+    $error("inputs wider than the hold");
+  end
 
   always_comb begin
     if (first) begin
@@ -52,6 +61,38 @@ module fresh_harness (
 
   logic [10:0] write_pointer0;
   logic [10:0] write_pointer1;
+  logic        absent0;
+  logic        absent1;
+
+  // forced reads
+  // read_go only in a read slot in which both carriers have a word or one must be
+  // read, by the rule of deskew_read, with the read pointers free. Without
+  // FORCED_READS it stays low, so that no read moves a write pointer.
+`ifdef FORCED_READS
+  logic [10:0] distance0;
+  logic [10:0] distance1;
+  logic        available0;
+  logic        available1;
+  logic        must0;
+  logic        must1;
+
+  assign distance0 = write_pointer0 - read_pointer0_in;
+  assign distance1 = write_pointer1 - read_pointer1_in;
+  assign available0 = !distance0[10] & (distance0 != 11'd0);
+  assign available1 = !distance1[10] & (distance1 != 11'd0);
+  assign must0 = (!distance0[10] & (distance0 > 11'd512)) | ((distance0 == 11'd512) & (rx0_valid_in | (absent0 & rx1_valid_in)));
+  assign must1 = (!distance1[10] & (distance1 > 11'd512)) | ((distance1 == 11'd512) & (rx1_valid_in | (absent1 & rx0_valid_in)));
+
+  always_comb begin
+    if (read_go_in) begin
+      assume (read_slot_in & ((available0 & available1) | (available0 & must0) | (available1 & must1)));
+    end
+  end
+`else
+  always_comb begin
+    assume (!read_go_in);
+  end
+`endif
 
   deskew_write u_write0 (
     .clk               (clk),
@@ -66,6 +107,7 @@ module fresh_harness (
     .read_slot         (read_slot_in),
     .read_enable       (read_enable_in[0]),
     .read_done         (read_done_in),
+    .read_go           (read_go_in),
     .read_pointer      (read_pointer0_in),
     .base_pointer      (base_pointer0_in),
     .read_step         (read_step_in),
@@ -80,7 +122,7 @@ module fresh_harness (
     .range_hit         (),
     .start_valid       (),
     .start_pointer     (),
-    .absent            (),
+    .absent            (absent0),
     .write_profile     (),
     .absence_count     (),
     .mismatch_count    ()
@@ -99,6 +141,7 @@ module fresh_harness (
     .read_slot         (read_slot_in),
     .read_enable       (read_enable_in[1]),
     .read_done         (read_done_in),
+    .read_go           (read_go_in),
     .read_pointer      (read_pointer1_in),
     .base_pointer      (base_pointer1_in),
     .read_step         (read_step_in),
@@ -113,46 +156,47 @@ module fresh_harness (
     .range_hit         (),
     .start_valid       (),
     .start_pointer     (),
-    .absent            (),
+    .absent            (absent1),
     .write_profile     (),
     .absence_count     (),
     .mismatch_count    ()
   );
 
 `ifdef CROSS
-  // both carriers together: the sum of the two fresh sizes depends only on the two relations
+  // states of the two relation samples
+  logic [1:0] armed;
+  logic [1:0] due;
+  logic [1:0] absent;
+  logic [1:0] settled;
+  logic [7:0] silence [2];
   logic signed [10:0] fresh [2];
-  logic signed [10:0] fresh_sum;
-  logic        [1:0] armed;
-  logic        [1:0] due;
-  logic        [1:0] own;
-  logic        [1:0] absent;
-  logic        [1:0] settled;
-  logic signed [10:0] silence [2];
+  logic signed [10:0] lead [2];
 
-  assign fresh[0] = u_write0.fresh_size;
-  assign fresh[1] = u_write1.fresh_size;
-  assign fresh_sum = fresh[0] + fresh[1];
   assign armed = {u_write1.relation_armed, u_write0.relation_armed};
   assign due = {u_write1.relation_due, u_write0.relation_due};
-  assign own = {u_write1.relation_own, u_write0.relation_own};
-  assign absent = {u_write1.absent, u_write0.absent};
+  assign absent = {absent1, absent0};
   assign settled = ~armed & ~due & ~absent;
-  assign silence[0] = {3'd0, u_write0.silence};
-  assign silence[1] = {3'd0, u_write1.silence};
+  assign silence[0] = u_write0.silence;
+  assign silence[1] = u_write1.silence;
+  assign fresh[0] = u_write0.fresh_size;
+  assign fresh[1] = u_write1.fresh_size;
+  assign lead[0] = fresh[0] + $signed({3'd0, silence[1]});
+  assign lead[1] = fresh[1] + $signed({3'd0, silence[0]});
 
+  // An armed carrier's fresh size plus the other's silence stays within 0 to 2,
+  // because each own word lowers the one and raises the other.
   always_comb begin
     if (rst_n_in && !first) begin
-      assert (fresh_sum >= -11'sd2 && fresh_sum <= 11'sd258);
       assert (!(armed[0] && armed[1]));
       assert (!(absent[0] && absent[1]));
       for (int c = 0; c < 2; c++) begin
-        assert (fresh[c] >= -11'sd258 && fresh[c] <= 11'sd258);
-        assert (!(armed[c] && !absent[1 - c]) || (fresh[c] + silence[1 - c] >= 11'sd0 && fresh[c] + silence[1 - c] <= 11'sd256));
-        assert (!(due[c] && own[c]) || (due[1 - c] && own[1 - c] && silence[1 - c] == 11'sd0));
-        assert (!(due[c] && !own[c]) || (armed[1 - c] && silence[1 - c] == 11'sd0));
-        assert (!settled[c] || silence[1 - c] == 11'sd0);
-        assert (!absent[c] || silence[1 - c] == 11'sd0);
+        assert (!settled[c] || (!due[1 - c] && !absent[1 - c] && silence[1 - c] == 8'd0));
+        assert (!due[c] || (due[1 - c] && silence[c] == 8'd0 && silence[1 - c] == 8'd0) || (armed[1 - c] && silence[c] == 8'd1));
+        assert (!absent[c] || silence[1 - c] == 8'd0);
+        assert (!armed[c] || absent[1 - c] || silence[1 - c] != 8'd0);
+        assert (!armed[c] || absent[1 - c] || (lead[c] >= 11'sd0 && lead[c] <= 11'sd2));
+        assert (!armed[c] || absent[1 - c] || (fresh[0] + fresh[1] >= 11'sd0 && fresh[0] + fresh[1] <= 11'sd2));
+        assert (!armed[c] || !absent[1 - c] || (fresh[c] >= -11'sd1 && fresh[c] <= 11'sd1));
       end
     end
   end
