@@ -740,3 +740,17 @@ from 4 to 255 and resets of either domain at any time.
      - minor
      - The figure is 129 symbols. Frames have at least 256.
      - 
+   * - Q5
+     - Found by the fresh-range proof after the review. Carrier 1 drops
+       1,000 single words, offsets of -511 and then 0 are loaded, and the first
+       forced read moves carrier 1's write pointer 488 places in the cycle in
+       which carrier 0's relation sample is due. A fade of carrier 0 then jumps
+       588 places at a limit of 100, and 2,053 of 6,776 reads return words of
+       the previous lap. A follow of one place after a load of 511 at a skew
+       of 0 gives stale reads too.
+     - serious
+     - None in release 1.4, whose layout carries the RTL as reviewed. The
+       sample must take the other carrier's move, or the move must wait for
+       the sample. Listed under Known limitations.
+     - ``make proof-fresh-range`` fails on its ``trigger`` task (a 7-step
+       trace); no bench case.

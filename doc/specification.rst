@@ -983,6 +983,14 @@ Known limitations
 - The places that a forced read passes lie outside any missing range. They are
   behind the read pointer, but an offset load that moves the read pointer back
   over them reads words from the previous lap.
+- A forced read that moves one carrier's write pointer in the cycle in which the
+  other carrier's relation sample is due leaves that sample short by the move.
+  A fade or gap of the other carrier that follows then jumps that much too
+  far, so its missing range can exceed 513 words, and the clip at 513 leaves
+  unread places outside it, which read from the previous lap. It takes a forced
+  read that passes a write pointer, at a backlog of 512 words, after an offset
+  load that does not match the carriers or after many one-word gaps of one
+  carrier. The fresh-range proof (``make proof-fresh-range``) finds it.
 - The frame-start queue has four entries, enough for frames of at least 129
   symbols at a backlog of 513 words. A fifth unread frame start is dropped.
 - A fade longer than the absence limit leaves the live carrier up to one
