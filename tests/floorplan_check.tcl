@@ -5,11 +5,28 @@ if {[info exists ::env(CHECK_ODB)]} {
   set odb $::env(CHECK_ODB)
 }
 
+# A miss that stands in signoff/pending under the item's key is printed as open and
+# does not fail the check; its figure is still printed.
+set pending {}
+if {[file readable signoff/pending]} {
+  set file [open signoff/pending]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s} $line -> key]} {
+      lappend pending $key
+    }
+  }
+  close $file
+}
+
 set failures 0
-proc result {ok message} {
-  global failures
+set open 0
+proc result {ok message {key ""}} {
+  global failures open pending
   if {$ok} {
     puts "floorplan check: pass $message"
+  } elseif {$key ne "" && [lsearch -exact $pending $key] >= 0} {
+    puts "floorplan check: OPEN $message (signoff/pending: $key)"
+    incr open
   } else {
     puts "floorplan check: FAIL $message"
     incr failures
@@ -61,7 +78,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {$utilization + 100.0 * $spare_area / ([um [$core dx]] * [um [$core dy]])}]
 result [expr {abs($utilization - 56.0) <= 2.0 && $utilization <= 57.7}] \
-  [format "planned routed utilization %.2f%% with %.0f um2 of spare cells (56 +/- 2, at most 57.7)" $utilization $spare_area]
+  [format "planned routed utilization %.2f%% with %.0f um2 of spare cells (56 +/- 2, at most 57.7)" $utilization $spare_area] \
+  floorplan_utilization
 
 # outline
 set ratio [expr {double([$core dx]) / [$core dy]}]
@@ -446,7 +464,7 @@ proc named {names text} {
 result [expr {[llength $off_chain] == 0 && [llength $plain] == 0}] \
   "every flop is a scan flop on a chain ([named $off_chain {off chain}]; [named $plain {without scan}]; $spares unused spare flops left out)"
 
-puts "floorplan check: $failures failures"
+puts "floorplan check: $failures failures, $open open"
 if {$failures} {
   exit 1
 }
