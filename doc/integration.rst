@@ -811,3 +811,72 @@ at 25 ns: the setup of ``reg_addr[2]`` and ``reg_addr[3]`` rose by up to
 budgets pass in both modes. The views check passed on the release 1.3 database,
 each model within 1.5 ps of the block.
 
+Release 1.4
+-----------
+
+Release 1.4 repairs nine defects that a test of release 1.3 at its ports found
+(``doc/design_review.rst``, P1 to P9, and the review of the repairs, Q1 to Q4),
+and is laid out again from synthesis. Its ports, register map, outline and pins
+are release 1.2's, and ``make check-lef`` compares them as for release 1.3. What
+changes at the ports:
+
+- The framing carrier of a symbol follows the carriers present in that symbol,
+  so frames whose framing carrier fades in its pilots, and frames of carrier 0
+  while carrier 1 is silent, come out whole.
+- A gap of two or more words of one carrier is compensated at its next word, as
+  a fade is, and a returning carrier is aligned by its frame-start word. A gap
+  of one word still moves the pointer relation (specification, Known
+  limitations).
+- Missing ranges hold 513 words, and words not written since a core reset read
+  as missing.
+- An offset load drops results that finish around it.
+- The core keeps its tracked offset through its own reset and loads it from the
+  first configuration that arrives, whatever the timing of a configuration
+  reset. At power-on both resets must be low together for at least two
+  ``core_clk`` periods (see Resets), or the kept offset, which has no reset, is
+  loaded after the core reset.
+- ``cfg_clk`` may run at any period longer than two ``core_clk`` periods.
+
+Release 1.4 is not signed off (see the README), and release 1.2 remains the
+release for the chip. Its views are written under ``build/sbc/views/`` by a
+build of any commit from ``6bad9c0`` on; the figures below are those of the
+release 1.4 run (``runs/release-1.4/record.rst``). The outline and pins pass
+``make check-lef`` against release 1.2's table with 0 differences. The spare
+clusters are release 1.3's.
+
+.. list-table:: Figures that change against release 1.3 (release 1.4 run)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - ``core_clk`` skew, slow / typical / fast (ns)
+     - 0.223 / 0.161 / 0.121
+     - 0.203 / 0.131 / 0.095
+   * - ``core_clk`` registers' mean latency, slow / fast (ns)
+     - 1.546 / 0.650
+     - 1.456 / 0.632
+   * - ``cfg_clk`` registers' mean latency, slow / fast (ns)
+     - 1.071 / 0.455
+     - 1.089 / 0.462
+   * - worst clock-path slew, slow / typical / fast (ns)
+     - 0.185 / 0.114 / 0.091
+     - 0.180 / 0.129 / 0.107
+   * - standard-cell power, full / partial / idle (mW)
+     - 15.858 / 6.055 / 1.488
+     - 16.464 / 6.543 / 1.964
+   * - static IR drop
+     - 0.070%
+     - 0.062%
+   * - utilization
+     - 57.33%
+     - 59.14%
+
+The timing models were written again, one corner a session, and the views check
+passed on the release 1.4 database, each model within 0.1 ps of the block. They
+were not compared arc by arc with release 1.2's, whose build was not at hand.
+The largest setup figures of the model are on the register port at the slow
+corner (6.924 ns for ``reg_addr[2]``), and the largest hold figures on
+``acm_profile[0]`` (1.022 ns slow, 0.427 ns fast). The register port's 10 ns
+input delay still holds, and sign-off's port budgets pass in both modes.

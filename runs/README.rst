@@ -253,6 +253,33 @@ area without fill. The records beside this file give the cause and the fix.
      - 
      - 
      - 
+   * - release 1.4 trial, framing repair only (``release-1.4/record.rst``)
+     - 6b9427a
+     - global route, failed (GRT-0116); ABC on the 50k wire-load table
+     - -0.431
+     - 
+     - 
+     - congested
+     - 
+     - 471,389 at synthesis
+   * - release 1.4 trial, all repairs before the read-slot compares were split (``release-1.4/record.rst``)
+     - 997397c
+     - global route, stopped in hold repair
+     - -0.330
+     - -182.4
+     - 
+     - 0
+     - 
+     - 426,554 at synthesis
+   * - release 1.4 run, ``make route`` and ``make signoff`` in a clean clone (``release-1.4/``)
+     - 845f84e, 0500db7
+     - GDS, sign-off, own checks (utilization 59.14%, bound -0.239 ns, fill bound setup -0.026 ns)
+     - +0.185
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 587,876
 
 Sign-off's own figures of the last recorded run are in ``signoff.csv``, which
 ``signoff run --record`` writes. The power-gating record (``power-gating/``) measured three clock-tree
