@@ -59,8 +59,21 @@ Verdicts
 
 ``signoff run signoff/sbc.toml --record`` (IHP's extra rules in the DRC), run by
 ``make signoff``: SIGNOFF PASS, 28 checks, with lock not applicable because the
-clone stood away from it. The full list is in ``signoff_verdicts.txt``; the
-release run's verdicts are in ``release_verdicts.txt``.
+clone stood away from it (``signoff_verdicts.txt``). ``signoff run
+signoff/sbc.toml --release`` on the same build, from a clone of ``60f8f7c``
+beside the lock, with its own output folder: SIGNOFF PASS, 30 checks, lock and
+record included (``release_verdicts.txt``). A first ``--release`` from a clone
+of ``ff036b4`` failed only its record check, since that commit still held
+release 1.3's ``runs/signoff.csv``; ``60f8f7c`` holds the figures that the run
+recorded.
+
+::
+
+    PASS  slack        39 of 39 items passed, 76 s
+    PASS  mutants      2 of 2 items passed, 344 s
+    PASS  lvs          11 of 11 items passed, 440 s
+    PASS  drc          3 of 3 items passed, 1058 s
+    SIGNOFF PASS sbc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 The project's own checks (``own_checks.txt``): scan shift, four-state reset,
 power, clock report, views, LEF compare, timing correlation, current density and
@@ -83,9 +96,19 @@ density pass. Three fail:
      - func setup -0.026 ns (hold +0.024 ns, release 1.3's -0.0085 ns)
      - ``rx0_valid`` to ``offset[6]_reg``, the same read-slot logic
 
-The fresh-range proof fails on a defect of the gap repair (design review Q5),
-which the proof's rewrite for the repaired write side found. The CI floorplan
-check finds the planned utilization at 58.99%.
+Every fault run reported the fault that it plants, so ``own-checks-faults``
+passed. The fresh-range proof fails on a defect of the gap repair (design
+review Q5), which the proof's rewrite for the repaired write side found; its
+fault run fails as it must::
+
+    SBY 14:04:56 [fresh_trigger] DONE (FAIL, rc=2)
+    SBY 14:05:49 [fresh_quiet] DONE (PASS, rc=0)
+    SBY 14:05:53 [fresh_cover] DONE (PASS, rc=0)
+
+``make signoff`` ended at 14:07 with exit status 2, on the three own checks and
+the proof. The CI floorplan check finds the planned utilization at 58.99%, which
+stands in ``signoff/pending``; ``.ci/run`` in a fresh clone of ``60f8f7c`` with
+an empty HOME passed 5 of 5 steps in 491 s.
 
 Before and after
 ----------------
