@@ -3,6 +3,53 @@ set_thread_count 8
 load_stage $design_dir/3_2_stitch.odb
 free_test_ports
 set_layers
+
+# shared tie cells
+# Synthesis gives every tied input a tie cell of its own (about 2,000, 0.8% of the
+# core). After global placement each tie takes over the loads of the ties within
+# 40 um of it, up to the kit's fanout limit of 8, and the emptied ties are removed.
+set block [ord::get_db_block]
+set reach [ord::microns_to_dbu 40.0]
+foreach {master_name pin_name} [concat $tie_hi $tie_lo] {
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lappend ties [list $x $y $inst $net [expr {[llength [$net getITerms]] - 1}]]
+  }
+  set ties [lsort -integer -index 0 $ties]
+  set count [llength $ties]
+  set taken [lrepeat $count 0]
+  set removed 0
+  for {set i 0} {$i < $count} {incr i} {
+    if {[lindex $taken $i]} continue
+    lassign [lindex $ties $i] x y inst net loads
+    lset taken $i 1
+    for {set j [expr {$i + 1}]} {$j < $count && $loads < 8} {incr j} {
+      lassign [lindex $ties $j] other_x other_y other other_net other_loads
+      if {$other_x - $x > $reach} break
+      if {[lindex $taken $j] || abs($other_y - $y) > $reach || $loads + $other_loads > 8} continue
+      foreach iterm [$other_net getITerms] {
+        if {[$iterm getInst] ne $other} {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      odb::dbInst_destroy $other
+      odb::dbNet_destroy $other_net
+      lset taken $j 1
+      incr loads $other_loads
+      incr removed
+    }
+  }
+  puts "shared ties: $master_name $count ties, $removed removed"
+}
 estimate_parasitics -placement
 
 # port buffers and electrical repair

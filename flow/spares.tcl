@@ -50,11 +50,10 @@ foreach upper [lrange $boxes 0 end-1] lower [lrange $boxes 1 end] {
 lappend regions east [list [expr {$column_right + $halo}] [$core yMin] [$core xMax] [$core yMax]]
 
 # grid
-# A cluster every 175 um in each region gives 40 clusters, 13,430 um2. The scan
-# netlist of the folded RTL (440,260 um2) grown by the routed allowance of 1.24
-# fills 56.83% of the core, so the spares bring the routed design to 57.57%. The
-# 0.13 points left over are twice the 60 hold cells by which two builds have differed.
-set pitch [ord::microns_to_dbu 175.0]
+# A cluster every 220 um in each region gives 28 clusters, 9,400 um2 (0.52% of
+# the core), the fewest that the plan's 30 or so allow, because the repairs of
+# release 1.4 left the routed design at 59.14% with 40 clusters.
+set pitch [ord::microns_to_dbu 220.0]
 
 # A cluster takes the rows nearest to its grid point that hold its whole width.
 proc row_at {y x0 x1} {
