@@ -241,6 +241,10 @@ module deskew_read (
   logic               advance;
   logic        [10:0] pointer0_plus;
   logic        [10:0] pointer1_plus;
+  logic        [10:0] pointer0_next;
+  logic        [10:0] pointer1_next;
+  logic         [9:0] offset_held;
+  logic         [9:0] offset_moved;
   logic        [10:0] shifted0_plus;
   logic        [10:0] shifted1_plus;
 
@@ -935,10 +939,30 @@ module deskew_read (
 
   // read pointers and offset
   assign advance = go | drain;
-  assign pointer0_plus = read_pointer0 + 11'd1;
-  assign pointer1_plus = read_pointer1 + 11'd1;
   assign shifted0_plus = shifted0 + 11'd1;
   assign shifted1_plus = shifted1 + 11'd1;
+  // Each pointer's increment is formed ahead of the alignment and update
+  // selects, and the read decision, which settles last, picks the next value.
+  assign pointer0_plus = catch0 ? start_pointer0 + 11'd1 : ((update_apply & framing) ? shifted0_plus : pointer0 + 11'd1);
+  assign pointer1_plus = catch1 ? start_pointer1 + 11'd1 : ((update_apply & !framing) ? shifted1_plus : pointer1 + 11'd1);
+  assign pointer0_next = (advance & !stall0) ? pointer0_plus : read_pointer0;
+  assign pointer1_next = (advance & !stall1) ? pointer1_plus : read_pointer1;
+
+  // an alignment comes before a tracking update of the same slot
+  assign offset_held = (catch0 | catch1) ? catch_offset[9:0] : (update_apply ? update_target : offset);
+  always_comb begin
+    if (catch0 | catch1) begin
+      offset_moved = catch_offset[9:0];
+    end else if (stall0) begin
+      offset_moved = offset + 10'd1;
+    end else if (stall1) begin
+      offset_moved = offset - 10'd1;
+    end else if (update_apply) begin
+      offset_moved = update_target;
+    end else begin
+      offset_moved = offset;
+    end
+  end
 
   assign pointer_enable = read_step | (load_stage == 2'd3) | update_arming;
 
@@ -973,18 +997,9 @@ module deskew_read (
       pointer1 <= moved_base + skip;
       offset <= active_offset;
     end else begin
-      // an alignment comes before a tracking update of the same slot
-      if (catch0 | catch1) begin
-        offset <= catch_offset[9:0];
-      end else if (stall0 & advance) begin
-        offset <= offset + 10'd1;
-      end else if (stall1 & advance) begin
-        offset <= offset - 10'd1;
-      end else if (update_apply) begin
-        offset <= update_target;
-      end
-      pointer0 <= (advance & !stall0) ? pointer0_plus : read_pointer0;
-      pointer1 <= (advance & !stall1) ? pointer1_plus : read_pointer1;
+      offset <= advance ? offset_moved : offset_held;
+      pointer0 <= pointer0_next;
+      pointer1 <= pointer1_next;
     end
   end
 

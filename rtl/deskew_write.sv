@@ -122,6 +122,8 @@ module deskew_write (
   logic        mismatch;
   logic [10:0] queue [4];
   logic  [1:0] queue_head;
+  logic  [1:0] queue_tail;
+  logic  [1:0] head_next;
   logic  [2:0] queue_count;
   logic        queue_push;
   logic        queue_pop;
@@ -486,7 +488,6 @@ module deskew_write (
   // frame-start queue
   assign queue_push = rx_valid & rx_word[60] & (queue_count != 3'd4);
   assign start_valid = queue_count != 3'd0;
-  assign start_pointer = queue[queue_head];
   assign head_distance = read_pointer - start_pointer;
   assign queue_pop = start_valid & !head_distance[10] & (head_distance != 11'd0);
 
@@ -504,21 +505,27 @@ module deskew_write (
     .gated_clk   (event_clk)
   );
 
+  // The head entry has a register of its own, equal to queue[queue_head] after
+  // every edge, so that the read side's alignment compares start from a flop and
+  // not from the queue's multiplexer.
+  assign queue_tail = queue_head + queue_count[1:0];
+  assign head_next = queue_head + {1'b0, queue_pop};
+
   always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_head <= '0;
       queue_count <= '0;
+      start_pointer <= '0;
       for (int entry = 0; entry < 4; entry++) begin
         queue[entry] <= '0;
       end
     end else begin
       if (queue_push) begin
-        queue[queue_head + queue_count[1:0]] <= word_pointer;
+        queue[queue_tail] <= word_pointer;
       end
-      if (queue_pop) begin
-        queue_head <= queue_head + 2'd1;
-      end
+      queue_head <= head_next;
       queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
+      start_pointer <= (queue_push & (queue_tail == head_next)) ? word_pointer : queue[head_next];
     end
   end
 
