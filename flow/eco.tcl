@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/hold.tcl
 set_thread_count 8
 
 # Three rounds on the routed database, with the clock tree's balance step after
@@ -211,7 +212,7 @@ repair_setup_swapping 0.05
 if {$round eq "bound"} {
   port_hold_delays 0.08
 }
-repair_timing -hold -hold_margin 0.03 -max_utilization 80
+repair_hold 0.03
 if {$round ne "repair"} {
   repair_setup_swapping 0.02
 }

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/hold.tcl
 set_thread_count 8
 load_stage $design_dir/4_cts.odb
 free_test_ports
@@ -30,7 +31,7 @@ repair_design -slew_margin 10 -cap_margin 10
 # Buffer chains are not removed here, since the incremental router loses track of
 # deleted nets (GRT crash in addDirtyNet).
 repair_timing -setup -setup_margin 0.05 -max_utilization 80 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_utilization 80
+repair_hold 0.05
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
@@ -38,7 +39,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 # antennas, then hold again around the diodes
 repair_antennas -iterations 5
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.05 -max_utilization 80
+repair_hold 0.05
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
