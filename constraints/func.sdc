@@ -67,6 +67,15 @@ set_input_delay {*}$core_ref -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core_ref -max [expr {0.3 * $core_period}] [get_ports scan_out*]
 set_output_delay {*}$core_ref -min 0.0 [get_ports scan_out*]
 
+# scan data inputs of cfg_clk flops
+# The cells' hold check on the scan data input has no condition on the scan enable,
+# so with scan_en held at 0 a chain link between cfg_clk flops would still be held
+# to the clock's functional uncertainty of 0.75 ns, about three delay cells a link.
+# Every scan enable is scan_en through buffers alone (make check-scan-enable), so
+# these inputs are never selected in this mode. Shift mode times the links with its
+# own uncertainty.
+set_false_path -hold -to [get_pins -of_objects [all_registers -clock cfg_clk -edge_triggered] -filter "lib_pin_name == SCD"]
+
 # clock crossings
 # Both handshakes cross through synchronizers with held data, so each direction is
 # bounded to one core period of wire and logic and has no hold check.
