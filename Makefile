@@ -199,9 +199,9 @@ proof-fresh-range:
 proof-fresh-range-fault:
 	mkdir -p $(F)
 	cp tests/fresh_range/* rtl/clock_gate.sv $(F)/
-	sed 's/relation <= other_pointer - write_pointer;/relation <= other_pointer - write_pointer - 11'"'"'d600;/' \
+	sed 's/relation_sample = other_pointer - write_pointer;/relation_sample = other_pointer - write_pointer - 11'"'"'d600;/' \
 	  rtl/deskew_write.sv > $(F)/deskew_write_fault.sv
-	test $$(grep -c "relation <= other_pointer - write_pointer - 11'd600;" $(F)/deskew_write_fault.sv) -eq 1
+	test $$(grep -c "relation_sample = other_pointer - write_pointer - 11'd600;" $(F)/deskew_write_fault.sv) -eq 1
 	cd $(F) && (sby -f fresh.sby fault > fault.log; true)
 	grep -q 'DONE (FAIL' $(F)/fault.log
 	grep -h 'failed assertion' $(F)/fault.log | head -1

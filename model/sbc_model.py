@@ -512,6 +512,7 @@ class Segment:
         self.absences = [[], []]
         for t in sorted(cycles):
             before = [dict(item) for item in state]
+            moves = [0, 0]
             for carrier in range(2):
                 other = 1 - carrier
                 old = before[carrier]
@@ -556,6 +557,10 @@ class Segment:
                 else:
                     following = w
                 new["w"] = following
+                if rx and own_behind:
+                    moves[carrier] = read + 1 - own_pointer
+                elif follow and not rx and not trigger:
+                    moves[carrier] = read + 1 - w
 
                 # missing ranges and absence
                 if trigger:
@@ -604,6 +609,10 @@ class Segment:
                     new["due"] = live and (old["armed"] or rx)
                 for place in range(w, following):
                     passed[carrier].append((place, t + 1))
+
+            # a forced read's pointer move goes to the other carrier's relation at its edge
+            for carrier in range(2):
+                state[carrier]["relation"] += moves[1 - carrier]
 
         for carrier in range(2):
             if state[carrier]["absent"]:

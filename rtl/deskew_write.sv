@@ -7,6 +7,7 @@ module deskew_write (
   input  logic [63:0] rx_data,
   input  logic        other_valid,
   input  logic [10:0] other_pointer,
+  input  logic [10:0] other_move,
   input  logic  [7:0] absence_limit,
   input  logic  [1:0] commanded_profile,
 
@@ -25,6 +26,7 @@ module deskew_write (
   output logic [63:0] memory_data,
 
   output logic [10:0] write_pointer,
+  output logic [10:0] write_move,
   output logic [63:0] input_word,
   output logic        bypass_hit,
   output logic        range_hit,
@@ -76,6 +78,9 @@ module deskew_write (
   logic [10:0] word_plus;
   logic [10:0] pointer_plus;
   logic [10:0] relation;
+  logic [10:0] relation_sample;
+  logic [10:0] relation_base;
+  logic        moved;
   logic        relation_armed;
   logic        relation_due;
   (* keep *) logic [10:0] start_on_growth;
@@ -257,6 +262,12 @@ module deskew_write (
     end
   end
 
+  // A forced read that takes the pointer along moves it past its own step. The
+  // other side adds the move to its relation, so that the move never counts as a
+  // gap of that carrier.
+  assign moved = rx_valid ? own_behind : (follow & !trigger);
+  assign write_move = moved ? (rx_valid ? own_trail : trail) + 11'd1 : '0;
+
   assign pointer_enable = rx_valid | other_valid | became_absent | follow;
 
   clock_gate u_pointer_gate (
@@ -312,7 +323,11 @@ module deskew_write (
   // pointer relation, sampled by the first live word after each own word
   // The sample is taken a cycle later from the pointers that both words have
   // moved, which is early enough because a jump needs at least four live words.
-  assign relation_enable = other_valid | relation_due;
+  // The other carrier's forced-read move is added at the edge that makes it, in
+  // a sample as well.
+  assign relation_enable = other_valid | relation_due | read_go;
+  assign relation_sample = other_pointer - write_pointer;
+  assign relation_base = relation_due ? relation_sample : relation;
 
   clock_gate u_relation_gate (
     .clk         (clk),
@@ -327,9 +342,7 @@ module deskew_write (
       relation_due <= 1'b0;
     end else begin
       relation_due <= other_valid & (relation_armed | rx_valid);
-      if (relation_due) begin
-        relation <= other_pointer - write_pointer;
-      end
+      relation <= relation_base + other_move;
     end
   end
 

@@ -61,6 +61,8 @@ module fresh_harness (
 
   logic [10:0] write_pointer0;
   logic [10:0] write_pointer1;
+  logic [10:0] write_move0;
+  logic [10:0] write_move1;
   logic        absent0;
   logic        absent1;
 
@@ -102,6 +104,7 @@ module fresh_harness (
     .rx_data           (rx0_data_in),
     .other_valid       (rx1_valid_in),
     .other_pointer     (write_pointer1),
+    .other_move        (write_move1),
     .absence_limit     (absence_limit_in),
     .commanded_profile (commanded_profile_in),
     .read_slot         (read_slot_in),
@@ -117,6 +120,7 @@ module fresh_harness (
     .memory_address    (),
     .memory_data       (),
     .write_pointer     (write_pointer0),
+    .write_move        (write_move0),
     .input_word        (),
     .bypass_hit        (),
     .range_hit         (),
@@ -136,6 +140,7 @@ module fresh_harness (
     .rx_data           (rx1_data_in),
     .other_valid       (rx0_valid_in),
     .other_pointer     (write_pointer0),
+    .other_move        (write_move0),
     .absence_limit     (absence_limit_in),
     .commanded_profile (commanded_profile_in),
     .read_slot         (read_slot_in),
@@ -151,6 +156,7 @@ module fresh_harness (
     .memory_address    (),
     .memory_data       (),
     .write_pointer     (write_pointer1),
+    .write_move        (write_move1),
     .input_word        (),
     .bypass_hit        (),
     .range_hit         (),
