@@ -749,8 +749,13 @@ from 4 to 255 and resets of either domain at any time.
        the previous lap. A follow of one place after a load of 511 at a skew
        of 0 gives stale reads too.
      - serious
-     - None in release 1.4, whose layout carries the RTL as reviewed. The
-       sample must take the other carrier's move, or the move must wait for
-       the sample. Listed under Known limitations.
-     - ``make proof-fresh-range`` fails on its ``trigger`` task (a 7-step
-       trace); no bench case.
+     - Each write side drives the move by which a forced read takes its
+       write pointer past the word's own step, and the other side adds it to
+       its relation at the same edge, in a sample as well. No flops are
+       added. A carrier's own move is not added (see Known limitations).
+     - ``make proof-fresh-range``: ``quiet`` and ``cover`` pass, ``trigger``
+       still fails on a 7-step trace of own moves under free read pointers,
+       and the fault run fails as it must. The fades run's
+       loads_against_weights segment fails on the release 1.4 RTL at
+       codeword 76 (a 119-place move of carrier 1 compensated as a gap of
+       carrier 0) and passes now. No bench case shows a stale word.

@@ -101,7 +101,10 @@ pointers is fixed while both deliver. The block keeps that relation for each
 carrier as ``relation_c = w_live - w_c``, sampled at the first word of the live
 carrier that follows each word of c (a word of the live carrier in the same
 cycle as c's word counts as following it), from both pointers as that word
-leaves them. When c becomes absent, its write pointer is set to
+leaves them. A forced read that takes the live carrier's write pointer along
+(see Deskew read side) moves it past the place of its next word, and
+``relation_c`` takes that move at the same edge, in a sample as well. A move of
+c's own pointer is not added. When c becomes absent, its write pointer is set to
 ``w_live - relation_c``, with w_live counting the word that detects the
 absence. The words that c missed, from its old write pointer up to the new one,
 form c's missing range. While c is absent, its write pointer and the end of its
@@ -626,7 +629,8 @@ test enable is ``scan_en``.
      - input register at each word of its carrier, lanes 2 to 9 in pairs and only
        for a data word whose write profile uses the pair; write pointer, its
        first-lap flag and pointer relation at words of either carrier, the write
-       pointer also at a forced read that passes it; absence count and flag only
+       pointer also at a forced read that passes it, the pointer relation at every
+       read that proceeds; absence count and flag only
        at the words that change them; both missing ranges at a fade or a
        compensated gap, at each word of the live carrier while absent, at each
        frame-start word and at each read step while either is active;
@@ -983,14 +987,11 @@ Known limitations
 - The places that a forced read passes lie outside any missing range. They are
   behind the read pointer, but an offset load that moves the read pointer back
   over them reads words from the previous lap.
-- A forced read that moves one carrier's write pointer in the cycle in which the
-  other carrier's relation sample is due leaves that sample short by the move.
-  A fade or gap of the other carrier that follows then jumps that much too
-  far, so its missing range can exceed 513 words, and the clip at 513 leaves
-  unread places outside it, which read from the previous lap. It takes a forced
-  read that passes a write pointer, at a backlog of 512 words, after an offset
-  load that does not match the carriers or after many one-word gaps of one
-  carrier. The fresh-range proof (``make proof-fresh-range``) finds it.
+- A forced read that moves a carrier's own write pointer is not added to its
+  relation, so it shortens that carrier's next jump, which can then be negative.
+  With free read pointers the fresh-range proof finds own moves of 28 and 1,007
+  places in a row, after which the jump wraps to 1,017 places. It is not shown
+  whether the read side can make such moves.
 - The frame-start queue has four entries, enough for frames of at least 129
   symbols at a backlog of 513 words. A fifth unread frame start is dropped.
 - A fade longer than the absence limit leaves the live carrier up to one
