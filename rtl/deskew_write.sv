@@ -264,8 +264,9 @@ module deskew_write (
 
   // A forced read that takes the pointer along moves it past its own step. The
   // other side adds the move to its relation, so that the move never counts as a
-  // gap of that carrier.
-  assign moved = rx_valid ? own_behind : (follow & !trigger);
+  // gap of that carrier. The move is formed as if the read goes, and the other
+  // side takes it with read_go, which settles last.
+  assign moved = rx_valid ? !own_trail[10] : (!trail[10] & !absent & !trigger);
   assign write_move = moved ? (rx_valid ? own_trail : trail) + 11'd1 : '0;
 
   assign pointer_enable = rx_valid | other_valid | became_absent | follow;
@@ -324,8 +325,9 @@ module deskew_write (
   // The sample is taken a cycle later from the pointers that both words have
   // moved, which is early enough because a jump needs at least four live words.
   // The other carrier's forced-read move is added at the edge that makes it, in
-  // a sample as well.
-  assign relation_enable = other_valid | relation_due | read_go;
+  // a sample as well. The clock opens in every read slot, because read_go settles
+  // too late for a gate enable.
+  assign relation_enable = other_valid | relation_due | read_slot;
   assign relation_sample = other_pointer - write_pointer;
   assign relation_base = relation_due ? relation_sample : relation;
 
@@ -342,7 +344,7 @@ module deskew_write (
       relation_due <= 1'b0;
     end else begin
       relation_due <= other_valid & (relation_armed | rx_valid);
-      relation <= relation_base + other_move;
+      relation <= read_go ? relation_base + other_move : relation_base;
     end
   end
 
