@@ -44,10 +44,11 @@ foreach master $sram_masters {
 # flop, the double-drive flop and the tri-states stay out of synthesis and repair.
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_sdfbbp_1 sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_*}
 
-# The clock tree, hold delay cells and timing repair add about a quarter to the
-# standard-cell area of the scan netlist (1.24 in the first routed run), and the
-# 56% utilization must hold for the routed design.
-set area_growth 1.24
+# The clock tree, hold delay cells and timing repair add about a fifth to the
+# standard-cell area of the scan netlist, and the 56% utilization must hold for the
+# routed design. The figure is 1.19 since ties are shared after placement and the
+# chain links of cfg_clk take no hold cells (1.24 before).
+set area_growth 1.19
 
 set tie_hi {sg13g2_tiehi L_HI}
 set tie_lo {sg13g2_tielo L_LO}

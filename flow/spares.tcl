@@ -50,10 +50,10 @@ foreach upper [lrange $boxes 0 end-1] lower [lrange $boxes 1 end] {
 lappend regions east [list [expr {$column_right + $halo}] [$core yMin] [$core xMax] [$core yMax]]
 
 # grid
-# A cluster every 220 um in each region gives 28 clusters, 9,400 um2 (0.52% of
-# the core), the fewest that the plan's 30 or so allow, because the repairs of
-# release 1.4 left the routed design at 59.14% with 40 clusters.
-set pitch [ord::microns_to_dbu 220.0]
+# A cluster every 240 um in each region gives 21 clusters, 7,050 um2 (0.39% of
+# the core). The repaired RTL of release 1.4 leaves room for fewer than the plan's
+# 30 or so within 57.7% routed utilization.
+set pitch [ord::microns_to_dbu 240.0]
 
 # A cluster takes the rows nearest to its grid point that hold its whole width.
 proc row_at {y x0 x1} {
