@@ -629,8 +629,8 @@ test enable is ``scan_en``.
      - input register at each word of its carrier, lanes 2 to 9 in pairs and only
        for a data word whose write profile uses the pair; write pointer, its
        first-lap flag and pointer relation at words of either carrier, the write
-       pointer also at a forced read that passes it, the pointer relation at every
-       read that proceeds; absence count and flag only
+       pointer also at a forced read that passes it, the pointer relation in every
+       read slot; absence count and flag only
        at the words that change them; both missing ranges at a fade or a
        compensated gap, at each word of the live carrier while absent, at each
        frame-start word and at each read step while either is active;
