@@ -42,7 +42,10 @@ estimate_parasitics -global_routing
 repair_hold 0.05
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+# The diodes and their legalization can leave a few edges over capacity, which an
+# incremental route may not clear. Detailed routing takes them, and the report
+# names them.
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_antennas.rpt
 check_antennas -report_file $report_dir/grt_antennas.rpt
 check_placement -verbose
 
