@@ -880,3 +880,61 @@ The largest setup figures of the model are on the register port at the slow
 corner (6.924 ns for ``reg_addr[2]``), and the largest hold figures on
 ``acm_profile[0]`` (1.022 ns slow, 0.427 ns fast). The register port's 10 ns
 input delay still holds, and sign-off's port budgets pass in both modes.
+
+Release 1.5
+-----------
+
+Release 1.5 is laid out again from synthesis. Its ports, register map, outline
+and pins are release 1.2's. What changes at the ports: a forced read that takes
+one carrier's write pointer along no longer counts as a gap of the other
+carrier, so the other carrier's next word is placed where the relation puts it
+(design review Q5). A forced read that moves a carrier's own pointer is still
+not taken into its relation (specification, Known limitations).
+
+``scan_en`` must be held low in functional operation. The functional timing
+has no hold check on the scan data inputs of ``cfg_clk`` flops, because their
+cells' hold arc does not depend on the scan enable. ``make check-scan-enable``
+proves on the final netlist that every scan enable is ``scan_en`` through
+buffers alone. Shift mode times those inputs as before.
+
+The spare set is smaller: 21 clusters (west 10, channel A 3, channel B 3, east
+5), 441 cells and 7,049 um2, listed as before in ``views/sbc_spares.tsv``.
+
+Release 1.5 is not signed off (see the README), and release 1.2 remains the
+release for the chip. Its views are written under ``build/sbc/views/`` by a
+build of ``ee5aafe``; the figures below are those of the release 1.5 run
+(``runs/release-1.5/record.rst``). The outline and pins pass ``make check-lef``
+against release 1.2's table.
+
+.. list-table:: Figures that change against release 1.4 (release 1.5 run)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - ``core_clk`` skew, slow / typical / fast (ns)
+     - 0.203 / 0.131 / 0.095
+     - 0.219 / 0.136 / 0.092
+   * - ``core_clk`` registers' mean latency, slow / fast (ns)
+     - 1.456 / 0.632
+     - 1.573 / 0.657
+   * - ``cfg_clk`` registers' mean latency, slow / fast (ns)
+     - 1.089 / 0.462
+     - 1.081 / 0.461
+   * - worst clock-path slew, slow / typical / fast (ns)
+     - 0.180 / 0.129 / 0.107
+     - 0.177 / 0.111 / 0.088
+   * - standard-cell power, full / partial / idle (mW)
+     - 16.464 / 6.543 / 1.964
+     - 16.834 / 6.826 / 1.948
+   * - static IR drop
+     - 0.062%
+     - 0.079%
+   * - utilization
+     - 59.14%
+     - 57.99%
+
+The timing models were written one corner a session, and the views check passed
+on the release 1.5 database. They were not compared arc by arc with release
+1.2's.

@@ -1,18 +1,18 @@
 name,figure,value
 sbc,bench_codeword_cycles,384
-sbc,cell_area_um2,587876
+sbc,cell_area_um2,566969
 sbc,core_area_um2,1.81681e+06
 sbc,die_area_um2,1.87691e+06
-sbc,excepted_endpoints,5853
-sbc,exceptions,14
-sbc,hold_slack_ns,0.050905
+sbc,excepted_endpoints,6253
+sbc,exceptions,15
+sbc,hold_slack_ns,0.037445
 sbc,max_delays_ns,48.333
 sbc,period_ns,8.333
-sbc,power_mw,33.3101
-sbc,setup_slack_ns,0.185356
-sbc,synth_cells,30352
-sbc,timed_endpoints,20580
-sbc,wire_length_um,1.81496e+06
+sbc,power_mw,33.6624
+sbc,setup_slack_ns,-0.031263
+sbc,synth_cells,30513
+sbc,timed_endpoints,20706
+sbc,wire_length_um,1.77656e+06
 sbc_eco1,bench_codeword_cycles,384
 sbc_eco1,cell_area_um2,552750
 sbc_eco1,core_area_um2,1.81681e+06
