@@ -280,6 +280,33 @@ area without fill. The records beside this file give the cause and the fix.
      - 0
      - 0
      - 587,876
+   * - release 1.5 trial, shared ties, hold per mode, deskew restructure (``release-1.5/record.rst``)
+     - 288b891
+     - final database (flow figures; utilization 58.05%, bound -0.221 ns before sign-off)
+     - +0.209
+     - 0
+     - +0.045
+     - 0
+     - 
+     - 568,011
+   * - release 1.5 first candidate, the relation change and 21 spare clusters (``release-1.5/record.rst``)
+     - a64b61f
+     - global route, failed (GRT-0116) in the last incremental route
+     - -0.275
+     - -12.7
+     - 
+     - congested
+     - 
+     - 464,044 at floorplan
+   * - release 1.5 run, ``make signoff`` in a clean clone (``release-1.5/``)
+     - ee5aafe
+     - GDS, sign-off (slack fails), own checks (power 40.5%, bound -0.331 ns, fill bound -0.334 / -0.018 ns)
+     - -0.031
+     - -0.057
+     - +0.037
+     - 0
+     - 0
+     - 566,969
 
 Sign-off's own figures of the last recorded run are in ``signoff.csv``, which
 ``signoff run --record`` writes. The power-gating record (``power-gating/``) measured three clock-tree
