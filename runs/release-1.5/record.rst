@@ -148,7 +148,8 @@ a carrier's own forced-read moves under free read pointers; ``quiet`` and
 ``6c16ba4`` beside the lock with its own output folder, gave SIGNOFF FAIL: 29
 passed, lock and record included, and slack failed with its item marked open
 by ``signoff/pending`` (``release_verdicts.txt``). ``.ci/run`` in a fresh clone
-of ``ee5aafe`` with an empty HOME passed 5 of 5 steps in 554 s; the CI
+of ``ee5aafe`` with an empty HOME passed 5 of 5 steps in 554 s, and one of
+``af7f85e`` in 598 s; the CI
 floorplan check gives 57.56% planned utilization.
 
 Before and after
