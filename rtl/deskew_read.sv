@@ -243,8 +243,12 @@ module deskew_read (
   logic        [10:0] pointer1_plus;
   logic        [10:0] pointer0_next;
   logic        [10:0] pointer1_next;
-  logic         [9:0] offset_held;
-  logic         [9:0] offset_moved;
+  logic         [9:0] offset_next;
+  logic        [10:0] align_shift;
+  logic        [10:0] caught_shift;
+  logic        [10:0] shift_held;
+  logic        [10:0] shift_moved;
+  logic               update_framing;
   logic        [10:0] shifted0_plus;
   logic        [10:0] shifted1_plus;
 
@@ -267,8 +271,7 @@ module deskew_read (
   logic               short0;
   logic               short1;
   logic               align_slot;
-  logic        [10:0] catch_offset;
-  logic               catch_fits;
+  logic        [10:0] catch_relation;
   logic               catch0;
   logic               catch1;
   logic               stall0;
@@ -281,9 +284,12 @@ module deskew_read (
   // that reads the framing carrier's frame-start word. The moved pointer is kept
   // ready in a register, so that the move also works when that word arrives in
   // the cycle before its read slot.
+  // The framing carrier is that of the previous symbol, which is still in the
+  // capture stage when a read slot follows it at once.
+  assign update_framing = capture_valid ? framing_now : framing;
   assign update_apply = read_slot & (load_stage == 2'd0) & !load_wanted & update_pending
-                      & (framing ? (start_valid1 & (pointer1 == start_pointer1))
-                                 : (start_valid0 & (pointer0 == start_pointer0)));
+                      & (update_framing ? (start_valid1 & (pointer1 == start_pointer1))
+                                        : (start_valid0 & (pointer0 == start_pointer0)));
 
   // frame-start alignment
   // A carrier absent on the read side is placed by timing alone, which can put
@@ -309,26 +315,25 @@ module deskew_read (
   // ALIGN_REACH away from the unmoved one.
   assign moved_head0 = start_pointer0 - shifted0;
   assign moved_head1 = start_pointer1 - shifted1;
-  assign aligned0 = (update_apply & framing) ? (start_valid0 & (moved_head0 == 11'd0)) : at_start0;
-  assign aligned1 = (update_apply & !framing) ? (start_valid1 & (moved_head1 == 11'd0)) : at_start1;
-  assign reach0 = (update_apply & framing) ? (start_valid0 & (moved_head0 != 11'd0) & (moved_head0 <= ALIGN_REACH)) : near0;
-  assign reach1 = (update_apply & !framing) ? (start_valid1 & (moved_head1 != 11'd0) & (moved_head1 <= ALIGN_REACH)) : near1;
+  assign aligned0 = (update_apply & update_framing) ? (start_valid0 & (moved_head0 == 11'd0)) : at_start0;
+  assign aligned1 = (update_apply & !update_framing) ? (start_valid1 & (moved_head1 == 11'd0)) : at_start1;
+  assign reach0 = (update_apply & update_framing) ? (start_valid0 & (moved_head0 != 11'd0) & (moved_head0 <= ALIGN_REACH)) : near0;
+  assign reach1 = (update_apply & !update_framing) ? (start_valid1 & (moved_head1 != 11'd0) & (moved_head1 <= ALIGN_REACH)) : near1;
   // at most ALIGN_REACH words written from the read pointer on, so a frame start may still come
   assign short0 = base_distance0[10] | (base_distance0 <= ALIGN_REACH);
   assign short1 = base_distance1[10] | (base_distance1 <= ALIGN_REACH);
 
   assign align_slot = read_slot & !hold;
-  assign catch_offset = lone1 ? start_pointer1 - pointer0 : pointer1 - start_pointer0;
-  assign catch_fits = (catch_offset[10] == catch_offset[9]) & (catch_offset != 11'h600);
-  assign catch0 = align_slot & lone0 & at_start1 & (aligned0 | reach0) & catch_fits & !(update_apply & !framing);
-  assign catch1 = align_slot & lone1 & at_start0 & (aligned1 | reach1) & catch_fits & !(update_apply & framing);
-  assign stall0 = align_slot & lone0 & at_start0 & near1 & (offset != 10'h1ff);
-  assign stall1 = align_slot & lone1 & at_start1 & near0 & (offset != 10'h201);
+  assign catch_relation = lone1 ? start_pointer1 - pointer0 : pointer1 - start_pointer0;
+  assign catch0 = align_slot & lone0 & at_start1 & (aligned0 | reach0) & !(update_apply & !update_framing);
+  assign catch1 = align_slot & lone1 & at_start0 & (aligned1 | reach1) & !(update_apply & update_framing);
+  assign stall0 = align_slot & lone0 & at_start0 & near1;
+  assign stall1 = align_slot & lone1 & at_start1 & near0;
   assign align_wait = (lone1 & ((at_start0 & !at_start1 & !near1 & !absent1 & short1) | (at_start1 & !at_start0 & !near0 & short0)))
                     | (lone0 & ((at_start1 & !at_start0 & !near0 & !absent0 & short0) | (at_start0 & !at_start1 & !near1 & short1)));
 
-  assign read_pointer0 = catch0 ? start_pointer0 : ((update_apply & framing) ? shifted0 : pointer0);
-  assign read_pointer1 = catch1 ? start_pointer1 : ((update_apply & !framing) ? shifted1 : pointer1);
+  assign read_pointer0 = catch0 ? start_pointer0 : ((update_apply & update_framing) ? shifted0 : pointer0);
+  assign read_pointer1 = catch1 ? start_pointer1 : ((update_apply & !update_framing) ? shifted1 : pointer1);
 
   // read slot decision
   // Pointers have eleven bits, because the distance runs from -511 for a lagging
@@ -348,8 +353,8 @@ module deskew_read (
   assign shifted_available1 = !shifted_distance1[10] & (shifted_distance1 != 11'd0);
   assign catch_available0 = !catch_distance0[10] & (catch_distance0 != 11'd0);
   assign catch_available1 = !catch_distance1[10] & (catch_distance1 != 11'd0);
-  assign available0 = catch0 ? catch_available0 : ((update_apply & framing) ? shifted_available0 : base_available0);
-  assign available1 = catch1 ? catch_available1 : ((update_apply & !framing) ? shifted_available1 : base_available1);
+  assign available0 = catch0 ? catch_available0 : ((update_apply & update_framing) ? shifted_available0 : base_available0);
+  assign available1 = catch1 ? catch_available1 : ((update_apply & !update_framing) ? shifted_available1 : base_available1);
 
   // A read is forced once the next word of a carrier would overwrite its oldest
   // unread word before the next read slot. The input register counts as a place,
@@ -362,8 +367,8 @@ module deskew_read (
                      | ((catch_distance0 == 11'd512) & (rx0_valid | (absent0 & rx1_valid)));
   assign catch_must1 = (!catch_distance1[10] & (catch_distance1 > 11'd512))
                      | ((catch_distance1 == 11'd512) & (rx1_valid | (absent1 & rx0_valid)));
-  assign must0 = catch0 ? catch_must0 : ((update_apply & framing) ? shifted_must0 : base_must0);
-  assign must1 = catch1 ? catch_must1 : ((update_apply & !framing) ? shifted_must1 : base_must1);
+  assign must0 = catch0 ? catch_must0 : ((update_apply & update_framing) ? shifted_must0 : base_must0);
+  assign must1 = catch1 ? catch_must1 : ((update_apply & !update_framing) ? shifted_must1 : base_must1);
 
   assign hold = !configured | load_wanted | (load_stage != 2'd0);
   assign go = read_slot & !hold & ((available0 & available1 & !align_wait) | (available0 & must0) | (available1 & must1));
@@ -864,7 +869,7 @@ module deskew_read (
           backlog_difference <= backlog0 - backlog1;
           arrived0 <= arrived0 | advance0;
           arrived1 <= arrived1 | advance1;
-          moved_base <= pointer0 + active_offset_wide;
+          moved_base <= pointer0 + active_offset_wide + align_shift;
         end
         default: begin
           load_stage <= 2'd0;
@@ -943,24 +948,29 @@ module deskew_read (
   assign shifted1_plus = shifted1 + 11'd1;
   // Each pointer's increment is formed ahead of the alignment and update
   // selects, and the read decision, which settles last, picks the next value.
-  assign pointer0_plus = catch0 ? start_pointer0 + 11'd1 : ((update_apply & framing) ? shifted0_plus : pointer0 + 11'd1);
-  assign pointer1_plus = catch1 ? start_pointer1 + 11'd1 : ((update_apply & !framing) ? shifted1_plus : pointer1 + 11'd1);
+  assign pointer0_plus = catch0 ? start_pointer0 + 11'd1 : ((update_apply & update_framing) ? shifted0_plus : pointer0 + 11'd1);
+  assign pointer1_plus = catch1 ? start_pointer1 + 11'd1 : ((update_apply & !update_framing) ? shifted1_plus : pointer1 + 11'd1);
   assign pointer0_next = (advance & !stall0) ? pointer0_plus : read_pointer0;
   assign pointer1_next = (advance & !stall1) ? pointer1_plus : read_pointer1;
 
-  // an alignment comes before a tracking update of the same slot
-  assign offset_held = (catch0 | catch1) ? catch_offset[9:0] : (update_apply ? update_target : offset);
+  // offset and alignment shift
+  // An alignment moves one read pointer onto its carrier's frame start. The move
+  // goes into the shift, so that the offset stays the carriers' skew and the
+  // pointers keep r1 = r0 + offset + shift.
+  assign offset_next = update_apply ? update_target : offset;
+  assign caught_shift = update_apply ? catch_relation - {update_target[9], update_target}
+                                     : catch_relation - {offset[9], offset};
+  assign shift_held = (catch0 | catch1) ? caught_shift : align_shift;
+
   always_comb begin
     if (catch0 | catch1) begin
-      offset_moved = catch_offset[9:0];
+      shift_moved = caught_shift;
     end else if (stall0) begin
-      offset_moved = offset + 10'd1;
+      shift_moved = align_shift + 11'd1;
     end else if (stall1) begin
-      offset_moved = offset - 10'd1;
-    end else if (update_apply) begin
-      offset_moved = update_target;
+      shift_moved = align_shift - 11'd1;
     end else begin
-      offset_moved = offset;
+      shift_moved = align_shift;
     end
   end
 
@@ -992,12 +1002,14 @@ module deskew_read (
       pointer0 <= '0;
       pointer1 <= '0;
       offset <= '0;
+      align_shift <= '0;
     end else if (load_stage == 2'd3) begin
       pointer0 <= pointer0 + skip;
       pointer1 <= moved_base + skip;
       offset <= active_offset;
     end else begin
-      offset <= advance ? offset_moved : offset_held;
+      offset <= offset_next;
+      align_shift <= advance ? shift_moved : shift_held;
       pointer0 <= pointer0_next;
       pointer1 <= pointer1_next;
     end

@@ -226,11 +226,9 @@ module deskew_write (
   assign pointer_plus = write_pointer + 11'd1;
 
   // return after a gap
-  // An own word takes the place that the pointer relation gives once that place
-  // lies two or more ahead. A difference of one comes from the word order alone.
   assign return_pointer = other_pointer - relation;
   assign return_gap = return_pointer - write_pointer;
-  assign return_ahead = !absent & (return_gap[10:9] == 2'b00) & (return_gap[8:1] != 8'd0);
+  assign return_ahead = !absent & (return_gap[10:9] == 2'b00) & (return_gap[8:0] != 9'd0);
   assign compensate = rx_valid & return_ahead;
   assign own_pointer = return_ahead ? return_pointer : write_pointer;
 
