@@ -83,6 +83,7 @@ module deskew_write (
   logic        moved;
   logic        relation_armed;
   logic        relation_due;
+  logic        related;
   (* keep *) logic [10:0] start_on_growth;
   (* keep *) logic [10:0] end_on_growth;
   logic [10:0] pointer_next;
@@ -226,9 +227,11 @@ module deskew_write (
   assign pointer_plus = write_pointer + 11'd1;
 
   // return after a gap
+  // Until the first sample after a reset, a place one ahead comes from the word
+  // order of the first words alone, so it counts only once a sample is taken.
   assign return_pointer = other_pointer - relation;
   assign return_gap = return_pointer - write_pointer;
-  assign return_ahead = !absent & (return_gap[10:9] == 2'b00) & (return_gap[8:0] != 9'd0);
+  assign return_ahead = !absent & (return_gap[10:9] == 2'b00) & ((return_gap[8:1] != 8'd0) | (return_gap[0] & related));
   assign compensate = rx_valid & return_ahead;
   assign own_pointer = return_ahead ? return_pointer : write_pointer;
 
@@ -340,8 +343,10 @@ module deskew_write (
     if (!rst_n) begin
       relation <= '0;
       relation_due <= 1'b0;
+      related <= 1'b0;
     end else begin
       relation_due <= other_valid & (relation_armed | rx_valid);
+      related <= related | relation_due;
       relation <= read_go ? relation_base + other_move : relation_base;
     end
   end
