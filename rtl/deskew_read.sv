@@ -88,22 +88,33 @@ module deskew_read (
   logic               shifted_available1;
   logic               catch_available0;
   logic               catch_available1;
-  logic               shifted_must0;
-  logic               shifted_must1;
-  logic               catch_must0;
-  logic               catch_must1;
+  logic               arriving0;
+  logic               arriving1;
+  logic               shifted_full0;
+  logic               shifted_full1;
+  logic               catch_full0;
+  logic               catch_full1;
+  logic               full0;
+  logic               full1;
+  logic               edge0;
+  logic               edge1;
+  logic               slot_open;
+  logic               go_settled;
+  logic               go_edge0;
+  logic               go_edge1;
+  logic               drain_slot;
   logic        [10:0] base_distance0;
   logic        [10:0] base_distance1;
   logic               base_available0;
   logic               base_available1;
-  logic               base_must0;
-  logic               base_must1;
+  logic               base_full0;
+  logic               base_full1;
+  logic               base_edge0;
+  logic               base_edge1;
   logic               base_go;
   logic               base_drain;
   logic               available0;
   logic               available1;
-  logic               must0;
-  logic               must1;
   logic               hold;
   logic               go;
   logic               drain;
@@ -211,8 +222,6 @@ module deskew_read (
   logic signed [11:0] backlog_difference;
   logic               arrived0;
   logic               arrived1;
-  logic               advance0;
-  logic               advance1;
   logic               below_minus;
   logic               below_zero;
   logic               below_plus;
@@ -358,29 +367,38 @@ module deskew_read (
 
   // A read is forced once the next word of a carrier would overwrite its oldest
   // unread word before the next read slot. The input register counts as a place,
-  // so the distance can reach 513.
-  assign shifted_must0 = (!shifted_distance0[10] & (shifted_distance0 > 11'd512))
-                       | ((shifted_distance0 == 11'd512) & (rx0_valid | (absent0 & rx1_valid)));
-  assign shifted_must1 = (!shifted_distance1[10] & (shifted_distance1 > 11'd512))
-                       | ((shifted_distance1 == 11'd512) & (rx1_valid | (absent1 & rx0_valid)));
-  assign catch_must0 = (!catch_distance0[10] & (catch_distance0 > 11'd512))
-                     | ((catch_distance0 == 11'd512) & (rx0_valid | (absent0 & rx1_valid)));
-  assign catch_must1 = (!catch_distance1[10] & (catch_distance1 > 11'd512))
-                     | ((catch_distance1 == 11'd512) & (rx1_valid | (absent1 & rx0_valid)));
-  assign must0 = catch0 ? catch_must0 : ((update_apply & update_framing) ? shifted_must0 : base_must0);
-  assign must1 = catch1 ? catch_must1 : ((update_apply & !update_framing) ? shifted_must1 : base_must1);
+  // so the distance can reach 513. At 512 the read is forced only when a word
+  // arrives, and the port valids settle late, so every decision below is formed
+  // for a full buffer and for one at its edge, and the valids come last.
+  assign arriving0 = rx0_valid | (absent0 & rx1_valid);
+  assign arriving1 = rx1_valid | (absent1 & rx0_valid);
+  assign shifted_full0 = !shifted_distance0[10] & (shifted_distance0 > 11'd512);
+  assign shifted_full1 = !shifted_distance1[10] & (shifted_distance1 > 11'd512);
+  assign catch_full0 = !catch_distance0[10] & (catch_distance0 > 11'd512);
+  assign catch_full1 = !catch_distance1[10] & (catch_distance1 > 11'd512);
+  assign full0 = catch0 ? catch_full0 : ((update_apply & update_framing) ? shifted_full0 : base_full0);
+  assign full1 = catch1 ? catch_full1 : ((update_apply & !update_framing) ? shifted_full1 : base_full1);
+  assign edge0 = catch0 ? (catch_distance0 == 11'd512)
+                        : ((update_apply & update_framing) ? (shifted_distance0 == 11'd512) : (base_distance0 == 11'd512));
+  assign edge1 = catch1 ? (catch_distance1 == 11'd512)
+                        : ((update_apply & !update_framing) ? (shifted_distance1 == 11'd512) : (base_distance1 == 11'd512));
 
   assign hold = !configured | load_wanted | (load_stage != 2'd0);
-  assign go = read_slot & !hold & ((available0 & available1 & !align_wait) | (available0 & must0) | (available1 & must1));
+  assign slot_open = read_slot & !hold;
+  assign go_settled = slot_open & ((available0 & available1 & !align_wait) | (available0 & full0) | (available1 & full1));
+  assign go_edge0 = slot_open & available0 & edge0;
+  assign go_edge1 = slot_open & available1 & edge1;
+  assign go = go_settled | (go_edge0 & arriving0) | (go_edge1 & arriving1);
   assign read_go = go;
   // the sram is read for every available word, and the capture decides later
-  assign read_enable0 = read_slot & !hold & available0;
-  assign read_enable1 = read_slot & !hold & available1;
+  assign read_enable0 = slot_open & available0;
+  assign read_enable1 = slot_open & available1;
   assign read_done = go | drain;
 
   // Until the first offset load the buffers are only kept from overflowing, so
   // that both backlogs stay within the range the load arithmetic can hold.
-  assign drain = read_slot & !configured & !load_wanted & (load_stage == 2'd0) & (must0 | must1);
+  assign drain_slot = read_slot & !configured & !load_wanted & (load_stage == 2'd0);
+  assign drain = drain_slot & (full0 | full1 | (edge0 & arriving0) | (edge1 & arriving1));
 
   // read decision for the clock gates
   // Clock gate enables have less time than data paths. This decision is formed
@@ -389,13 +407,13 @@ module deskew_read (
   // update itself.
   assign base_available0 = !base_distance0[10] & (base_distance0 != 11'd0);
   assign base_available1 = !base_distance1[10] & (base_distance1 != 11'd0);
-  assign base_must0 = (!base_distance0[10] & (base_distance0 > 11'd512))
-                    | ((base_distance0 == 11'd512) & (rx0_valid | (absent0 & rx1_valid)));
-  assign base_must1 = (!base_distance1[10] & (base_distance1 > 11'd512))
-                    | ((base_distance1 == 11'd512) & (rx1_valid | (absent1 & rx0_valid)));
-  assign base_go = read_slot & !hold & ((base_available0 & base_available1) | (base_available0 & base_must0)
-                                      | (base_available1 & base_must1));
-  assign base_drain = read_slot & !configured & !load_wanted & (load_stage == 2'd0) & (base_must0 | base_must1);
+  assign base_full0 = !base_distance0[10] & (base_distance0 > 11'd512);
+  assign base_full1 = !base_distance1[10] & (base_distance1 > 11'd512);
+  assign base_edge0 = base_distance0 == 11'd512;
+  assign base_edge1 = base_distance1 == 11'd512;
+  assign base_go = slot_open & ((base_available0 & base_available1) | (base_available0 & base_full0) | (base_available1 & base_full1)
+                              | (base_available0 & base_edge0 & arriving0) | (base_available1 & base_edge1 & arriving1));
+  assign base_drain = drain_slot & (base_full0 | base_full1 | (base_edge0 & arriving0) | (base_edge1 & arriving1));
   assign read_step = base_go | base_drain | update_apply;
   assign read_jump = update_apply;
   assign base_pointer0 = pointer0;
@@ -794,8 +812,6 @@ module deskew_read (
   // so the skip is exact for the pointers just before the applying edge. A
   // stale skip would leave a backlog that full-rate reads never work off.
   assign active_offset_wide = {active_offset[9], active_offset};
-  assign advance0 = rx0_valid | (absent0 & rx1_valid);
-  assign advance1 = rx1_valid | (absent1 & rx0_valid);
   assign final0 = arrived0 ? backlog0_plus : backlog0;
   assign final1 = arrived1 ? backlog1_plus : backlog1;
 
@@ -859,16 +875,16 @@ module deskew_read (
           load_stage <= 2'd2;
           backlog0 <= 12'($signed(base_distance0));
           backlog1 <= 12'($signed(base_distance1)) + 12'($signed(offset)) - 12'($signed(active_offset));
-          arrived0 <= advance0;
-          arrived1 <= advance1;
+          arrived0 <= arriving0;
+          arrived1 <= arriving1;
         end
         2'd2: begin
           load_stage <= 2'd3;
           backlog0_plus <= backlog0 + 12'sd1;
           backlog1_plus <= backlog1 + 12'sd1;
           backlog_difference <= backlog0 - backlog1;
-          arrived0 <= arrived0 | advance0;
-          arrived1 <= arrived1 | advance1;
+          arrived0 <= arrived0 | arriving0;
+          arrived1 <= arrived1 | arriving1;
           moved_base <= pointer0 + active_offset_wide + align_shift;
         end
         default: begin
