@@ -300,8 +300,9 @@ frame-start word. The absent bits are the write side's absence, set when the
 carrier becomes absent and cleared by its next word. A gap shorter than the
 absence limit sets neither the bit nor the count. ``WEIGHTS`` gives the weights in
 use for the current frame, so the weights computed from a frame's pilots appear
-there after the next frame start. ``OFFSET`` changes at the read slot where an
-update or a frame-start alignment is applied.
+there after the next frame start. ``OFFSET`` changes at an offset load and at
+the read slot where a tracking update is applied. A frame-start alignment does
+not change it, so it stays the carriers' skew through gaps and fades.
 
 Requests that meet
 ------------------

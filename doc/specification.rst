@@ -113,12 +113,11 @@ written to its SRAM.
 
 A gap shorter than the absence limit is compensated by c's next word. That
 word takes the place ``w_live - relation_c``, with w_live not counting a live
-word of the same cycle, when that place lies 2 to 511 places ahead of c's
+word of the same cycle, when that place lies 1 to 511 places ahead of c's
 write pointer. The places skipped form a missing range, recorded by the same
-rules as at a fade detection. A difference of one place comes from the word
-order of the two carriers alone and is left, so a gap of one word takes no
-place and moves c's stream by one symbol, which the correlator tracks out at
-the next frame. A compensated gap is not an absence: the ABSENT bit and the
+rules as at a fade detection. Until ``relation_c`` is first sampled after a
+core reset, a place one ahead comes from the order of the carriers' first
+words and is left. A compensated gap is not an absence: the ABSENT bit and the
 absence count do not change, and c's word clears the silence count as any word
 does.
 
@@ -128,7 +127,9 @@ alone cannot tell which symbol a returning word carries, so a word that comes
 on the other side of the live carrier's word of a symbol period than c's words
 did before lands one place off. Every word of c inside a missing range reads as
 missing, so c is absent on the read side until its next frame-start word is
-read, and the read side aligns it there (see Deskew read side).
+read, and the read side aligns it there (see Deskew read side). The alignment
+takes the place off out of the read pointers and leaves the offset at the
+carriers' skew.
 
 A carrier that has never delivered since reset has a relation of 0, so a late
 start is compensated or filled in the same way from the first words of the
@@ -205,8 +206,11 @@ Deskew read side
 ----------------
 
 The read side has a read pointer for each carrier, ``r0`` and ``r1``, with
-``r1 = r0 + offset`` after every change. The offset is a signed value from -511
-to +511, the skew of carrier 1 behind carrier 0 in symbols. In each read slot
+``r1 = r0 + offset + shift`` after every change. The offset is a signed value
+from -511 to +511, the skew of carrier 1 behind carrier 0 in symbols. The
+alignment shift is an 11-bit value that collects the moves of frame-start
+alignments (see below). A core reset clears it, and offset loads and tracking
+updates leave it. In each read slot
 both buffers are read together, once both carriers have written the symbol.
 A word is available to the read side when ``w_c - r_c >= 1``. A word that is
 still in its input register is taken from there, so that the full skew of 511
@@ -239,13 +243,12 @@ c's read pointer moves onto c's next frame-start word when that lies 1 or 2
 places ahead of it. In a read slot that would read c's frame-start word while
 the other carrier's next frame-start word lies 1 or 2 places ahead, c's read
 pointer holds and c reads as missing, until both frame-start words are read in
-one slot. The offset changes with c's pointer, so ``r1 = r0 + offset`` holds.
+one slot. The shift changes with c's pointer, and the offset stays.
 A tracking update due in the slot that reads the other carrier's frame-start
 word moves c's pointer first, and c's frame-start word is then sought from the
 moved pointer, so that a move of up to LAGS/2 and a misplacement of up to 2
 are taken out together.
-An alignment that would take the offset beyond -511 to +511 is not made. Absence on the read
-side is taken after the symbol of the previous read slot.
+Absence on the read side is taken after the symbol of the previous read slot.
 
 A frame-start word of one carrier is known to the read side once written. So
 that an alignment is not missed, a read slot that reads one carrier's
@@ -352,11 +355,12 @@ Applying updates
 
 A frame's offset update and weights apply from the next frame start. The
 offset update takes effect at the read slot that reads the next frame-start
-word of the carrier that framed the symbol before, which the read side knows
-from that carrier's frame-start queue. A frame-start word that this carrier
-did not deliver therefore leaves the update pending for a frame. That carrier's read
-pointer runs on, and the other carrier's pointer moves by the change, so
-``r1 = r0 + offset`` holds again.
+word of the carrier that framed the symbol of the previous read slot, which the
+read side knows from that carrier's frame-start queue. That symbol may still
+be in the capture stage. A frame-start word that this carrier did not deliver
+therefore leaves the update pending for a frame. That carrier's read pointer
+runs on, and the other carrier's pointer moves by the change, so
+``r1 = r0 + offset + shift`` holds again.
 
 The weights in use are loaded at every frame start. They are the override
 weights when the override is enabled, otherwise the last weights that the
@@ -378,9 +382,10 @@ Offset loads
 ------------
 
 An offset load comes from the register port (a write of the coarse offset) and
-after every core reset (see Resets). It sets the offset at once. The read
-pointers then move forward together by the smaller of the two carriers'
-backlogs, ``k = max(0, min(w0 - r0, w1 - (r0 + offset)))``, so that the data
+after every core reset (see Resets). It sets the offset at once and keeps the
+alignment shift, so ``r1 = r0 + offset + shift``. The read pointers then move
+forward together by the smaller of the two carriers' backlogs,
+``k = max(0, min(w0 - r0, w1 - r1))``, so that the data
 left in the buffers is what the new offset needs and no more. The backlogs are
 those at the end of the three-cycle skip, words taken during it included. A
 load that leaves a read pointer more than 513 words behind its write pointer
@@ -556,7 +561,7 @@ pipelines.
    * - ``core_rst_n``
      - Clears the core: pointers, frame-start queues, missing ranges, framing,
        pipelines, correlators, estimators, weights in use (128 and 128), tracked
-       offset (0), commanded profile (3), status and counters, codeword buffer
+       offset and alignment shift (0), commanded profile (3), status and counters, codeword buffer
        ownership and the decoder queue. The read profiles are 3, the input
        registers' lanes are zero, and until the post-reset transfer arrives the
        core uses the register file's reset values. Words on the carrier ports,
@@ -582,13 +587,12 @@ pipelines.
 
 The choice of offset after a core reset is right because the write pointers of
 both carriers restart together, or one word apart when the release falls
-between the two words of a symbol, and the compensation of fades and of gaps of
-two or more words keeps the pointer relation equal to the carriers' real skew.
-The tracked offset is therefore the right start unless software has loaded
-another since, up to the one-word gaps and the alignments listed under Known
-limitations, which tracking takes out at the first frame if they add up to
-LAGS/2 or less. When the pointers restart one word apart, the first frame after
-the reset can be combined one symbol off until its tracking update. The core
+between the two words of a symbol, and the offset stays the carriers' skew
+through gaps and fades. A returning word that lands a place off moves the
+alignment shift, not the offset, and the core reset clears the shift with the
+pointers. The tracked offset is therefore the right start unless software has
+loaded another since. When the pointers restart one word apart, the first frame
+after the reset can be combined one symbol off until its tracking update. The core
 keeps its own copy because a configuration reset after the core reset can clear
 the status snapshot, and with it the register file's record of the tracked
 offset, before the first bundle arrives.
@@ -962,21 +966,14 @@ from the mean clock arrival at the block's registers.
 Known limitations
 -----------------
 
-- A gap of one word takes no place, so it moves the carrier's stream by one
-  symbol and the tracking moves the offset with it, although the real skew
-  stays. One-word gaps of carrier 1 lower the tracked offset and those of
-  carrier 0 raise it, so an excess of 511 less the skew's magnitude of one
-  carrier's one-word gaps over the other's takes OFFSET to its limit (502 at a
-  skew of -9), after which the pointer
-  relation can pass it while OFFSET stays. The offset that the core loads
-  after its reset is off by the net count since the last load, and outside the
-  window beyond LAGS/2.
-- A carrier that returns with its word on the other side of the other
-  carrier's word of a symbol period lands one place off, and its alignment
-  moves the offset by one. The moves alternate in sign with the word order, so
-  the tracked offset stays within one of the skew that restarted pointers need,
-  and after a core reset the first frame can be combined one symbol apart until
-  tracking takes it out.
+- Gaps are told from the word order by the pointer relation alone. A word
+  that moves to the other side of the other carrier's word of its symbol
+  period without a gap is taken for a one-word gap: it lands a place ahead, the
+  place before it reads as missing, and the carrier is absent on the read side
+  until its frame start, where alignment takes the place out. A one-word gap
+  together with a move of the word to the side before the other carrier's word
+  is not seen, so the carrier's stream moves by a symbol and tracking moves
+  the offset by one.
 - Alignment reaches 2 places. A carrier that returns further off, after its
   skew moved by more than 2 symbols during the fade, is combined from its
   frame start at the offset in use and tracked as before. A frame-start word
