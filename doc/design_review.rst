@@ -754,7 +754,7 @@ from 4 to 255 and resets of either domain at any time.
        its relation at the same edge, in a sample as well. No flops are
        added. A carrier's own move is not added (see Known limitations).
      - ``make proof-fresh-range``: ``quiet`` and ``cover`` pass, ``trigger``
-       still fails on a 7-step trace of own moves under free read pointers,
+       still fails on a 13-step trace of own moves under free read pointers,
        and the fault run fails as it must. The fades run's
        loads_against_weights segment fails on the release 1.4 RTL at
        codeword 76 (a 119-place move of carrier 1 compensated as a gap of

@@ -986,8 +986,8 @@ Known limitations
   over them reads words from the previous lap.
 - A forced read that moves a carrier's own write pointer is not added to its
   relation, so it shortens that carrier's next jump, which can then be negative.
-  With free read pointers the fresh-range proof finds own moves of 28 and 1,007
-  places in a row, after which the jump wraps to 1,017 places. It is not shown
+  With free read pointers the fresh-range proof finds own moves of 128 and 918
+  places of one carrier, after which its jump is 1,006 places. It is not shown
   whether the read side can make such moves.
 - The frame-start queue has four entries, enough for frames of at least 129
   symbols at a backlog of 513 words. A fifth unread frame start is dropped.

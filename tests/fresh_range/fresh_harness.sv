@@ -58,6 +58,19 @@ module fresh_harness (
     end
   end
 
+  // each carrier delivers at most one word every other cycle
+  logic [1:0] delivered;
+
+  always_ff @(posedge clk) begin
+    delivered <= {rx1_valid_in, rx0_valid_in};
+  end
+
+  always_comb begin
+    if (!first) begin
+      assume (!(delivered[0] && rx0_valid_in) && !(delivered[1] && rx1_valid_in));
+    end
+  end
+
 
   logic [10:0] write_pointer0;
   logic [10:0] write_pointer1;
