@@ -102,7 +102,7 @@ def walk_clocks(netlist):
                     if gate is not None:
                         branch[cell] = gate
                     pending += [(out, gate) for out in outputs]
-                elif cell_kind == "macro":
+                elif cell_kind == "macro" or netlist.types[cell].startswith("sg13g2_antennanp"):
                     continue
                 else:
                     strange.append(f"{cell}/{pin}")
