@@ -99,9 +99,9 @@ module deskew_read (
   logic               edge0;
   logic               edge1;
   logic               slot_open;
-  logic               go_settled;
-  logic               go_edge0;
-  logic               go_edge1;
+  (* keep *) logic    go_settled;
+  (* keep *) logic    go_edge0;
+  (* keep *) logic    go_edge1;
   logic               drain_slot;
   logic        [10:0] base_distance0;
   logic        [10:0] base_distance1;

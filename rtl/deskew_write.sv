@@ -7,7 +7,9 @@ module deskew_write (
   input  logic [63:0] rx_data,
   input  logic        other_valid,
   input  logic [10:0] other_pointer,
-  input  logic [10:0] other_move,
+  input  logic [10:0] other_move_word,
+  input  logic [10:0] other_move_idle,
+  input  logic        other_at_limit,
   input  logic  [7:0] absence_limit,
   input  logic  [1:0] commanded_profile,
 
@@ -26,7 +28,9 @@ module deskew_write (
   output logic [63:0] memory_data,
 
   output logic [10:0] write_pointer,
-  output logic [10:0] write_move,
+  output logic [10:0] write_move_word,
+  output logic [10:0] write_move_idle,
+  output logic        write_at_limit,
   output logic [63:0] input_word,
   output logic        bypass_hit,
   output logic        range_hit,
@@ -80,7 +84,9 @@ module deskew_write (
   logic [10:0] relation;
   logic [10:0] relation_sample;
   logic [10:0] relation_base;
-  logic        moved;
+  (* keep *) logic [10:0] relation_word;
+  (* keep *) logic [10:0] relation_idle;
+  logic [10:0] relation_moved;
   logic        relation_armed;
   logic        relation_due;
   logic        related;
@@ -265,10 +271,13 @@ module deskew_write (
 
   // A forced read that takes the pointer along moves it past its own step. The
   // other side adds the move to its relation, so that the move never counts as a
-  // gap of that carrier. The move is formed as if the read goes, and the other
-  // side takes it with read_go, which settles last.
-  assign moved = rx_valid ? !own_trail[10] : (!trail[10] & !absent & !trigger);
-  assign write_move = moved ? (rx_valid ? own_trail : trail) + 11'd1 : '0;
+  // gap of that carrier. The move is formed as if the read goes, for an own word
+  // and for none, and the other side selects with the port valids and read_go,
+  // which settle last. Without an own word a fade detection takes no move, and
+  // the other side knows it from the limit and its own valid.
+  assign write_move_word = own_trail[10] ? '0 : own_trail + 11'd1;
+  assign write_move_idle = (trail[10] | absent) ? '0 : trail + 11'd1;
+  assign write_at_limit = at_limit;
 
   assign pointer_enable = rx_valid | other_valid | became_absent | follow;
 
@@ -331,6 +340,9 @@ module deskew_write (
   assign relation_enable = other_valid | relation_due | read_slot;
   assign relation_sample = other_pointer - write_pointer;
   assign relation_base = relation_due ? relation_sample : relation;
+  assign relation_word = relation_base + other_move_word;
+  assign relation_idle = relation_base + other_move_idle;
+  assign relation_moved = other_valid ? relation_word : ((rx_valid & other_at_limit) ? relation_base : relation_idle);
 
   clock_gate u_relation_gate (
     .clk         (clk),
@@ -347,7 +359,7 @@ module deskew_write (
     end else begin
       relation_due <= other_valid & (relation_armed | rx_valid);
       related <= related | relation_due;
-      relation <= read_go ? relation_base + other_move : relation_base;
+      relation <= read_go ? relation_moved : relation_base;
     end
   end
 

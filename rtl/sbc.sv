@@ -72,8 +72,12 @@ module sbc #(
   logic        [63:0] memory_word1;
   logic        [10:0] write_pointer0;
   logic        [10:0] write_pointer1;
-  logic        [10:0] write_move0;
-  logic        [10:0] write_move1;
+  logic        [10:0] move_word0;
+  logic        [10:0] move_word1;
+  logic        [10:0] move_idle0;
+  logic        [10:0] move_idle1;
+  logic               at_limit0;
+  logic               at_limit1;
   logic        [63:0] input_word0;
   logic        [63:0] input_word1;
   logic               bypass_hit0;
@@ -234,7 +238,9 @@ module sbc #(
     .rx_data           (rx0_data),
     .other_valid       (rx1_valid),
     .other_pointer     (write_pointer1),
-    .other_move        (write_move1),
+    .other_move_word   (move_word1),
+    .other_move_idle   (move_idle1),
+    .other_at_limit    (at_limit1),
     .absence_limit     (configuration[24:17]),
     .commanded_profile (commanded_profile),
     .read_slot         (read_slot),
@@ -250,7 +256,9 @@ module sbc #(
     .memory_address    (memory_address0),
     .memory_data       (memory_data0),
     .write_pointer     (write_pointer0),
-    .write_move        (write_move0),
+    .write_move_word   (move_word0),
+    .write_move_idle   (move_idle0),
+    .write_at_limit    (at_limit0),
     .input_word        (input_word0),
     .bypass_hit        (bypass_hit0),
     .range_hit         (range_hit0),
@@ -270,7 +278,9 @@ module sbc #(
     .rx_data           (rx1_data),
     .other_valid       (rx0_valid),
     .other_pointer     (write_pointer0),
-    .other_move        (write_move0),
+    .other_move_word   (move_word0),
+    .other_move_idle   (move_idle0),
+    .other_at_limit    (at_limit0),
     .absence_limit     (configuration[24:17]),
     .commanded_profile (commanded_profile),
     .read_slot         (read_slot),
@@ -286,7 +296,9 @@ module sbc #(
     .memory_address    (memory_address1),
     .memory_data       (memory_data1),
     .write_pointer     (write_pointer1),
-    .write_move        (write_move1),
+    .write_move_word   (move_word1),
+    .write_move_idle   (move_idle1),
+    .write_at_limit    (at_limit1),
     .input_word        (input_word1),
     .bypass_hit        (bypass_hit1),
     .range_hit         (range_hit1),

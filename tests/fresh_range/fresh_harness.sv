@@ -74,8 +74,12 @@ module fresh_harness (
 
   logic [10:0] write_pointer0;
   logic [10:0] write_pointer1;
-  logic [10:0] write_move0;
-  logic [10:0] write_move1;
+  logic [10:0] move_word0;
+  logic [10:0] move_word1;
+  logic [10:0] move_idle0;
+  logic [10:0] move_idle1;
+  logic        at_limit0;
+  logic        at_limit1;
   logic        absent0;
   logic        absent1;
 
@@ -117,7 +121,9 @@ module fresh_harness (
     .rx_data           (rx0_data_in),
     .other_valid       (rx1_valid_in),
     .other_pointer     (write_pointer1),
-    .other_move        (write_move1),
+    .other_move_word   (move_word1),
+    .other_move_idle   (move_idle1),
+    .other_at_limit    (at_limit1),
     .absence_limit     (absence_limit_in),
     .commanded_profile (commanded_profile_in),
     .read_slot         (read_slot_in),
@@ -133,7 +139,9 @@ module fresh_harness (
     .memory_address    (),
     .memory_data       (),
     .write_pointer     (write_pointer0),
-    .write_move        (write_move0),
+    .write_move_word   (move_word0),
+    .write_move_idle   (move_idle0),
+    .write_at_limit    (at_limit0),
     .input_word        (),
     .bypass_hit        (),
     .range_hit         (),
@@ -153,7 +161,9 @@ module fresh_harness (
     .rx_data           (rx1_data_in),
     .other_valid       (rx0_valid_in),
     .other_pointer     (write_pointer0),
-    .other_move        (write_move0),
+    .other_move_word   (move_word0),
+    .other_move_idle   (move_idle0),
+    .other_at_limit    (at_limit0),
     .absence_limit     (absence_limit_in),
     .commanded_profile (commanded_profile_in),
     .read_slot         (read_slot_in),
@@ -169,7 +179,9 @@ module fresh_harness (
     .memory_address    (),
     .memory_data       (),
     .write_pointer     (write_pointer1),
-    .write_move        (write_move1),
+    .write_move_word   (move_word1),
+    .write_move_idle   (move_idle1),
+    .write_at_limit    (at_limit1),
     .input_word        (),
     .bypass_hit        (),
     .range_hit         (),
