@@ -185,7 +185,7 @@ stress-fault:
 # a write pointer. The fault run offsets the sampled relation by 600 words
 # without forced reads and must fail.
 F := $(BUILD)/fresh_range
-FRESH_TASKS := trigger quiet cover
+FRESH_TASKS := trigger quiet gate cover
 .PHONY: proof-fresh-range proof-fresh-range-fault
 proof-fresh-range:
 	rm -rf $(F) && mkdir -p $(F)
@@ -205,6 +205,11 @@ proof-fresh-range-fault:
 	cd $(F) && (sby -f fresh.sby fault > fault.log; true)
 	grep -q 'DONE (FAIL' $(F)/fault.log
 	grep -h 'failed assertion' $(F)/fault.log | head -1
+	sed "s/assign write_move_possible = !trail\[10\];/assign write_move_possible = 1'b0;/" rtl/deskew_write.sv > $(F)/deskew_write_gate.sv
+	test $$(grep -c "assign write_move_possible = 1'b0;" $(F)/deskew_write_gate.sv) -eq 1
+	cd $(F) && cp deskew_write_gate.sv deskew_write.sv && (sby -f fresh.sby gate > gate_fault.log; true)
+	grep -q 'DONE (FAIL' $(F)/gate_fault.log
+	grep -h 'Assert failed' $(F)/gate_fault.log | head -1
 
 
 # test inputs from the reference model

@@ -10,6 +10,7 @@ module deskew_write (
   input  logic [10:0] other_move_word,
   input  logic [10:0] other_move_idle,
   input  logic        other_at_limit,
+  input  logic        other_move_possible,
   input  logic  [7:0] absence_limit,
   input  logic  [1:0] commanded_profile,
 
@@ -31,6 +32,7 @@ module deskew_write (
   output logic [10:0] write_move_word,
   output logic [10:0] write_move_idle,
   output logic        write_at_limit,
+  output logic        write_move_possible,
   output logic [63:0] input_word,
   output logic        bypass_hit,
   output logic        range_hit,
@@ -278,6 +280,7 @@ module deskew_write (
   assign write_move_word = own_trail[10] ? '0 : own_trail + 11'd1;
   assign write_move_idle = (trail[10] | absent) ? '0 : trail + 11'd1;
   assign write_at_limit = at_limit;
+  assign write_move_possible = !trail[10];
 
   assign pointer_enable = rx_valid | other_valid | became_absent | follow;
 
@@ -335,9 +338,10 @@ module deskew_write (
   // The sample is taken a cycle later from the pointers that both words have
   // moved, which is early enough because a jump needs at least four live words.
   // The other carrier's forced-read move is added at the edge that makes it, in
-  // a sample as well. The clock opens in every read slot, because read_go settles
-  // too late for a gate enable.
-  assign relation_enable = other_valid | relation_due | read_slot;
+  // a sample as well. read_go settles too late for a gate enable, so the clock
+  // opens in every read slot in which the other side's read pointer has reached
+  // its write pointer, the only slots with a move.
+  assign relation_enable = other_valid | relation_due | (read_slot & other_move_possible);
   assign relation_sample = other_pointer - write_pointer;
   assign relation_base = relation_due ? relation_sample : relation;
   assign relation_word = relation_base + other_move_word;

@@ -78,6 +78,8 @@ module sbc #(
   logic        [10:0] move_idle1;
   logic               at_limit0;
   logic               at_limit1;
+  logic               move_possible0;
+  logic               move_possible1;
   logic        [63:0] input_word0;
   logic        [63:0] input_word1;
   logic               bypass_hit0;
@@ -241,6 +243,7 @@ module sbc #(
     .other_move_word   (move_word1),
     .other_move_idle   (move_idle1),
     .other_at_limit    (at_limit1),
+    .other_move_possible (move_possible1),
     .absence_limit     (configuration[24:17]),
     .commanded_profile (commanded_profile),
     .read_slot         (read_slot),
@@ -259,6 +262,7 @@ module sbc #(
     .write_move_word   (move_word0),
     .write_move_idle   (move_idle0),
     .write_at_limit    (at_limit0),
+    .write_move_possible (move_possible0),
     .input_word        (input_word0),
     .bypass_hit        (bypass_hit0),
     .range_hit         (range_hit0),
@@ -281,6 +285,7 @@ module sbc #(
     .other_move_word   (move_word0),
     .other_move_idle   (move_idle0),
     .other_at_limit    (at_limit0),
+    .other_move_possible (move_possible0),
     .absence_limit     (configuration[24:17]),
     .commanded_profile (commanded_profile),
     .read_slot         (read_slot),
@@ -299,6 +304,7 @@ module sbc #(
     .write_move_word   (move_word1),
     .write_move_idle   (move_idle1),
     .write_at_limit    (at_limit1),
+    .write_move_possible (move_possible1),
     .input_word        (input_word1),
     .bypass_hit        (bypass_hit1),
     .range_hit         (range_hit1),

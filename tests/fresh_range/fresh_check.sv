@@ -8,7 +8,12 @@ module fresh_check (
   input logic  [7:0] silence,
   input logic        absent,
   input logic        relation_armed,
-  input logic        relation_due
+  input logic        relation_due,
+  input logic        relation_enable,
+  input logic        read_go,
+  input logic [10:0] relation,
+  input logic [10:0] relation_base,
+  input logic [10:0] relation_moved
 );
 
   logic settled;
@@ -32,10 +37,17 @@ module fresh_check (
       end
 `endif
 
+`ifdef GATE_CHECK
+      // the relation's clock is off only where the register would keep its value
+      if (!relation_enable) begin
+        assert ((read_go ? relation_moved : relation_base) == relation);
+      end
+`else
       // the bound at a fade detection
       if (trigger) begin
         assert (fresh_size[10] || fresh_size <= 11'd513);
       end
+`endif
 `ifdef COVER
       cover (trigger);
       cover (trigger && fresh_size == {3'd0, limit});
@@ -57,5 +69,10 @@ bind deskew_write fresh_check u_fresh_check (
   .silence        (silence),
   .absent         (absent),
   .relation_armed (relation_armed),
-  .relation_due   (relation_due)
+  .relation_due   (relation_due),
+  .relation_enable (relation_enable),
+  .read_go        (read_go),
+  .relation       (relation),
+  .relation_base  (relation_base),
+  .relation_moved (relation_moved)
 );

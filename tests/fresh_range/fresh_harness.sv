@@ -80,6 +80,8 @@ module fresh_harness (
   logic [10:0] move_idle1;
   logic        at_limit0;
   logic        at_limit1;
+  logic        move_possible0;
+  logic        move_possible1;
   logic        absent0;
   logic        absent1;
 
@@ -124,6 +126,7 @@ module fresh_harness (
     .other_move_word   (move_word1),
     .other_move_idle   (move_idle1),
     .other_at_limit    (at_limit1),
+    .other_move_possible (move_possible1),
     .absence_limit     (absence_limit_in),
     .commanded_profile (commanded_profile_in),
     .read_slot         (read_slot_in),
@@ -142,6 +145,7 @@ module fresh_harness (
     .write_move_word   (move_word0),
     .write_move_idle   (move_idle0),
     .write_at_limit    (at_limit0),
+    .write_move_possible (move_possible0),
     .input_word        (),
     .bypass_hit        (),
     .range_hit         (),
@@ -164,6 +168,7 @@ module fresh_harness (
     .other_move_word   (move_word0),
     .other_move_idle   (move_idle0),
     .other_at_limit    (at_limit0),
+    .other_move_possible (move_possible0),
     .absence_limit     (absence_limit_in),
     .commanded_profile (commanded_profile_in),
     .read_slot         (read_slot_in),
@@ -182,6 +187,7 @@ module fresh_harness (
     .write_move_word   (move_word1),
     .write_move_idle   (move_idle1),
     .write_at_limit    (at_limit1),
+    .write_move_possible (move_possible1),
     .input_word        (),
     .bypass_hit        (),
     .range_hit         (),
