@@ -120,6 +120,34 @@ proc port_hold_delays {margin} {
   puts "eco: $inserted delay cells on carrier data paths"
 }
 
+# SRAM data inputs near their hold margin
+# The metal fill loads the SRAM clock and data wires, outside sign-off's extraction:
+# on release 1.5 it took codeword_data[54]_reg to u_cwbuf1's A_DIN[54] from +0.037 to
+# -0.018 ns at the fast corner. In the last round every SRAM data input with less hold
+# slack than the margin, and at least 1 ns of setup slack, gets a delay cell in front
+# of it.
+proc sram_hold_delays {margin} {
+  set inserted 0
+  set pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "lib_pin_name =~ A_DIN*"]
+  foreach path [find_timing_paths -path_delay min -to $pins -group_path_count 512 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_property $path endpoint]
+    set setup_path [find_timing_paths -path_delay max -to $pin]
+    if {[get_property $setup_path slack] < 1.0} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    lassign [$iterm getAvgXY] found x y
+    set name eco_sram_hold_[expr {$inserted + 1}]
+    if {[catch {insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets [$net getName]] -load_pins [list $pin] \
+                  -location [list [um $x] [um $y]] -buffer_name ${name}_cell -net_name ${name}_net} message]} {
+      puts "eco: no delay cell before [get_full_name $pin]: $message"
+      continue
+    }
+    incr inserted
+  }
+  puts "eco: $inserted delay cells at SRAM data inputs"
+}
+
 remove_fillers
 global_route -start_incremental
 if {$round eq "repair"} {
@@ -211,6 +239,7 @@ bound_buffers 0.05
 repair_setup_swapping 0.05
 if {$round eq "bound"} {
   port_hold_delays 0.08
+  sram_hold_delays 0.08
 }
 repair_hold 0.03
 if {$round ne "repair"} {

@@ -205,7 +205,9 @@ def read_instances(path):
 
 def partition(netlist):
     role, domain, gate_of, branch = walk_clocks(netlist)
-    unclocked = [cell for cell, cell_type in netlist.types.items() if kind(cell_type) == "flop" and cell not in gate_of]
+    # spare flops have their clock pins tied and are counted with the spare cells
+    unclocked = [cell for cell, cell_type in netlist.types.items()
+                 if kind(cell_type) == "flop" and cell not in gate_of and not cell.startswith("spare_")]
     if unclocked:
         raise GroupsFailed(f"{len(unclocked)} flops are not reached from a clock port, first {unclocked[0]}")
     flop_unit = flop_units(gate_of)
@@ -215,6 +217,8 @@ def partition(netlist):
         cell_kind = kind(cell_type)
         if cell_kind == "macro":
             shares[cell] = {"SRAM macros": 1.0}
+        elif cell.startswith("spare_"):
+            shares[cell] = {"spare cells": 1.0}
         elif cell in role:
             shares[cell] = {f"{domain[cell]}: {role[cell]}": 1.0}
         elif cell in flop_unit:
