@@ -3,9 +3,9 @@
 Slot s is the s-th symbol time since the core reset, in which either carrier or
 both delivered a word. Place p of a carrier is the place of its write pointer:
 the slots of a carrier follow each other in its places, missing where only the
-other carrier delivered, except that a gap shorter than the absence limit takes
-no places. Cycle times only place events against symbols, and where an outcome
-would depend on them the model raises ModelError.
+other carrier delivered, and a gap shorter than the absence limit takes its
+places at the carrier's next word. Cycle times only place events against
+symbols, and where an outcome would depend on them the model raises ModelError.
 
 The missing ranges are decided by the order of fade detections and read steps,
 so for them the model works out the edge of every read slot, exactly where the
@@ -502,7 +502,7 @@ class Segment:
             cycles.add(last)
         triggers = [[], []]
         state = [{"w": 0, "silence": 0, "absent": False, "relation": 0, "armed": False, "due": False,
-                  "last": -1, "detect": None} for _ in range(2)]
+                  "related": False, "last": -1, "detect": None} for _ in range(2)]
         placed = [{}, {}]
         passed = [[], []]
         self.range_events = [[], []]
@@ -531,7 +531,10 @@ class Segment:
                     trigger = decisions.pop()
                 absence_pointer = partner + 1 - relation
                 return_pointer = partner - relation
-                ahead = not old["absent"] and 2 <= (return_pointer - w) % POINTERS <= 511
+                # a place one ahead counts only once the relation has been sampled since the reset,
+                # because before that it comes from the order of the first words alone
+                gap = (return_pointer - w) % POINTERS
+                ahead = not old["absent"] and (2 <= gap <= 511 or (gap == 1 and old["related"]))
                 own_pointer = return_pointer if ahead else w
                 read = None
                 if (carrier, t) in reads:
@@ -605,6 +608,7 @@ class Segment:
                 # pointer relation, completed a cycle after its sample
                 if live or old["due"]:
                     if old["due"]:
+                        new["related"] = True
                         new["relation"] = partner - w
                     new["due"] = live and (old["armed"] or rx)
                 for place in range(w, following):
@@ -694,6 +698,8 @@ class Segment:
             raise ModelError("a segment starts with a configuration that loads the offset")
         self.r0 = 0
         self.offset = 0
+        # alignment moves of the read pointers, which leave the offset as it is
+        self.shift = 0
         self.framing = 0
         self.read_absent = [False, False]
         self.read_profile = [UNDEF, UNDEF]
@@ -723,7 +729,7 @@ class Segment:
                                  f"arrives")
         while True:
             p0 = self.r0
-            p1 = self.r0 + self.offset
+            p1 = self.r0 + self.offset + self.shift
             t_read = max(self.available(0, p0), self.available(1, p1), self.t_last + 2, t_ready)
             # configuration that arrives before this step
             if config_index < len(configs) and configs[config_index].t <= t_read:
@@ -768,11 +774,6 @@ class Segment:
         if need > hi:
             return lone, None, 0, (lo, hi), need
         steps = place - (p0, p1)[lone] if action == "catch" else 1
-        offset = self.offset + (steps if lone == 1 else -steps)
-        if action == "stall":
-            offset = self.offset + (1 if lone == 0 else -1)
-        if not -511 <= offset <= 511:
-            return lone, None, 0, (lo, hi), need
         if action == "catch" and self.framing == lone and self.pending is not None and \
                 self._frame_start_at(lone, (p0, p1)[lone]):
             return lone, None, 0, (lo, hi), need
@@ -783,7 +784,7 @@ class Segment:
             return
         value, sequence = config.load
         value = clamp_offset(value)
-        old = self.offset
+        old = self.offset + self.shift
 
         # symbols that the old pairing may still read before the load lands (none before the
         # first configuration of a segment, because the core waits for it)
@@ -791,8 +792,8 @@ class Segment:
         if not self.loads:
             bound = self.r0
         extra = bound - self.r0
-        for carrier, shift in ((0, 0), (1, old)):
-            for place in range(self.r0 + shift, bound + shift):
+        for carrier, lead in ((0, 0), (1, old)):
+            for place in range(self.r0 + lead, bound + lead):
                 word = self.read_word(carrier, place) if 0 <= place < self.places[carrier] else None
                 if word not in (None, UNDEF, MISSING) and word[0]:
                     raise ModelError(f"offset load at {config.t_lo}..{config.t_hi} may meet a "
@@ -806,11 +807,13 @@ class Segment:
                 raise ModelError(f"offset load at {config.t_lo}..{config.t_hi} may meet a codeword end")
 
         # catch-up of the read pointers
+        relation = value + self.shift
+
         def resume(t, r0):
-            return max(r0, min(self.written(0, t), self.written(1, t) - value))
+            return max(r0, min(self.written(0, t), self.written(1, t) - relation))
         resume_lo = resume(config.t_lo, self.r0)
         resume_hi = resume(config.t_hi, bound)
-        if any(resume_lo + shift < 0 <= resume_hi + shift for shift in (0, value)):
+        if any(resume_lo + lead < 0 <= resume_hi + lead for lead in (0, relation)):
             raise ModelError(f"offset load at {config.t_lo}..{config.t_hi} may or may not resume "
                              f"below place 0")
         self.r0 = resume(config.t, self.r0)
@@ -820,7 +823,7 @@ class Segment:
         # leaves the read times open by two cycles a symbol
         self.read_after = (config.t_lo + 1 - 2 * max(0, resume_hi - self.r0),
                            config.t_hi + 8 + 2 * max(0, self.r0 - resume_lo))
-        self.loads.append((config, resume_lo, resume_hi, value, len(self.steps)))
+        self.loads.append((config, resume_lo, resume_hi, relation, len(self.steps)))
         self.status["offset"].set(config.t_lo, config.t_hi, value)
         self.status["load_sequence"].set(config.t_lo, config.t_hi, sequence)
         self.epoch = None
@@ -881,25 +884,29 @@ class Segment:
         if plan is not None:
             lone, action, steps = plan[:3]
             if action == "catch":
-                # an update due in this slot is dropped, since the frame starts now meet
-                pointer = self.r0 if framing == 0 else self.r0 + self.offset
+                # An update due in this slot sets the offset, and the catch, which already holds
+                # the update's move, goes into the shift.
+                pointer = self.r0 if framing == 0 else self.r0 + self.offset + self.shift
                 peek = self.read_word(framing, pointer)
-                if self.pending is not None and peek not in (UNDEF, MISSING) and peek[0]:
-                    self.pending = None
-                old = self.offset
+                relation = self.offset + self.shift
                 if lone == 1:
-                    self.offset += steps
+                    relation += steps
                 else:
                     self.r0 += steps
-                    self.offset -= steps
+                    relation -= steps
+                if self.pending is not None and peek not in (UNDEF, MISSING) and peek[0]:
+                    target = clamp_offset(self.offset + self.pending)
+                    if target != self.offset:
+                        self.status["offset"].set(t_read - self.data.read_slack,
+                                                  t_read + self.data.read_slack, target)
+                    self.offset = target
+                    self.pending = None
+                self.shift = relation - self.offset
                 self.alignments.append((t_read, lone, action, steps))
-                if self.offset != old:
-                    self.status["offset"].set(t_read - self.data.read_slack,
-                                              t_read + self.data.read_slack, self.offset)
                 critical = True
         # a pending update applies at the read of the framing carrier's frame start
         if self.pending is not None:
-            pointer = self.r0 if framing == 0 else self.r0 + self.offset
+            pointer = self.r0 if framing == 0 else self.r0 + self.offset + self.shift
             peek = self.read_word(framing, pointer)
             if peek not in (UNDEF, MISSING) and peek[0]:
                 new_offset = clamp_offset(self.offset + self.pending)
@@ -911,7 +918,7 @@ class Segment:
                                           t_read + self.data.read_slack, new_offset)
                 critical = True
         p0 = self.r0
-        p1 = self.r0 + self.offset
+        p1 = self.r0 + self.offset + self.shift
         if plan is None:
             lo, hi = self._read_window(p0, p1)
         else:
@@ -919,7 +926,7 @@ class Segment:
         for carrier in range(2):
             self._range_events(carrier, lo)
         words = [self._read_place(0, p0, lo, hi), self._read_place(1, p1, lo, hi)]
-        if self.r0 + self.offset != p1:
+        if self.r0 + self.offset + self.shift != p1:
             raise ModelError("pointer relation lost")
         if action == "stall":
             words[plan[0]] = MISSING
@@ -1049,9 +1056,7 @@ class Segment:
                 critical = True
 
         if action == "stall":
-            self.offset += 1 if plan[0] == 0 else -1
-            self.status["offset"].set(t_read - self.data.read_slack,
-                                      t_read + self.data.read_slack, self.offset)
+            self.shift += 1 if plan[0] == 0 else -1
             critical = True
         self.steps.append(StepRecord(t_read, p0, p1, critical))
         self.t_last = t_read
@@ -1124,7 +1129,7 @@ class Segment:
         start that the read side has passed still counts. Only the gaps of entries in force are tested,
         and these lie within a lap of the read pointer.
         """
-        read = self.r0 if carrier == 0 else self.r0 + self.offset
+        read = self.r0 if carrier == 0 else self.r0 + self.offset + self.shift
         place = max(read - DEPTH - 1, 0)
         starts = []
         while place < self.places[carrier]:
@@ -1217,7 +1222,7 @@ class Segment:
 
     def _check_loads(self):
         """Offset loads must land where the symbol they meet does not matter."""
-        for config, resume_lo, resume_hi, value, index in self.loads:
+        for config, resume_lo, resume_hi, relation, index in self.loads:
             near = [record for record in self.steps
                     if config.t_lo - self.data.read_slack <= record.t <= config.t_hi + self.data.read_slack]
             for record in near:
@@ -1229,8 +1234,8 @@ class Segment:
             exact = resume_lo == resume_hi and not near
             last = resume_hi if exact else resume_hi + 1
             for carrier in range(2):
-                shift = 0 if carrier == 0 else value
-                for place in range(resume_lo + shift, last + shift):
+                lead = 0 if carrier == 0 else relation
+                for place in range(resume_lo + lead, last + lead):
                     word = self.read_word(carrier, place) if 0 <= place < self.places[carrier] else None
                     if word not in (None, UNDEF, MISSING) and word[0]:
                         raise ModelError(f"offset load may skip a frame start of carrier {carrier}")

@@ -34,6 +34,29 @@ def segment(words0, words1, offset):
     return model.Segment(data)
 
 
+def timed_segment(words, cycles, offset=0):
+    """A segment with each carrier's words at the cycles given, the offset loaded before them."""
+    config = model.ConfigArrival(t=20, t_lo=10, t_hi=40, override=False, w0=128, w1=128,
+                                 limit=16, load=(offset, 1))
+    data = model.SegmentInput(start=10, end=None, cycles=cycles, words=words, configs=[config])
+    return model.Segment(data)
+
+
+def returning(stream0, stream1, fade, cycles=(0, 0), gap=None):
+    """Both carriers send every other cycle. Carrier 1 misses the slots of fade, and its words
+    come cycles[0] cycles after carrier 0's before the fade and cycles[1] after it. gap is a run of
+    slots that carrier 0 misses."""
+    words = [[], []]
+    times = [[], []]
+    for slot in range(len(stream0)):
+        missing = [gap is not None and gap[0] <= slot < gap[1], fade[0] <= slot < fade[1]]
+        phase = [0, cycles[0] if slot < fade[0] else cycles[1]]
+        for carrier, stream in ((0, stream0), (1, stream1)):
+            words[carrier].append(None if missing[carrier] else stream[slot])
+            times[carrier].append(None if missing[carrier] else 100 + 2 * slot + phase[carrier])
+    return timed_segment(words, times)
+
+
 def frame(pilots0, pilots1, data=192):
     return pilot_words(pilots0) + data_words(data), pilot_words(pilots1) + data_words(data)
 
@@ -177,23 +200,85 @@ class Segments(unittest.TestCase):
         self.assertLess(result["s2"][0], 1 << 17)
 
     def test_short_gap_is_compensated(self):
-        # five words of carrier 1 lost under a limit of 16 keep their places, which read as
-        # missing, so the next frame finds it at LAGS/2; a single lost word takes no place and
-        # moves the rest of the stream one symbol earlier
+        # five words and a single word of carrier 1 lost under a limit of 16 keep their places,
+        # which read as missing, so the next frame finds it at LAGS/2 and no absence is counted
         pilots = [(11 * i, 11 * q) for i, q in signs(64, 7)]
         words0, words1 = frame(pilots, pilots)
         lead = data_words(60)
         tail = data_words(60)
-        for length, places, lag in ((5, 0, model.HALF), (1, 1, model.HALF + 1)):
+        for length in (5, 1):
             stream1 = lead + words1 + tail
             stream1[20:20 + length] = [None] * length
             case = segment(lead + words0 + tail, stream1, 0)
-            self.assertEqual(case.places, [len(stream1), len(stream1) - places])
-            self.assertTrue(case.stored[0][60][0] and case.stored[1][60 - places][0])
+            self.assertEqual(case.places, [len(stream1), len(stream1)])
+            self.assertTrue(case.stored[0][60][0] and case.stored[1][60][0])
+            self.assertEqual([case.read_word(1, place) for place in range(20, 20 + length)],
+                             [model.MISSING] * length)
             result = case.epoch_results[0]
-            self.assertEqual((result["lag"], result["locked"]), (lag, True))
+            self.assertEqual((result["lag"], result["locked"]), (model.HALF, True))
             self.assertEqual(case.status["absence_count1"].changes, [])
-        self.assertEqual(case.range_events[1], [])
+        self.assertEqual([event[1:] for event in case.range_events[1]], [(1, (20, 21)), (3, None)])
+
+    def test_first_word_a_cycle_late_keeps_place_0(self):
+        # carrier 1 sends each word a cycle after carrier 0's, so its first word finds carrier
+        # 0's pointer at 1 with a relation of 0, a place one ahead. No relation has been sampled
+        # since the reset, so the word takes place 0 and no place is skipped.
+        stream = data_words(300)
+        cycles = [[100 + 2 * slot + carrier for slot in range(300)] for carrier in range(2)]
+        case = timed_segment([stream, list(stream)], cycles)
+        self.assertEqual(case.places, [300, 300])
+        self.assertEqual(case.returns, [[], []])
+        self.assertEqual(case.slot_at[1][:2], [0, 1])
+
+    def test_return_a_cycle_later_is_aligned_in_the_shift(self):
+        # Carrier 1 sends a cycle before carrier 0, misses slots 204 to 223 and comes back a
+        # cycle after carrier 0. Its pointer has followed carrier 0's word of slot 224, so that
+        # slot's word lands on place 225. At the next frame start, place 296, carrier 1 is absent
+        # on the read side and its frame start lies one place ahead: its read pointer moves onto
+        # it, the shift becomes 1 and the offset stays 0.
+        pilots = [(11 * i, 11 * q) for i, q in signs(64, 7)]
+        stream = data_words(40) + frame(pilots, pilots)[0] * 3 + data_words(40)
+        case = returning(stream, stream, (204, 224), cycles=(-1, 1))
+        self.assertEqual((case.slot_at[1][225], case.read_word(1, 224)), (224, model.MISSING))
+        self.assertEqual([alignment[1:] for alignment in case.alignments], [(1, "catch", 1)])
+        self.assertEqual(case.frame_starts[1][2:4], (296, 297))
+        self.assertEqual((case.offset, case.shift), (0, 1))
+        self.assertEqual({change.value for change in case.status["offset"].changes}, {0})
+        self.assertEqual([result["lag"] for result in case.epoch_results], [model.HALF] * 3)
+
+    def test_update_and_catch_in_one_slot(self):
+        # Carrier 1 runs a symbol ahead from slot 10, so frame 0 asks for an update of -1, and it
+        # comes back from slots 204 to 223 a place late as above. In the slot of carrier 0's
+        # frame start the update moves carrier 1's read pointer from 296 to 295, and the catch
+        # moves it onto its frame start at 296. The offset takes the target, -1, and the shift
+        # the rest of the relation, 0 - (-1) = 1.
+        pilots = [(11 * i, 11 * q) for i, q in signs(64, 7)]
+        stream = data_words(40) + frame(pilots, pilots)[0] * 3 + data_words(40)
+        ahead = stream[:10] + stream[11:] + data_words(1)
+        case = returning(stream, ahead, (204, 224), cycles=(-1, 1))
+        self.assertEqual(case.frame_starts[1][2:5], (296, 296, 0))
+        self.assertEqual((case.offset, case.shift), (-1, 1))
+        self.assertEqual([result["lag"] for result in case.epoch_results],
+                         [model.HALF + 1, model.HALF, model.HALF])
+
+    def test_update_waits_for_the_carrier_that_framed(self):
+        # Frame 0 asks for -1 as above. Carrier 1 misses slots 204 to 223 and returns in its own
+        # cycle, and carrier 0 misses slots 234 to 238, so both are absent on the read side and
+        # carrier 0 frames. The symbol that reads carrier 1's frame start at place 295 with
+        # carrier 0's last data word is framed by carrier 1 and starts frame 1. In the next slot,
+        # which reads carrier 0's frame start, the update waits, and carrier 1's read pointer
+        # runs on to 296. The update applies at carrier 1's frame start of frame 2.
+        pilots = [(11 * i, 11 * q) for i, q in signs(64, 7)]
+        stream = data_words(40) + frame(pilots, pilots)[0] * 3 + data_words(40)
+        ahead = stream[:10] + stream[11:] + data_words(1)
+        case = returning(stream, ahead, (204, 224), gap=(234, 239))
+        started = case.frame_starts[1]
+        self.assertEqual(started[2:], (295, 295, 1))
+        following = [(step.p0, step.p1) for step in case.steps if step.t > started[1]]
+        self.assertEqual(following[0], (296, 296))
+        self.assertEqual([change.value for change in case.status["offset"].changes], [0, -1])
+        self.assertEqual(case.status["offset"].changes[1].t_lo,
+                         case.frame_starts[2][1] - case.data.read_slack)
 
     def test_load_in_a_pause_keeps_the_frame_start(self):
         # both carriers pause before a frame start and the same offset is loaded in the pause:
