@@ -3,7 +3,9 @@
 
     python3 tests/gen_cases.py [NAME ...]
 
-Every case comes from fixed seeds, so the files are the same on every run.
+Every case comes from fixed seeds, so the files are the same on every run. A search result
+that differs from the one a run expects is printed as a miss once the files are written, and the
+script then exits with status 1.
 """
 
 import math
@@ -60,6 +62,10 @@ RESET_CONFIG_LATENCY = (0, 5, 100)    # sent first, ahead of any write that foll
 STATUS_SETTLE = 160         # cycles after a reset release before a snapshot is certain
 POWER_ON_NS = 100.0         # both resets are released here at the start of every run
 BENCH_CORE_NS = 8.334       # the bench's core_clk period, its half rounded up to whole picoseconds
+
+# array sizes of the testbench, which reads no more than these
+BENCH_LIMITS = {"events.hex": 4096, "rx0.hex": 32768, "rx1.hex": 32768, "codeword_info.hex": 160,
+                "segments.hex": 64}
 
 
 def posedge_ns(cycle):
@@ -164,6 +170,7 @@ class Run:
         self._reset(RESET_CORE | RESET_CFG, 0.0, POWER_ON_NS)
         self.reads = []
         self.searches = []
+        self.misses = []
         self.range_checks = []
         self.default_channels = (Channel(), Channel())
         self.words = ([], [])
@@ -602,11 +609,11 @@ class Run:
             if result is None:
                 raise ValueError(f"{self.name}: frame {frame} has no search result")
             if lag is None and result["locked"]:
-                raise ValueError(f"{self.name}: frame {frame} is in lock at lag {result['lag']}, "
-                                 f"expected out of lock")
+                self.misses.append(f"{self.name}: frame {frame} is in lock at lag {result['lag']}, "
+                                   f"expected out of lock")
             if lag is not None and (result["lag"], result["locked"]) != (lag, True):
-                raise ValueError(f"{self.name}: frame {frame} found lag {result['lag']} "
-                                 f"(lock {result['locked']}), expected lag {lag} in lock")
+                self.misses.append(f"{self.name}: frame {frame} found lag {result['lag']} "
+                                   f"(lock {result['locked']}), expected lag {lag} in lock")
 
     def expect_detection(self, carrier, index, outcome, entry=None, same_cycle=False):
         """The fade of a carrier from symbol index on must be recorded as outcome in its
@@ -899,6 +906,10 @@ class Run:
             "codeword_info.hex": info,
             "segments.hex": segments,
         }
+        for name, limit in BENCH_LIMITS.items():
+            if len(files[name]) > limit:
+                raise ValueError(f"{self.name}: {len(files[name])} lines of {name}, more than the "
+                                 f"testbench holds ({limit})")
         for name, lines in files.items():
             with open(os.path.join(folder, name), "w") as handle:
                 handle.write(header)
@@ -1140,12 +1151,14 @@ def fades():
     run.read_all(run.now + 1000)
     leading_fades(run)
     detections_between_reads(run)
-    older_kept_past_half_lap(run)
+    loads_past_both_ranges(run)
     loads_against_weights(run)
     gaps_and_returns(run)
     gaps_at_depth(run)
     fades_at_full_backlog(run)
     negative_load_after_reset(run)
+    gaps_at_the_limit(run)
+    returns_at_random_cycles(run)
     return run
 
 
@@ -1275,57 +1288,50 @@ def detections_between_reads(run):
     run.read_all(run.now + 1000)
 
 
-def older_kept_past_half_lap(run):
-    """Two coarse loads carry carrier 1's read pointer more than half a lap past its older range
-    without a read, so that the newest range is released while the older stays in force.
+def loads_past_both_ranges(run):
+    """Two coarse loads carry carrier 1's read pointer past both of its missing ranges without a
+    read.
 
-    Carrier 1 misses every other word of its first 240, single-word gaps that take no places, so
-    its write pointer runs 120 behind carrier 0's while it leads by 380 symbols, and a fade of carrier 0
-    leaves both carriers with a backlog. While both carriers pause, the load of -511 skips carrier
-    0's backlog, which moves carrier 1's read pointer past the older end without a read, and the
-    load of +511 moves it 1,022 further. At the first read after that the newest end lies less than
-    half a lap behind the read pointer and the older end 1,031 words behind, which the 11-bit
-    compare takes for not yet reached. The next fade takes the newest entry with the older in
-    force, in a cycle without a read as in detections_between_reads. The load of -500 before it
-    gives carrier 1 a backlog again, so the fade after that merges with the newest range, because
-    frame starts lie between the two entries, and erases the unread frame start that follows the
-    newest range.
+    Carrier 1 leads by 500 symbols, so its read pointer stands 500 words behind its write pointer,
+    and it misses 130 words twice before both carriers pause, the older range ending two places
+    ahead of its read pointer. In the pause the loads of -511 and +511 move the read pointer 1,011
+    places, which leaves the older end 1,009 places behind it, less than half a lap, so the first
+    read after the pause releases both entries. The read waits until carrier 1 has written that far.
+    The load of -500 then gives carrier 1 its backlog again, and three more fades take both entries
+    and merge the third with the newest, because a frame start lies between the two entries.
     """
+    lead = 500
     run.continue_with(6064)
     run.write(run.control + 40, CONTROL, 128 << 8)
-    run.write(run.control, COARSE_OFFSET, -500)
+    run.write(run.control, COARSE_OFFSET, -lead)
     reset = run.reset(run.control + 300, RESET_CORE)
     run.now = reset + 221
     if run._read_parity(run.resets[-1]) == run.now % 2:
         raise ValueError("fades: carrier words in the read slots' phase")
     base = len(run.tx.symbols)
-    run.tx.preroll(1600)
-    for codewords in [2, 12, 2, 2]:
+    run.tx.preroll(600)
+    for codewords in [2, 8, 2, 2, 2]:
         run.tx.frame(3, codewords=codewords)
     run.tx.tail(600)
-    run.set_cursors(base + 100, -380)
-    run.stream(240, fade1=[(2 * slot, 2 * slot + 1) for slot in range(120)])
+    run.set_cursors(base + 600 - lead - LAGS - 40, -lead)
 
-    # backlogs of 128 and 508, then the older and newest ranges of carrier 1, both unread
-    run.fade(0, base + 1700, 140)
-    run.fade(1, base + 3060, 130)
-    run.fade(1, base + 3310, 130)
-
-    # The reads drain carrier 0's backlog while the first load is under way, and the skip moves
-    # carrier 1's pointer the rest of the way. Both carriers stay silent until the second load.
-    run.stream_to(base + 3210)
+    # both ranges unread when the carriers pause
+    run.fade(1, base + 1402, 130)
+    run.fade(1, base + 1900, 130)
+    run.stream_to(base + 1500)
     run.write(run.now, COARSE_OFFSET, -511)
     run.pause(150)
     run.write(run.now, COARSE_OFFSET, 511)
     run.pause(200)
 
-    # newest released at the first read, 512 symbols on; then both ranges unread again
-    run.stream_to(base + 4282)
-    run.write(run.now, COARSE_OFFSET, -500)
-    run.fade(1, base + 4700, 130)
-    run.fade(1, base + 4900, 130)
-    run.expect_detection(1, base + 4700, "take", entry=0)
-    run.expect_detection(1, base + 4900, "merge newest")
+    run.stream_to(base + 2700)
+    run.write(run.now, COARSE_OFFSET, -lead)
+    run.fade(1, base + 3350, 130)
+    run.fade(1, base + 3560, 130)
+    run.fade(1, base + 3720, 130)
+    run.expect_detection(1, base + 3350, "take", entry=1)
+    run.expect_detection(1, base + 3560, "take", entry=0)
+    run.expect_detection(1, base + 3720, "merge newest")
     run.stream_to(len(run.tx.symbols) - 600 + 12)
     run.read_all(run.now + 1000)
 
@@ -1465,8 +1471,10 @@ def gaps_and_returns(run):
     frame start on.
 
     Gaps of 12 and 15 words lie beyond the correlator window, and 7 and 8 words of carrier 1 once
-    a frame would walk a tracked offset down. A core reset follows, after which the offset sent
-    must still be -9. Then fades of 25 to 100 words after which the carrier's word comes at
+    a frame would walk a tracked offset down. Carrier 0 also misses single words, four in each of
+    three frames, which take their places, so the tracked offset stays -9. A core reset follows,
+    after which the offset sent must still be -9, where one-word gaps that took no place would have
+    walked it 12 up and out of the correlator window. Then fades of 25 to 100 words after which the carrier's word comes at
     another cycle of its symbol period, first at full load, where it changes its order with the
     other carrier's word, then at a symbol period of 5 cycles. The returns land one place late
     or early and are aligned both ways.
@@ -1482,6 +1490,11 @@ def gaps_and_returns(run):
             change()
         run.fade(carrier, run.cursor[carrier], 1)
 
+    def single_gaps(frame, count):
+        for number in range(count):
+            run.stream_to(start(frame) + 150 + 6 * number)
+            run.fade(0, run.cursor[0], 1)
+
     def other_cycle(carrier, cycle):
         def change():
             run.offsets[carrier] = cycle
@@ -1492,8 +1505,11 @@ def gaps_and_returns(run):
         run.offsets[1] = 3
 
     fade(first + 1, 1, 12)
+    single_gaps(first + 1, 4)
     fade(first + 2, 0, 15)
+    single_gaps(first + 2, 4)
     fade(first + 3, 1, 7)
+    single_gaps(first + 3, 4)
     fade(first + 4, 1, 8)
     run.stream_to(start(first + 5) + 100)
     reset_cycle = run.now - 6
@@ -1604,6 +1620,89 @@ def negative_load_after_reset(run):
     run.pause(200)
     run.read_list(run.now, [STATUS, OFFSET, ESTIMATE0, ESTIMATE1])
     run.now = run.control
+
+
+def gaps_at_the_limit(run):
+    """One-word gaps of carrier 1 while it leads by 508 symbols, and an update that waits for the
+    frame start of the carrier that framed the symbol before.
+
+    The coarse offset is -507, so the first frame's search asks for an update of -1. In its data
+    carrier 1 misses six single words, which take their places, so OFFSET is not moved by them,
+    where gaps that took no place would have needed -515 and left it at the limit of -511. Then
+    carrier 1 misses 30 words and carrier 0, 30 symbols later, 14, so both are absent on the read
+    side with carrier 0 framing. Carrier 1's next frame start is read one slot before carrier 0's
+    and frames its symbol, so the update waits for carrier 1's frame start after that, and carrier
+    1's read pointer runs on.
+
+    Carrier 0 stays silent until shortly before carrier 1's first gap, and carrier 1 once it has
+    sent the pilots of the last frame, which saves the words of the skew on both sides.
+    """
+    skew = -508
+    run.continue_with(6102)
+    run.write(max(run.control, run.now) + 40, CONTROL, 0x1000)
+    run.write(run.control, COARSE_OFFSET, skew + 1)
+    reset = run.reset(run.control + 300, RESET_CORE)
+    run.now = reset + 220
+    base = len(run.tx.symbols)
+    run.tx.preroll(600)
+    first = len(run.tx.frames)
+    run.tx.frames_of([3] * 2, codewords=1)
+    end = len(run.tx.symbols)
+    run.tx.tail(600)
+    start = run.frame_start
+    run.set_cursors(base + 600 + skew - LAGS - 40, skew)
+
+    data = start(first) + model.PILOTS
+    quiet = data + LAGS + 30 + skew - 20 - run.cursor[0]
+    run.stream(quiet, fade0=[(0, quiet)])
+    for number in range(6):
+        run.fade(1, data + LAGS + 30 + 8 * number, 1)
+    run.fade(1, data + 100, 30)
+    run.fade(0, data + 130, 14)
+
+    run.stream(end + model.PILOTS - run.cursor[1])
+    rest = end + 12 - run.cursor[0]
+    run.stream(rest, fade1=[(0, rest)])
+    run.read_list(run.frame_read(first + 1, skew, 200), [OFFSET, STATUS, LOCK_LOSS_COUNT])
+    run.pause(200)
+    run.read_list(run.now, [OFFSET, STATUS, CORRELATION, LOCK_LOSS_COUNT])
+    run.now = run.control
+    run.expect_search(first, HALF + 1)
+
+
+def returns_at_random_cycles(run):
+    """Fades of either carrier longer than the absence limit at a symbol period of 4 to 6 cycles,
+    each carrier's word at a random cycle of its period and the faded carrier back at another.
+
+    The return lands on the place that the timing gives, up to one off, and the alignment at the
+    next frame start takes the difference into the alignment shift, so every frame after a return
+    is in lock at the centre lag and OFFSET stays at the skew.
+    """
+    draw = random.Random(6109)
+    skew = draw.randint(-30, 30)
+    first = gap_segment(run, 6104, skew, 3, preroll=100, tail=100)
+    start = run.frame_start
+    run.spacing = draw.choice((4, 5, 6))
+    run.offsets = [draw.randrange(run.spacing) for _ in range(2)]
+    for frame in range(first, first + 3):
+        carrier = draw.randrange(2)
+        length = draw.randint(20, 120)
+        cycle = draw.choice([cycle for cycle in range(run.spacing) if cycle != run.offsets[carrier]])
+        run.stream_to(start(frame) + model.PILOTS + LAGS + 30 + (skew if carrier == 1 else 0))
+        run.fade(carrier, run.cursor[carrier], length - 1)
+        run.offsets[carrier] = cycle
+        run.fade(carrier, run.cursor[carrier], 1)
+    run.stream_to(len(run.tx.symbols) - 100 + 30)
+    for frame in range(first + 1, first + 3):
+        run.read_list(run.frame_read(frame, skew, 240), [OFFSET, LOCK_LOSS_COUNT])
+        run.expect_search(frame, HALF)
+    run.pause(200)
+    run.read_list(run.now, [OFFSET, STATUS, LOCK_LOSS_COUNT])
+    run.now = run.control
+    run.spacing = 2
+    run.offsets = [0, 0]
+
+
 def reset_handshakes(run):
     """Resets of one domain that meet the transfers after a reset of the other.
 
@@ -2187,10 +2286,12 @@ def main(names):
         raise SystemExit(f"model LAGS {LAGS} differs from rtl/sbc.sv LAGS {rtl_lags()}")
     os.makedirs(CASES, exist_ok=True)
     total = 0
+    misses = []
     for name in names or list(RUNS):
         run = RUNS[name]()
         run.finish()
         counts = run.write_files()
+        misses += run.misses
         size = sum(os.path.getsize(os.path.join(CASES, name, f)) for f in os.listdir(os.path.join(CASES, name)))
         total += size
         codewords = counts["codeword_info.hex"]
@@ -2198,6 +2299,10 @@ def main(names):
               f"words {counts['rx0.hex']:6d}/{counts['rx1.hex']:6d}  events {counts['events.hex']:5d}  "
               f"{size / 1024:7.1f} KiB")
     print(f"total {total / 1024:.1f} KiB")
+    for miss in misses:
+        print(f"MISS {miss}")
+    if misses:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
