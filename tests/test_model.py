@@ -246,6 +246,19 @@ class Segments(unittest.TestCase):
         self.assertEqual({change.value for change in case.status["offset"].changes}, {0})
         self.assertEqual([result["lag"] for result in case.epoch_results], [model.HALF] * 3)
 
+    def test_return_from_the_same_cycle_is_aligned(self):
+        # Carrier 1 sends in carrier 0's cycle, misses slots 204 to 223 and comes back a cycle
+        # after carrier 0, so its first word lands a place late as above. Carrier 0 delivered
+        # throughout and must keep its places, so that carrier 1 alone is absent on the read side
+        # at the next frame start and is aligned there: every frame in lock at LAGS/2 and the
+        # offset at 0.
+        pilots = [(11 * i, 11 * q) for i, q in signs(64, 7)]
+        stream = data_words(40) + frame(pilots, pilots)[0] * 3 + data_words(40)
+        case = returning(stream, stream, (204, 224), cycles=(0, 1))
+        self.assertEqual(case.slot_at[0][224:227], [224, 225, 226])
+        self.assertEqual([result["lag"] for result in case.epoch_results], [model.HALF] * 3)
+        self.assertEqual({change.value for change in case.status["offset"].changes}, {0})
+
     def test_update_and_catch_in_one_slot(self):
         # Carrier 1 runs a symbol ahead from slot 10, so frame 0 asks for an update of -1, and it
         # comes back from slots 204 to 223 a place late as above. In the slot of carrier 0's
