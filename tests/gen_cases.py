@@ -1628,7 +1628,7 @@ def gaps_at_the_limit(run):
 
     The coarse offset is -507, so the first frame's search asks for an update of -1. In its data
     carrier 1 misses six single words, which take their places, so OFFSET is not moved by them,
-    where gaps that took no place would have needed -515 and left it at the limit of -511. Then
+    where gaps that took no place would have needed -514 and left it at the limit of -511. Then
     carrier 1 misses 30 words and carrier 0, 30 symbols later, 14, so both are absent on the read
     side with carrier 0 framing. Carrier 1's next frame start is read one slot before carrier 0's
     and frames its symbol, so the update waits for carrier 1's frame start after that, and carrier
