@@ -611,6 +611,12 @@ class Segment:
                         new["related"] = True
                         new["relation"] = partner - w
                     new["due"] = live and (old["armed"] or rx)
+                # After a gap of either carrier the word order may have changed, so a place one
+                # ahead counts again only after the next sample: two live words since the last own
+                # word (one in the same cycle counting), or a second own word without a live one.
+                gap = rx and (old["silence"] + (1 if live else 0) >= 2 or (old["armed"] and not live))
+                if old["absent"] or gap:
+                    new["related"] = False
                 for place in range(w, following):
                     passed[carrier].append((place, t + 1))
 

@@ -92,6 +92,7 @@ module deskew_write (
   logic        relation_armed;
   logic        relation_due;
   logic        related;
+  logic        gap_seen;
   (* keep *) logic [10:0] start_on_growth;
   (* keep *) logic [10:0] end_on_growth;
   logic [10:0] pointer_next;
@@ -235,8 +236,10 @@ module deskew_write (
   assign pointer_plus = write_pointer + 11'd1;
 
   // return after a gap
-  // Until the first sample after a reset, a place one ahead comes from the word
-  // order of the first words alone, so it counts only once a sample is taken.
+  // A place one ahead can come from the word order alone, so it counts only on a
+  // relation sampled since the last gap of either carrier: two live words since
+  // the last own word (one in the same cycle counting), a second own word without
+  // a live one, or an absence. The flag clears after the word that shows the gap.
   assign return_pointer = other_pointer - relation;
   assign return_gap = return_pointer - write_pointer;
   assign return_ahead = !absent & (return_gap[10:9] == 2'b00) & ((return_gap[8:1] != 8'd0) | (return_gap[0] & related));
@@ -341,7 +344,8 @@ module deskew_write (
   // a sample as well. read_go settles too late for a gate enable, so the clock
   // opens in every read slot in which the other side's read pointer has reached
   // its write pointer, the only slots with a move.
-  assign relation_enable = other_valid | relation_due | (read_slot & other_move_possible);
+  assign gap_seen = absent | (rx_valid & ((silence[7:1] != 7'd0) | (silence[0] & other_valid) | (relation_armed & !other_valid)));
+  assign relation_enable = other_valid | relation_due | (read_slot & other_move_possible) | (related & gap_seen);
   assign relation_sample = other_pointer - write_pointer;
   assign relation_base = relation_due ? relation_sample : relation;
   assign relation_word = relation_base + other_move_word;
@@ -362,7 +366,7 @@ module deskew_write (
       related <= 1'b0;
     end else begin
       relation_due <= other_valid & (relation_armed | rx_valid);
-      related <= related | relation_due;
+      related <= !gap_seen & (related | relation_due);
       relation <= read_go ? relation_moved : relation_base;
     end
   end
