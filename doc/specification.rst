@@ -666,9 +666,11 @@ test enable is ``scan_en``.
    * - status snapshot
      - at the start of a status transfer
 
-The reset synchronizers, both handshakes with the kept offset, the read-slot
-phase, each carrier's word valid and profile mismatch flag, and the commanded
-profile are clocked in every cycle. With no carrier, these with the branches of
+The reset synchronizers, both handshakes, the first stage of the kept offset,
+the read-slot phase, each carrier's word valid and profile mismatch flag, and
+the commanded profile are clocked in every cycle. The later stages of the kept
+offset are clocked only while their values differ or no load has been
+followed since a core reset. With no carrier, these with the branches of
 the gates held open that clock them, the integrated clock gates, the SRAM clock
 buffers, the ungated top of the ``core_clk`` tree and the ``cfg_clk`` tree are
 all that toggle.

@@ -46,6 +46,8 @@ module config_sync #(
   logic             follow_seen;
   logic [2:0][9:0] offset_delay;
   logic       [9:0] kept;
+  logic             delay_enable;
+  logic             delay_clk;
   logic             kept_valid;
   logic             core_port_seen_n;
   logic             cfg_port_seen_n;
@@ -162,10 +164,13 @@ module config_sync #(
     end
   end
 
-  // The kept offset has no reset, so that it outlasts a core reset, and no clock gate,
-  // whose enable the reset could change. It takes the tracked offset through three
-  // stages and stops loading within three edges of the core reset's assertion, before
-  // a value that the assertion disturbs leaves the last stage.
+  // The kept offset has no reset, so that it outlasts a core reset. It takes the
+  // tracked offset through three stages and stops loading within three edges of the
+  // core reset's assertion, before a value that the assertion disturbs leaves the
+  // last stage. The first stage has no clock gate, whose enable the reset could
+  // change. The later stages and the kept offset are gated by compares of these
+  // registers alone, open while no load is followed, so that they shift exactly as
+  // without the gate and leave reset with known values.
   sync_bit u_follow_sync (
     .clk      (core_clk),
     .rst_n    (1'b1),
@@ -175,6 +180,19 @@ module config_sync #(
 
   always_ff @(posedge core_clk) begin
     offset_delay[0] <= tracked_offset;
+  end
+
+  assign delay_enable = !follow_seen | (offset_delay[1] != offset_delay[0]) | (offset_delay[2] != offset_delay[1])
+                      | (kept != offset_delay[2]);
+
+  clock_gate u_delay_gate (
+    .clk         (core_clk),
+    .enable      (delay_enable),
+    .test_enable (scan_en),
+    .gated_clk   (delay_clk)
+  );
+
+  always_ff @(posedge delay_clk) begin
     offset_delay[1] <= offset_delay[0];
     offset_delay[2] <= offset_delay[1];
     if (follow_seen) begin
