@@ -654,8 +654,8 @@ Segments are named by their generator function in ``tests/gen_cases.py``.
        skew near 511 forced reads leave the lagging carrier unreadable.
      - serious
      - A gap of 2 or more words is compensated at the carrier's next word, and
-       a forced read takes a passed write pointer along. One-word gaps stay a
-       known limitation.
+       a forced read takes a passed write pointer along. One-word gaps were
+       left, until S1.
      - ``fades``: ``gaps_and_returns`` (gaps of 7, 8, 12 and 15 words, a core
        reset after them) and ``gaps_at_depth`` (skew 510).
    * - P6
@@ -759,3 +759,62 @@ from 4 to 255 and resets of either domain at any time.
        loads_against_weights segment fails on the release 1.4 RTL at
        codeword 76 (a 119-place move of carrier 1 compensated as a gap of
        carrier 0) and passes now. No bench case shows a stale word.
+
+Findings at the ports of release 1.5
+------------------------------------
+
+Release 1.5 was tested at its ports against the specification and the interface
+document at LAGS 16 and 32. The findings below changed the plan and its RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Carriers 505 to 508 symbols apart, one-word gaps of carrier 1 once a
+       frame. Each gap takes no place, tracking moves OFFSET by one each time
+       to its limit of -511 while the pointers need -512 and more, and the
+       codewords are combined two symbols apart. At skew 3, one-word gaps of
+       carrier 0 walk OFFSET to 14, which a core reset then loads.
+     - serious
+     - A returning word takes its place from 1 place ahead, once the
+       relation has been sampled since the last gap of either carrier.
+     - ``fades``: ``gaps_and_returns`` (one-word gaps of carrier 0 and a core
+       reset after them) and ``gaps_at_the_limit`` (skew -508, six one-word
+       gaps of carrier 1).
+   * - S2
+     - Returns at another cycle of the symbol period, at a period of 4 to 6
+       cycles and at full load. The alignment moves OFFSET by one at each
+       misplaced return, and the moves do not alternate, so OFFSET walks
+       away from the skew that restarted pointers need.
+     - serious
+     - Alignments move an alignment shift of the read pointers, and the
+       offset stays the carriers' skew.
+     - ``fades``: ``returns_at_random_cycles`` (period 6, OFFSET read after
+       each return) and the returns of ``gaps_and_returns``.
+   * - S3
+     - Both carriers absent on the read side, carrier 1 frames the symbol of
+       one read slot, and the next slot reads carrier 0's frame start. The
+       pending update is applied there, because the framing register does
+       not yet hold the previous symbol's framing, and carrier 1's frame
+       start is read twice.
+     - medium
+     - The update and the alignment take the framing of the symbol in the
+       capture stage when there is one.
+     - ``fades``: ``gaps_at_the_limit``, OFFSET read after the update.
+   * - S4
+     - Found by the model with the S1 fix. A carrier that sent in the other's
+       cycle comes back a cycle after it. The other carrier, whose relation
+       was sampled in the old word order, takes a place one ahead at its
+       next word, both carriers are absent on the read side at the frame
+       start and tracking moves the offset.
+     - serious
+     - The flag that allows a one-place return clears while the carrier is
+       absent and after a word that shows a gap of either carrier.
+     - ``tests/test_model.py``: ``test_return_from_the_same_cycle_is_aligned``.
+       ``fades``: the full-load returns of ``gaps_and_returns``.
