@@ -742,7 +742,7 @@ floorplan script. The carrier ports are on the west edge, the decoder port on
 the east edge, the register port, clocks, resets and side-band on the north
 edge and the scan ports on the south edge.
 
-Spare cells for metal-only changes stand in 40 clusters of 21 cells on a 175 um
+Spare cells for metal-only changes stand in 21 clusters of 21 cells on a 240 um
 grid over the west and east regions and both channels, placed after global
 placement. A cluster holds the scan flop and clock gate that the design uses
 (2 ``sdfrbp_1``, 1 ``slgcp_1``), 4 ``inv_2``, 2 ``buf_4``, 3 ``nand2_1``, 3
@@ -750,8 +750,7 @@ placement. A cluster holds the scan flop and clock gate that the design uses
 ``tielo`` and ``tiehi``. Every input is tied low, so a spare flop is held in
 reset with its clock stopped and is no clock sink. The spares are named
 ``spare_*``, fixed and dont_touch, and stay off the scan chains until used.
-Their 13,427 um2 bring the routed utilization to about 57.1%, against a bound
-of 57.7%.
+They take 7,050 um2, 0.39 points of utilization.
 
 Clock structure
 ~~~~~~~~~~~~~~~
