@@ -115,9 +115,11 @@ A gap shorter than the absence limit is compensated by c's next word. That
 word takes the place ``w_live - relation_c``, with w_live not counting a live
 word of the same cycle, when that place lies 1 to 511 places ahead of c's
 write pointer. The places skipped form a missing range, recorded by the same
-rules as at a fade detection. Until ``relation_c`` is first sampled after a
-core reset, a place one ahead comes from the order of the carriers' first
-words and is left. A compensated gap is not an absence: the ABSENT bit and the
+rules as at a fade detection. A place one ahead can also come from a change
+of the word order, so it is taken only when ``relation_c`` has been sampled
+since the core reset and since the last gap of either carrier: c's absence, two
+live words since c's last word (one in the same cycle counting), or two words
+of c without a live word between. A compensated gap is not an absence: the ABSENT bit and the
 absence count do not change, and c's word clears the silence count as any word
 does.
 
