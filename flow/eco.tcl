@@ -102,9 +102,13 @@ proc bound_buffers {margin} {
 # behind the valid mask. These paths have several nanoseconds of setup slack.
 proc port_hold_delays {margin} {
   set inserted 0
+  # the endpoints are read before any insertion, which leaves the found paths stale
+  set pins {}
   foreach path [find_timing_paths -path_delay min -from [get_ports {rx0_data* rx1_data*}] \
                   -group_path_count 256 -endpoint_path_count 1 -slack_max $margin] {
-    set pin [get_property $path endpoint]
+    lappend pins [get_property $path endpoint]
+  }
+  foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isDoNotTouch]} continue
@@ -128,11 +132,15 @@ proc port_hold_delays {margin} {
 # of it.
 proc sram_hold_delays {margin} {
   set inserted 0
-  set pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "lib_pin_name =~ A_DIN*"]
-  foreach path [find_timing_paths -path_delay min -to $pins -group_path_count 512 -endpoint_path_count 1 -slack_max $margin] {
+  set inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "lib_pin_name =~ A_DIN*"]
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -to $inputs -group_path_count 512 -endpoint_path_count 1 -slack_max $margin] {
     set pin [get_property $path endpoint]
-    set setup_path [find_timing_paths -path_delay max -to $pin]
-    if {[get_property $setup_path slack] < 1.0} continue
+    if {[get_property [find_timing_paths -path_delay max -to $pin] slack] >= 1.0} {
+      lappend pins $pin
+    }
+  }
+  foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isDoNotTouch]} continue
