@@ -133,14 +133,14 @@ proc port_hold_delays {margin} {
 proc sram_hold_delays {margin} {
   set inserted 0
   set inputs [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "lib_pin_name =~ A_DIN*"]
+  # A search leaves the paths of the one before it stale, so the endpoints are
+  # read first and their setup slack from the pins.
   set pins {}
   foreach path [find_timing_paths -path_delay min -to $inputs -group_path_count 512 -endpoint_path_count 1 -slack_max $margin] {
-    set pin [get_property $path endpoint]
-    if {[get_property [find_timing_paths -path_delay max -to $pin] slack] >= 1.0} {
-      lappend pins $pin
-    }
+    lappend pins [get_property $path endpoint]
   }
   foreach pin $pins {
+    if {[get_property $pin slack_max] < 1.0} continue
     set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isDoNotTouch]} continue
