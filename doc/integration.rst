@@ -938,3 +938,57 @@ against release 1.2's table.
 The timing models were written one corner a session, and the views check passed
 on the release 1.5 database. They were not compared arc by arc with release
 1.2's.
+
+Release 1.6
+-----------
+
+Release 1.6 is laid out again from synthesis. Its ports, register map, outline
+and pins are release 1.2's. What changes at the ports:
+
+- A gap of one word of either carrier takes its place, as longer gaps do, so
+  one-word gaps no longer move the offset (design review S1).
+- ``OFFSET`` changes only at offset loads and tracking updates. A frame-start
+  alignment moves an alignment shift of the read pointers instead, so the
+  offset stays the carriers' skew through gaps and returns, and the offset that
+  the core keeps through its reset matches the restarted pointers (S2).
+- A pending tracking update waits for the frame start of the carrier that
+  framed the previous symbol (S3).
+
+Release 1.6 is not signed off (see the README), and release 1.2 remains the
+release for the chip. Its views are written under ``build/sbc/views/`` by a
+build of ``1f290de``; the figures below are those of the release 1.6 run
+(``runs/release-1.6/record.rst``). The outline and pins pass ``make check-lef``
+against release 1.2's table.
+
+.. list-table:: Figures that change against release 1.5 (release 1.6 run)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.5
+     - release 1.6
+   * - ``core_clk`` skew, slow / typical / fast (ns)
+     - 0.219 / 0.136 / 0.092
+     - 0.221 / 0.135 / 0.087
+   * - ``core_clk`` registers' mean latency, slow / fast (ns)
+     - 1.573 / 0.657
+     - 1.603 / 0.667
+   * - ``cfg_clk`` registers' mean latency, slow / fast (ns)
+     - 1.081 / 0.461
+     - 1.067 / 0.453
+   * - worst clock-path slew, slow / typical / fast (ns)
+     - 0.177 / 0.111 / 0.088
+     - 0.179 / 0.114 / 0.082
+   * - standard-cell power, full / partial / idle (mW)
+     - 16.834 / 6.826 / 1.948
+     - 16.371 / 6.338 / 1.770
+   * - static IR drop
+     - 0.079%
+     - 0.053%
+   * - utilization
+     - 57.99%
+     - 58.03%
+
+The timing models were written one corner a session, and the views check passed
+on the release 1.6 database. They were not compared arc by arc with release
+1.2's.

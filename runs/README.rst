@@ -307,6 +307,33 @@ area without fill. The records beside this file give the cause and the fix.
      - 0
      - 0
      - 566,969
+   * - release 1.6 trial, the mended RTL with the read decision restructured (``release-1.6/record.rst``)
+     - 9525b57
+     - global route (stopped)
+     - -0.126
+     - -0.549
+     - +0.052
+     - 0
+     - 
+     - 428,073 at synthesis
+   * - release 1.6 trial, with the relation sums restructured and the relation gate narrowed (``release-1.6/record.rst``)
+     - 66e20e0
+     - global route (stopped)
+     - -0.193
+     - -0.524
+     - +0.050
+     - 0
+     - 
+     - 
+   * - release 1.6 run, in a clean clone (``release-1.6/``)
+     - 1f290de
+     - GDS, sign-off, own checks (utilization 58.03%, bound -0.527 ns, fill bound -0.208 ns)
+     - +0.119
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 567,708
 
 Sign-off's own figures of the last recorded run are in ``signoff.csv``, which
 ``signoff run --record`` writes. The power-gating record (``power-gating/``) measured three clock-tree
