@@ -119,3 +119,112 @@ have ended within the session.
                   setup repair ended at -0.420 on g_lane[8].u_lane.sum[10];
                   31 bound buffers, 14 delay cells at SRAM data inputs
     final         func slow setup wns +0.119 tns 0, func fast hold wns +0.071
+
+The first ``signoff run --record`` on this build gave SIGNOFF FAIL on two
+items::
+
+    fail unlisted/func: 2 crossings with no [[crossing]] entry: u_config_sync.held[23]_reg (cfg_clk) to configuration[23]_reg (core_clk).
+    fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row sbc:slack:setup/func/slow_1p08V_125C: remove the row
+
+The ECO's slew repair had put a buffer on two held bits where they run along a
+scan chain's end (bit 21 also has an inverter from synthesis), and the generic
+entry did not take them; they are listed by name as qualified, and the check
+verified them. The stale setup row went. The record run on the configuration
+of ``81fcfa4``, same build, with its own output folder, gave SIGNOFF PASS::
+
+    PASS  slack        39 of 39 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  drc          3 of 3 items passed, 1516 s
+    SIGNOFF PASS sbc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+RELEASEBLOCK
+
+The own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, four-state reset
+     - pass (chains 468 x 7, 467 x 1)
+   * - utilization
+     - fail: 58.03% (36,581 cells, 567,708 um2), against 56 +/- 2
+   * - power
+     - pass: partial load 38.7% of 16.371 mW, idle 10.8%
+   * - clock report
+     - pass: skew 0.221 / 0.135 / 0.087 ns, worst clock-path slew 0.179 ns
+   * - views, LEF compare, current density, density, scan enables
+     - pass
+   * - correlation
+     - pass, within 0.1 ps in every mode and corner (run again once sign-off's
+       report existed; the first attempt ran before it and failed on the
+       missing file)
+   * - crosstalk bound
+     - fail: func setup -0.527 ns at 70 endpoints, hold +0.029 ns
+   * - fill load bound
+     - fail: func setup -0.208 ns, hold +0.021 ns
+
+The fresh-range proof fails its ``trigger`` task on a 13-step trace of a
+carrier's own forced-read moves under free read pointers; ``quiet``, ``gate``
+and ``cover`` pass, and both fault runs fail as they must.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.6
+   * - setup, func slow (ns)
+     - -0.031
+     - +0.119
+   * - hold, func fast (ns)
+     - +0.037
+     - +0.071
+   * - synthesized area (um2)
+     - 430,290
+     - 434,041
+   * - placed cells
+     - 36,274
+     - 36,581
+   * - utilization
+     - 57.99%
+     - 58.03%
+   * - power full / partial / idle
+     - 16.834 mW / 40.5% / 11.6%
+     - 16.371 mW / 38.7% / 10.8%
+   * - ``core_clk`` skew, slow (ns)
+     - 0.219
+     - 0.221
+   * - coupling bound setup (ns)
+     - -0.331
+     - -0.527
+   * - fill bound setup / hold (ns)
+     - -0.334 / -0.018
+     - -0.208 / +0.021
+   * - static IR drop
+     - 0.079%
+     - 0.053%
+
+What failed and why
+-------------------
+
+Utilization is 0.03 points over its bound. The repairs and the restructures
+added 3,750 um2 of synthesized area, global routing ended at 57.39% (release
+1.5: 57.32%), and the ECO rounds added 0.64 points, as before. The CI floorplan
+check's plan (57.90%) saw it coming and is listed as open.
+
+The coupling bound's worst paths are the lane sums of ``g_lane[8]``, from
+``u_read.capture_bypass1`` through the word select, the forced weights and the
+folded multiplier (-0.527 ns), which the ECO's bound round upsized to -0.420 ns
+before the last routing moved their wires. Behind them come the relation
+registers and the frame-start head registers, whose paths start at
+``start_pointer1`` and pass the alignment decision into the read pointer, and
+from there the forced-read sums (relation) or the head compare (head
+registers). The fill bound's worst path is the same head-register path. Plain
+setup on these paths is +0.119 ns.
+
+Not checked: glitch noise; the timing models against release 1.2's.
