@@ -137,7 +137,12 @@ of ``81fcfa4``, same build, with its own output folder, gave SIGNOFF PASS::
     PASS  drc          3 of 3 items passed, 1516 s
     SIGNOFF PASS sbc: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-RELEASEBLOCK
+``signoff run signoff/sbc.toml --release`` on the same build, from a clone of
+``81fcfa4`` beside the lock, failed only on the record, since
+``runs/signoff.csv`` still held release 1.5's figures. Run again from a clone of
+``fbee0f1``, which commits this run's record, it gave SIGNOFF PASS: 30 passed,
+lock and record included (``release_verdicts.txt``). The own checks and the
+fresh-range proof keep the release from being signed off.
 
 The own checks:
 
