@@ -25,6 +25,8 @@ CODEWORD_WORDS = 192
 Q_FLOOR = 1365
 DEFAULT_LIMIT = 16
 ALIGN_REACH = 2             # places a returning carrier's frame start may lie from its partner's
+INTERVAL_LIMIT = 63         # cycles since a carrier's last word, saturating
+PERIOD_LIMIT = 31           # longest symbol period for which one-word gaps take their places
 LANES = 10
 
 # decoder port, idle with dec_ready high: cycles from the read of a codeword's last symbol to
@@ -502,7 +504,8 @@ class Segment:
             cycles.add(last)
         triggers = [[], []]
         state = [{"w": 0, "silence": 0, "absent": False, "relation": 0, "armed": False, "due": False,
-                  "related": False, "last": -1, "detect": None} for _ in range(2)]
+                  "related": False, "last": -1, "detect": None, "cycle": None, "period": 0, "settle": 0}
+                 for _ in range(2)]
         placed = [{}, {}]
         passed = [[], []]
         self.range_events = [[], []]
@@ -531,10 +534,17 @@ class Segment:
                     trigger = decisions.pop()
                 absence_pointer = partner + 1 - relation
                 return_pointer = partner - relation
-                # a place one ahead counts only once the relation has been sampled since the reset,
-                # because before that it comes from the order of the first words alone
+                # A place one ahead counts only on a relation sampled since the reset and the last
+                # gap, and only for a word exactly two periods late once its period has held for as
+                # many intervals as it has cycles, because a word that changes its cycle within
+                # its symbol period shows the same relation. A word in the cycle after a sample
+                # stays in place.
+                interval = INTERVAL_LIMIT if old["cycle"] is None else min(t - old["cycle"], INTERVAL_LIMIT)
+                timed = old["period"] != 0 and interval == 2 * old["period"]
+                held = old["period"] != 0 and old["settle"] == 0
                 gap = (return_pointer - w) % POINTERS
-                ahead = not old["absent"] and (2 <= gap <= 511 or (gap == 1 and old["related"]))
+                ahead = not old["absent"] and not old["due"] and (
+                    2 <= gap <= 511 or (gap == 1 and old["related"] and timed and held))
                 own_pointer = return_pointer if ahead else w
                 read = None
                 if (carrier, t) in reads:
@@ -595,6 +605,13 @@ class Segment:
                     new["silence"] = 0
                     new["absent"] = False
                     new["last"] = word_at[carrier][t]
+                    new["cycle"] = t
+                    if not timed:
+                        if interval == old["period"]:
+                            new["settle"] = max(old["settle"] - 1, 0)
+                        else:
+                            new["period"] = interval if interval <= PERIOD_LIMIT else 0
+                            new["settle"] = interval % (PERIOD_LIMIT + 1)
                     placed[carrier][word_pointer] = word_at[carrier][t]
                 elif trigger:
                     new["absent"] = True

@@ -60,6 +60,8 @@ module deskew_write (
   logic        range_clk;
   logic        event_enable;
   logic        event_clk;
+  logic        interval_enable;
+  logic        interval_clk;
 
   logic        pending;
   logic [10:0] input_pointer;
@@ -93,6 +95,11 @@ module deskew_write (
   logic        relation_due;
   logic        related;
   logic        gap_seen;
+  logic  [5:0] interval;
+  logic  [4:0] period;
+  logic  [4:0] settle;
+  logic        period_held;
+  logic        timed_gap;
   (* keep *) logic [10:0] start_on_growth;
   (* keep *) logic [10:0] end_on_growth;
   logic [10:0] pointer_next;
@@ -203,6 +210,48 @@ module deskew_write (
     end
   end
 
+  // word timing
+  // A word that moves to another cycle of its symbol period can show the pointer
+  // relation of a one-word gap, but it comes less than two periods after the last one.
+  // A place one ahead is therefore taken only for a word exactly two periods late, and
+  // only once the period has held for as many intervals as it has cycles, since no
+  // drift of the words within their periods lasts that long.
+  assign interval_enable = rx_valid | (interval != 6'h3f);
+
+  clock_gate u_interval_gate (
+    .clk         (clk),
+    .enable      (interval_enable),
+    .test_enable (scan_en),
+    .gated_clk   (interval_clk)
+  );
+
+  always_ff @(posedge interval_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      interval <= 6'h3f;
+    end else if (rx_valid) begin
+      interval <= 6'd1;
+    end else begin
+      interval <= interval + 6'd1;
+    end
+  end
+
+  assign period_held = (settle == 5'd0) & (period != 5'd0);
+  assign timed_gap = (interval == {period, 1'b0}) & (period != 5'd0);
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      period <= '0;
+      settle <= '0;
+    end else if (rx_valid & !timed_gap) begin
+      if (interval == {1'b0, period}) begin
+        settle <= settle - {4'd0, settle != 5'd0};
+      end else begin
+        period <= interval[5] ? 5'd0 : interval[4:0];
+        settle <= interval[4:0];
+      end
+    end
+  end
+
   assign input_word[63:60] = input_tags;
   assign input_word[11:0] = input_first;
 
@@ -236,13 +285,15 @@ module deskew_write (
   assign pointer_plus = write_pointer + 11'd1;
 
   // return after a gap
-  // A place one ahead can come from the word order alone, so it counts only on a
-  // relation sampled since the last gap of either carrier: two live words since
-  // the last own word (one in the same cycle counting), a second own word without
-  // a live one, or an absence. The flag clears after the word that shows the gap.
+  // A place one ahead also needs a relation sampled since the last gap of either
+  // carrier: two live words since the last own word (one in the same cycle counting),
+  // a second own word without a live one, or an absence. The flag clears after the
+  // word that shows the gap. A word in the cycle after a sample stays in place,
+  // because the pending sample is taken from the pointers as they stand.
   assign return_pointer = other_pointer - relation;
   assign return_gap = return_pointer - write_pointer;
-  assign return_ahead = !absent & (return_gap[10:9] == 2'b00) & ((return_gap[8:1] != 8'd0) | (return_gap[0] & related));
+  assign return_ahead = !absent & !relation_due & (return_gap[10:9] == 2'b00)
+                      & ((return_gap[8:1] != 8'd0) | (return_gap[0] & related & period_held & timed_gap));
   assign compensate = rx_valid & return_ahead;
   assign own_pointer = return_ahead ? return_pointer : write_pointer;
 
