@@ -50,10 +50,10 @@ foreach upper [lrange $boxes 0 end-1] lower [lrange $boxes 1 end] {
 lappend regions east [list [expr {$column_right + $halo}] [$core yMin] [$core xMax] [$core yMax]]
 
 # grid
-# A cluster every 240 um in each region gives 21 clusters, 7,050 um2 (0.39% of
-# the core). The repaired RTL of release 1.4 leaves room for fewer than the plan's
-# 30 or so within 57.7% routed utilization.
-set pitch [ord::microns_to_dbu 240.0]
+# A cluster every 320 um in each region gives 15 clusters, 5,040 um2 (0.28% of
+# the core). The repaired RTL of release 1.7 leaves room for fewer than the plan's
+# 30 or so within 58% routed utilization.
+set pitch [ord::microns_to_dbu 320.0]
 
 # A cluster takes the rows nearest to its grid point that hold its whole width.
 proc row_at {y x0 x1} {
