@@ -64,6 +64,7 @@
       "+test=skew",
       "+test=fades",
       "+test=absent",
+      "+test=orders",
       "+test=profiles",
       "+test=overflow",
       "+test=resets",

@@ -159,6 +159,7 @@ class Run:
         self.flags = flags
         self.slots = []                   # [cycle0, cycle1, index0, index1]
         self.offsets = [0, 0]             # cycle of each carrier's word within its symbol period
+        self.draw_cycle = None            # or a function of the carrier that draws that cycle
         self.cursor = [0, 0]
         self.now = 0
         self.events = []                  # dicts with cycle and fields
@@ -170,6 +171,7 @@ class Run:
         self._reset(RESET_CORE | RESET_CFG, 0.0, POWER_ON_NS)
         self.reads = []
         self.searches = []
+        self.pairings = []
         self.misses = []
         self.range_checks = []
         self.default_channels = (Channel(), Channel())
@@ -235,8 +237,12 @@ class Run:
     def stream(self, count, fade0=(), fade1=()):
         fades = (fade0, fade1)
         for number in range(count):
-            cycle0 = self.now + self.offsets[0]
-            cycle1 = self.now + self.phase + self.offsets[1]
+            if self.draw_cycle is None:
+                offsets = self.offsets
+            else:
+                offsets = [self.draw_cycle(carrier) for carrier in range(2)]
+            cycle0 = self.now + offsets[0]
+            cycle1 = self.now + self.phase + offsets[1]
             entry = [cycle0, cycle1, None, None]
             for carrier in range(2):
                 faded = any(first <= number < last for first, last in fades[carrier])
@@ -473,6 +479,7 @@ class Run:
         self._segments()
         self._check_searches()
         self._check_ranges()
+        self._check_pairings()
         last = max([self.control] + [entry[0] for entry in self.slots] +
                    [codeword.t_done for segment in self.segments for codeword in segment["model"].codewords])
         end = self.control_slot(last + margin, 0)
@@ -614,6 +621,35 @@ class Run:
             if lag is not None and (result["lag"], result["locked"]) != (lag, True):
                 self.misses.append(f"{self.name}: frame {frame} found lag {result['lag']} "
                                    f"(lock {result['locked']}), expected lag {lag} in lock")
+
+    def expect_pairing(self, first, last):
+        """Every read of a symbol of frames first to last must take both carriers' words of that
+        symbol."""
+        self.pairings.append((first, last))
+
+    def _check_pairings(self):
+        for first, last in self.pairings:
+            low = self.frame_start(first)
+            high = self.frame_start(last) + self.tx.frames[last]["length"]
+            reads = 0
+            for segment in self.segments:
+                found = segment["model"]
+                for step in found.steps:
+                    symbols = []
+                    for carrier, place in ((0, step.p0), (1, step.p1)):
+                        slots = found.slot_at[carrier]
+                        slot = slots[place] if 0 <= place < len(slots) else None
+                        symbols.append(None if slot is None else segment["symbols"][carrier][slot])
+                    if symbols[0] is None or not low <= symbols[0] < high:
+                        continue
+                    reads += 1
+                    if symbols[1] != symbols[0]:
+                        self.misses.append(f"{self.name}: the read at cycle {step.t} takes symbol "
+                                           f"{symbols[0]} of carrier 0 with {symbols[1]} of carrier 1")
+                        break
+            if reads != high - low:
+                self.misses.append(f"{self.name}: frames {first} to {last} take {reads} reads of carrier "
+                                   f"0, expected {high - low}")
 
     def expect_detection(self, carrier, index, outcome, entry=None, same_cycle=False):
         """The fade of a carrier from symbol index on must be recorded as outcome in its
@@ -1703,6 +1739,151 @@ def returns_at_random_cycles(run):
     run.offsets = [0, 0]
 
 
+def orders():
+    run = Run("orders", seed=808, phase=0)
+    run.now = 200
+    varying_cycles(run)
+    timed_gaps(run)
+    moved_word(run)
+    restart_in_another_order(run)
+    return run
+
+
+def order_segment(run, seed, skew, frames, preroll=100, tail=100, control=0x1000, override=None):
+    """A core segment of one-codeword frames at a skew, with the offset loaded before it."""
+    run.continue_with(seed)
+    if override is not None:
+        run.write(max(run.control, run.now) + 40, WEIGHT_OVERRIDE, override)
+    run.write(max(run.control, run.now) + 40, CONTROL, control)
+    run.write(run.control, COARSE_OFFSET, skew)
+    reset = run.reset(run.control + 300, RESET_CORE)
+    run.now = reset + 220
+    base = len(run.tx.symbols)
+    run.tx.preroll(preroll)
+    first = len(run.tx.frames)
+    run.tx.frames_of([3] * frames, codewords=1)
+    run.tx.tail(tail)
+    run.set_cursors(base + preroll - max(0, -skew) - LAGS - 40, skew)
+    return first
+
+
+def varying_cycles(run):
+    """Both carriers deliver every symbol, each word at a cycle of its symbol period drawn at
+    random for each symbol and carrier: at a period of 4 one of cycles 1 and 2, at periods of 5
+    and 6 any cycle from 0 to the period less 2. LLRs are clean, carrier 1 has half the amplitude
+    of carrier 0 and the weight override is on.
+
+    A word that comes after the other carrier's word of its period, where the one before came
+    before it, shows the pointer relation of a one-word gap, but it is never two periods late, so
+    every read pairs both carriers' words of one symbol, every frame is in lock at the centre lag
+    and OFFSET stays at the skew.
+    """
+    draw = random.Random(8081)
+    for period, cycles, frames in ((4, (1, 2), 2), (5, range(4), 2), (6, range(5), 1)):
+        skew = draw.randint(-30, 30)
+        clean0 = Channel(amplitude=12.0, sigma=0.0)
+        clean1 = Channel(amplitude=6.0, sigma=0.0)
+        run.default_channels = (clean0, clean1)
+        first = order_segment(run, 8082 + period, skew, frames + 1, control=0x1001,
+                              override=126 << 8 | 130)
+        for frame in range(first, first + frames + 1):
+            run.tx.frames[frame]["channels"] = (clean0, clean1)
+        start = run.frame_start
+        run.spacing = period
+        run.offsets = [cycles[0], cycles[0]]
+        run.stream_to(start(first) + model.PILOTS)
+        run.draw_cycle = lambda carrier: draw.choice(cycles)
+        run.stream_to(start(first + frames) + model.PILOTS)
+        run.draw_cycle = None
+        run.stream_to(len(run.tx.symbols) - 100 + 30)
+        for frame in range(first + 1, first + frames + 1):
+            run.read_list(run.frame_read(frame, skew, 120), [OFFSET, LOCK_LOSS_COUNT])
+            run.expect_search(frame, HALF)
+        run.expect_pairing(first, first + frames - 1)
+        run.pause(200)
+        run.read_list(run.now, [OFFSET, STATUS, LOCK_LOSS_COUNT])
+        run.now = run.control
+    run.default_channels = (Channel(), Channel())
+    run.spacing = 2
+    run.offsets = [0, 0]
+
+
+def timed_gaps(run):
+    """One-word gaps of carriers whose words keep their cycles at a symbol period of 5, carrier 0
+    at cycle 1 and carrier 1 at cycle 3, four of each carrier in the data of a frame. Each takes
+    its place, so the other reads pair both carriers' words of one symbol and OFFSET stays at the
+    skew of 17.
+    """
+    skew = 17
+    first = order_segment(run, 8090, skew, 3)
+    start = run.frame_start
+    run.spacing = 5
+    run.offsets = [1, 3]
+    for number in range(4):
+        run.fade(0, start(first + 1) + 40 + 20 * number, 1)
+        run.fade(1, start(first + 1) + 50 + 20 * number + skew, 1)
+    run.stream_to(len(run.tx.symbols) - 100 + 30)
+    for frame in range(first + 1, first + 3):
+        run.read_list(run.frame_read(frame, skew, 150), [OFFSET, LOCK_LOSS_COUNT])
+        run.expect_search(frame, HALF)
+    run.expect_pairing(first + 2, first + 2)
+    run.pause(200)
+    run.read_list(run.now, [OFFSET, STATUS, LOCK_LOSS_COUNT])
+    run.now = run.control
+    run.spacing = 2
+    run.offsets = [0, 0]
+
+
+def moved_word(run):
+    """At full load with both carriers' words in one cycle and a skew of 12, carrier 1 moves its
+    word to the cycle after carrier 0's in the data of a frame. The moved word is no gap, so no
+    word takes a place ahead: the next frame pairs both carriers' words of one symbol, in lock at
+    the centre lag, and OFFSET stays 12.
+    """
+    skew = 12
+    first = order_segment(run, 8091, skew, 3)
+    start = run.frame_start
+    run.stream_to(start(first + 1) + 120)
+    run.offsets = [0, 1]
+    run.stream_to(len(run.tx.symbols) - 100 + 30)
+    for frame in range(first + 1, first + 3):
+        run.read_list(run.frame_read(frame, skew, 150), [OFFSET, LOCK_LOSS_COUNT])
+        run.expect_search(frame, HALF)
+    run.expect_pairing(first + 2, first + 2)
+    run.pause(200)
+    run.read_list(run.now, [OFFSET, STATUS, LOCK_LOSS_COUNT])
+    run.now = run.control
+    run.offsets = [0, 0]
+
+
+def restart_in_another_order(run):
+    """At full load with both carriers' words in one cycle, both stop at a symbol boundary for
+    180 cycles, COARSE_OFFSET is loaded in the pause, and both restart with carrier 1's word a
+    cycle after carrier 0's.
+
+    At a skew of -120 the load is -128, an error of LAGS/2 that tracking takes back, so the
+    frames after the next one are in lock at the centre lag and OFFSET returns to -120. At a skew
+    of -510 the load is -510. No restarted word takes a place ahead in either.
+    """
+    for skew, load, seed in ((-120, -120 - HALF, 8092), (-510, -510, 8093)):
+        first = order_segment(run, seed, skew, 4, preroll=100 - skew, tail=100 - skew)
+        start = run.frame_start
+        run.stream_to(start(first + 1) + 100)
+        paused = run.now
+        run.pause(180)
+        run.offsets = [0, 1]
+        run.stream_to(len(run.tx.symbols) - 100 + skew + 30)
+        run.write(paused + 40, COARSE_OFFSET, load)
+        for frame in range(first + 2, first + 4):
+            run.read_list(run.frame_read(frame, skew, 150), [OFFSET, LOCK_LOSS_COUNT])
+        run.expect_search(first + 3, HALF)
+        run.expect_pairing(first + 3, first + 3)
+        run.pause(200)
+        run.read_list(run.now, [OFFSET, STATUS, LOCK_LOSS_COUNT])
+        run.now = run.control
+        run.offsets = [0, 0]
+
+
 def reset_handshakes(run):
     """Resets of one domain that meet the transfers after a reset of the other.
 
@@ -2273,6 +2454,7 @@ RUNS = {
     "skew": skew,
     "fades": fades,
     "absent": absent,
+    "orders": orders,
     "profiles": profiles,
     "overflow": overflow,
     "resets": resets,

@@ -219,6 +219,36 @@ class Segments(unittest.TestCase):
             self.assertEqual(case.status["absence_count1"].changes, [])
         self.assertEqual([event[1:] for event in case.range_events[1]], [(1, (20, 21)), (3, None)])
 
+    def test_word_order_changes_take_no_place(self):
+        # At a symbol period of 5 each word falls at a random cycle from 0 to 3, so the carriers
+        # change their order in many periods. No word is two periods late, so none takes a
+        # place ahead.
+        state = 11
+        cycles = [[], []]
+        for slot in range(600):
+            for carrier in range(2):
+                state = (state * 1103515245 + 12345) & 0x7FFFFFFF
+                cycles[carrier].append(100 + 5 * slot + (state >> 16) % 4)
+        stream = data_words(600)
+        case = timed_segment([stream, list(stream)], cycles)
+        self.assertEqual(case.returns, [[], []])
+        self.assertEqual(case.places, [600, 600])
+
+    def test_one_word_gap_needs_a_held_period(self):
+        # At a period of 5, carrier 0 at cycle 0 and carrier 1 at cycle 2. Carrier 1 misses slot
+        # 4, after its period has repeated twice, and slot 40, after 30 repeats. Only the second
+        # gap takes its place.
+        stream = data_words(80)
+        words = [list(stream), list(stream)]
+        cycles = [[100 + 5 * slot for slot in range(80)], [102 + 5 * slot for slot in range(80)]]
+        for slot in (4, 40):
+            words[1][slot] = None
+            cycles[1][slot] = None
+        case = timed_segment(words, cycles)
+        self.assertEqual([(before, after) for _, before, after in case.returns[1]], [(39, 40)])
+        self.assertEqual(case.returns[0], [])
+        self.assertEqual(case.places, [80, 79])
+
     def test_first_word_a_cycle_late_keeps_place_0(self):
         # carrier 1 sends each word a cycle after carrier 0's, so its first word finds carrier
         # 0's pointer at 1 with a relation of 0, a place one ahead. No relation has been sampled
