@@ -818,3 +818,59 @@ document at LAGS 16 and 32. The findings below changed the plan and its RTL.
        absent and after a word that shows a gap of either carrier.
      - ``tests/test_model.py``: ``test_return_from_the_same_cycle_is_aligned``.
        ``fades``: the full-load returns of ``gaps_and_returns``.
+
+Findings at the ports of release 1.6
+------------------------------------
+
+Release 1.6 was tested at its ports against the specification, the interface
+document and the requirements at LAGS 16 and 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Both carriers deliver every symbol at a period of 4 to 6 cycles, each
+       word at a cycle of its period drawn at random. A word that falls after
+       the other carrier's word of its period, where the one before fell
+       before it, shows the pointer relation of a one-word gap and takes a
+       place ahead, and no word takes a place back. About 1,000 words in ten
+       frames move, every frame is out of lock and no codeword pairs matching
+       symbols. A restart of both carriers in another word order moves the
+       restarted carrier by one, which puts a coarse error of LAGS/2 out of
+       the window.
+     - serious
+     - Each write side times its words. A place one ahead is taken only for
+       a word exactly two periods after the carrier's last word, once the
+       period has held for as many intervals as it has cycles. A word that
+       only moves within its symbol period comes less than two periods late,
+       and no drift of the words within their periods lasts that long.
+     - ``orders``: ``varying_cycles``, ``moved_word`` and
+       ``restart_in_another_order`` fail on the release 1.6 RTL (1,554, 342 and
+       549 errors) and pass now. ``timed_gaps`` passes on both.
+   * - T2
+     - At full load with the carriers in one cycle, carrier 1 moves its word
+       to the cycle after carrier 0's. Carrier 0's next word, one cycle after
+       carrier 1's, is placed by the relation as it stood before the sample
+       of that word, and takes a place one ahead as well.
+     - serious
+     - A word in the cycle after a relation sample stays in place, because
+       the pending sample is taken from the pointers as they stand.
+     - ``orders``: ``moved_word``. With the timing rule of T1 in place, no
+       case isolates this rule: a model without it gives the same case files
+       for every run, because the other carrier must miss a word for the
+       two-period interval to meet a pending sample, and the flag of S4 is
+       then clear.
+   * - T3
+     - The layout of release 1.6 misses the utilization target (58.03%), the
+       crosstalk bound (-0.527 ns) and the fill bound (-0.208 ns), and the
+       fresh-range proof fails.
+     - serious
+     - See the release record of the next layout.
+     - ``make signoff``.
+

@@ -155,6 +155,12 @@ There is no backpressure, and a carrier must leave at least one cycle without
 specification (Words and frames). Words are ignored while the core is in reset
 and in the two cycles after ``core_rst_n`` rises.
 
+A word may fall at any cycle of its symbol period. A single missing word is
+compensated only when the carrier's words keep one cycle of the period before
+and after it, at a period of at most 31 cycles (specification, Absence and its
+compensation). Other single missing words move that carrier's stream by a
+symbol, which tracking takes into ``OFFSET``.
+
 Decoder port
 ------------
 
@@ -302,7 +308,8 @@ absence limit sets neither the bit nor the count. ``WEIGHTS`` gives the weights 
 use for the current frame, so the weights computed from a frame's pilots appear
 there after the next frame start. ``OFFSET`` changes at an offset load and at
 the read slot where a tracking update is applied. A frame-start alignment does
-not change it, so it stays the carriers' skew through gaps and fades.
+not change it, so it stays the carriers' skew through fades and compensated
+gaps.
 
 Requests that meet
 ------------------

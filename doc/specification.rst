@@ -115,13 +115,32 @@ A gap shorter than the absence limit is compensated by c's next word. That
 word takes the place ``w_live - relation_c``, with w_live not counting a live
 word of the same cycle, when that place lies 1 to 511 places ahead of c's
 write pointer. The places skipped form a missing range, recorded by the same
-rules as at a fade detection. A place one ahead can also come from a change
-of the word order, so it is taken only when ``relation_c`` has been sampled
-since the core reset and since the last gap of either carrier: c's absence, two
-live words since c's last word (one in the same cycle counting), or two words
-of c without a live word between. A compensated gap is not an absence: the ABSENT bit and the
-absence count do not change, and c's word clears the silence count as any word
-does.
+rules as at a fade detection. A compensated gap is not an absence: the ABSENT
+bit and the absence count do not change, and c's word clears the silence count
+as any word does.
+
+A place one ahead can also come from a word that moves to the other side of
+the live carrier's word of its symbol period, and such a word comes less than
+two symbol periods after c's last word. The block therefore times c's words.
+The interval is the number of cycles from c's last word to its next (63 at
+most, and 63 after a core reset). An interval equal to c's period counts as a
+repeat of it, an interval of exactly twice the period leaves the period and
+its repeats as they are, and any other interval becomes the new period with no
+repeats (no period when it is over 31 cycles). A place one ahead is taken only
+when all of these hold:
+
+- c's word comes exactly twice the period after its last word.
+- The period has been repeated at least as many times as it has cycles (5
+  repeats of a 5-cycle period). No drift of the words within their symbol
+  periods can repeat an interval for that long, so the period is then the
+  symbol period.
+- ``relation_c`` has been sampled since the core reset and since the last gap
+  of either carrier: c's absence, two live words since c's last word (one in
+  the same cycle counting), or two words of c without a live word between.
+
+A word of c in the cycle after the live word that samples ``relation_c`` takes
+no place ahead, because the sample is taken from the pointers as that word
+finds them.
 
 When c delivers again, its words are written from its write pointer, so they
 take the places that they would have taken without the gap or fade. Timing
@@ -360,9 +379,11 @@ offset update takes effect at the read slot that reads the next frame-start
 word of the carrier that framed the symbol of the previous read slot, which the
 read side knows from that carrier's frame-start queue. That symbol may still
 be in the capture stage. A frame-start word that this carrier did not deliver
-therefore leaves the update pending for a frame. That carrier's read pointer
-runs on, and the other carrier's pointer moves by the change, so
-``r1 = r0 + offset + shift`` holds again.
+therefore leaves the update pending for a frame. An update stays pending
+through frames out of lock until it is applied or an offset load drops it.
+When it is applied, the framing carrier's read pointer runs on, and the other
+carrier's pointer moves by the change, so ``r1 = r0 + offset + shift`` holds
+again.
 
 The weights in use are loaded at every frame start. They are the override
 weights when the override is enabled, otherwise the last weights that the
@@ -969,14 +990,13 @@ from the mean clock arrival at the block's registers.
 Known limitations
 -----------------
 
-- Gaps are told from the word order by the pointer relation alone. A word
-  that moves to the other side of the other carrier's word of its symbol
-  period without a gap is taken for a one-word gap: it lands a place ahead, the
-  place before it reads as missing, and the carrier is absent on the read side
-  until its frame start, where alignment takes the place out. A one-word gap
-  together with a move of the word to the side before the other carrier's word
-  is not seen, so the carrier's stream moves by a symbol and tracking moves
-  the offset by one.
+- A one-word gap takes its place only from a carrier that has kept the cycle
+  of its words for as many symbol periods as the period has cycles, at a
+  period of at most 31 cycles, and that keeps it across the gap. Any other
+  one-word gap takes no place, and neither does a one-word gap together with
+  a move of the word to the side before the other carrier's word. The
+  carrier's stream then moves by a symbol and tracking moves the offset by
+  one.
 - Alignment reaches 2 places. A carrier that returns further off, after its
   skew moved by more than 2 symbols during the fade, is combined from its
   frame start at the offset in use and tracked as before. A frame-start word
