@@ -64,7 +64,6 @@
       "+test=skew",
       "+test=fades",
       "+test=absent",
-      "+test=orders",
       "+test=profiles",
       "+test=overflow",
       "+test=resets",

@@ -850,9 +850,13 @@ document and the requirements at LAGS 16 and 32.
        period has held for as many intervals as it has cycles. A word that
        only moves within its symbol period comes less than two periods late,
        and no drift of the words within their periods lasts that long.
-     - ``orders``: ``varying_cycles``, ``moved_word`` and
-       ``restart_in_another_order`` fail on the release 1.6 RTL (1,554, 342 and
-       549 errors) and pass now. ``timed_gaps`` passes on both.
+     - ``fades``: ``word_orders`` fails on the release 1.6 RTL (384 of 384 words
+       of its two codewords wrong) and passes now. Scratch runs of its parts
+       alone fail on release 1.6 as well (the restart 382 words, the random
+       cycles 384, the moved word 263), and without any of the three it
+       passes on both. ``tests/test_model.py``:
+       ``test_word_order_changes_take_no_place`` and
+       ``test_one_word_gap_needs_a_held_period``.
    * - T2
      - At full load with the carriers in one cycle, carrier 1 moves its word
        to the cycle after carrier 0's. Carrier 0's next word, one cycle after
@@ -861,11 +865,12 @@ document and the requirements at LAGS 16 and 32.
      - serious
      - A word in the cycle after a relation sample stays in place, because
        the pending sample is taken from the pointers as they stand.
-     - ``orders``: ``moved_word``. With the timing rule of T1 in place, no
-       case isolates this rule: a model without it gives the same case files
-       for every run, because the other carrier must miss a word for the
-       two-period interval to meet a pending sample, and the flag of S4 is
-       then clear.
+     - ``fades``: ``word_orders`` (the moved word). With the timing rule of T1
+       in place no case isolates this rule: a model without it gives the same
+       case files for every run. A word two periods late meets a pending
+       sample only when the other carrier missed a word too, and in the
+       scenarios worked through, both carriers missing one slot with and
+       without a change of order, the flag of S4 is then clear.
    * - T3
      - The layout of release 1.6 misses the utilization target (58.03%), the
        crosstalk bound (-0.527 ns) and the fill bound (-0.208 ns), and the

@@ -622,15 +622,13 @@ class Run:
                 self.misses.append(f"{self.name}: frame {frame} found lag {result['lag']} "
                                    f"(lock {result['locked']}), expected lag {lag} in lock")
 
-    def expect_pairing(self, first, last):
-        """Every read of a symbol of frames first to last must take both carriers' words of that
-        symbol."""
-        self.pairings.append((first, last))
+    def expect_pairing(self, low, high, lead=0):
+        """Every read of carrier 0's symbols low to high - 1 must take carrier 1's word of the
+        symbol lead later."""
+        self.pairings.append((low, high, lead))
 
     def _check_pairings(self):
-        for first, last in self.pairings:
-            low = self.frame_start(first)
-            high = self.frame_start(last) + self.tx.frames[last]["length"]
+        for low, high, lead in self.pairings:
             reads = 0
             for segment in self.segments:
                 found = segment["model"]
@@ -643,13 +641,13 @@ class Run:
                     if symbols[0] is None or not low <= symbols[0] < high:
                         continue
                     reads += 1
-                    if symbols[1] != symbols[0]:
+                    if symbols[1] != symbols[0] + lead:
                         self.misses.append(f"{self.name}: the read at cycle {step.t} takes symbol "
                                            f"{symbols[0]} of carrier 0 with {symbols[1]} of carrier 1")
                         break
             if reads != high - low:
-                self.misses.append(f"{self.name}: frames {first} to {last} take {reads} reads of carrier "
-                                   f"0, expected {high - low}")
+                self.misses.append(f"{self.name}: symbols {low} to {high - 1} take {reads} reads of "
+                                   f"carrier 0, expected {high - low}")
 
     def expect_detection(self, carrier, index, outcome, entry=None, same_cycle=False):
         """The fade of a carrier from symbol index on must be recorded as outcome in its
@@ -1195,6 +1193,7 @@ def fades():
     negative_load_after_reset(run)
     gaps_at_the_limit(run)
     returns_at_random_cycles(run)
+    word_orders(run)
     return run
 
 
@@ -1483,11 +1482,11 @@ def framing_fades(run):
 
 
 
-def gap_segment(run, seed, skew, frames, preroll, tail):
+def gap_segment(run, seed, skew, frames, preroll, tail, control=0x1000):
     """A core segment of one-codeword frames at a skew, with the default absence limit and the
     offset loaded before it."""
     run.continue_with(seed)
-    run.write(max(run.control, run.now) + 40, CONTROL, 0x1000)
+    run.write(max(run.control, run.now) + 40, CONTROL, control)
     run.write(run.control, COARSE_OFFSET, skew)
     reset = run.reset(run.control + 300, RESET_CORE)
     run.now = reset + 220
@@ -1739,150 +1738,66 @@ def returns_at_random_cycles(run):
     run.offsets = [0, 0]
 
 
-def orders():
-    run = Run("orders", seed=808, phase=0)
-    run.now = 200
-    varying_cycles(run)
-    timed_gaps(run)
-    moved_word(run)
-    restart_in_another_order(run)
-    return run
+def word_orders(run):
+    """Changes of the word order without a gap, at a skew of -8.
 
+    At full load with both carriers' words in one cycle, both stop at a symbol boundary 20
+    symbols before the first frame start for 180 cycles, COARSE_OFFSET is loaded with -16, an
+    error of LAGS/2, and both restart with carrier 1's word a cycle after carrier 0's. The
+    restarted words take no place ahead, so the frame finds the error at the edge of the
+    window, in lock, its data pairs every symbol of carrier 0 with carrier 1's symbol 8 earlier,
+    and tracking takes OFFSET back to -8 from the next frame start.
 
-def order_segment(run, seed, skew, frames, preroll=100, tail=100, control=0x1000, override=None):
-    """A core segment of one-codeword frames at a skew, with the offset loaded before it."""
-    run.continue_with(seed)
-    if override is not None:
-        run.write(max(run.control, run.now) + 40, WEIGHT_OVERRIDE, override)
-    run.write(max(run.control, run.now) + 40, CONTROL, control)
-    run.write(run.control, COARSE_OFFSET, skew)
-    reset = run.reset(run.control + 300, RESET_CORE)
-    run.now = reset + 220
-    base = len(run.tx.symbols)
-    run.tx.preroll(preroll)
-    first = len(run.tx.frames)
-    run.tx.frames_of([3] * frames, codewords=1)
-    run.tx.tail(tail)
-    run.set_cursors(base + preroll - max(0, -skew) - LAGS - 40, skew)
-    return first
-
-
-def varying_cycles(run):
-    """Both carriers deliver every symbol, each word at a cycle of its symbol period drawn at
-    random for each symbol and carrier: at a period of 4 one of cycles 1 and 2, at periods of 5
-    and 6 any cycle from 0 to the period less 2. LLRs are clean, carrier 1 has half the amplitude
-    of carrier 0 and the weight override is on.
-
-    A word that comes after the other carrier's word of its period, where the one before came
-    before it, shows the pointer relation of a one-word gap, but it is never two periods late, so
-    every read pairs both carriers' words of one symbol, every frame is in lock at the centre lag
-    and OFFSET stays at the skew.
+    In the first 64 data symbols of that frame each word falls at a random cycle of its symbol
+    period, drawn for each symbol and carrier: cycle 1 or 2 at a period of 4, then any cycle
+    from 0 to 4 at a period of 6, with a pause of 70 cycles at each change of the period. A word
+    that falls after the other carrier's word of its period, where the one before fell before
+    it, shows the pointer relation of a one-word gap, but it is never two periods late, so it
+    takes no place. Then at full load with both carriers' words in one cycle, carrier 1 moves its
+    word to the cycle after carrier 0's. LLRs are clean, carrier 1 has half the amplitude of
+    carrier 0 and the override weights are 130 and 126.
     """
-    draw = random.Random(8081)
-    for period, cycles, frames in ((4, (1, 2), 2), (5, range(4), 2), (6, range(5), 1)):
-        skew = draw.randint(-30, 30)
-        clean0 = Channel(amplitude=12.0, sigma=0.0)
-        clean1 = Channel(amplitude=6.0, sigma=0.0)
-        run.default_channels = (clean0, clean1)
-        first = order_segment(run, 8082 + period, skew, frames + 1, control=0x1001,
-                              override=126 << 8 | 130)
-        for frame in range(first, first + frames + 1):
-            run.tx.frames[frame]["channels"] = (clean0, clean1)
-        start = run.frame_start
+    skew = -8
+    draw = random.Random(6110)
+    clean = (Channel(amplitude=12.0, sigma=0.0), Channel(amplitude=6.0, sigma=0.0))
+    run.default_channels = clean
+    run.write(max(run.control, run.now) + 40, WEIGHT_OVERRIDE, 126 << 8 | 130)
+    first = gap_segment(run, 6111, skew, 2, preroll=84, tail=100, control=0x1001)
+    for frame in range(first, first + 3):
+        run.tx.frames[frame]["channels"] = clean
+    start = run.frame_start
+
+    run.stream_to(start(first) - 20)
+    paused = run.now
+    run.pause(180)
+    run.write(paused + 40, COARSE_OFFSET, skew - HALF)
+    run.offsets = [0, 1]
+    data = start(first) + model.PILOTS
+    run.stream_to(data)
+
+    for period, cycles in ((4, (1, 2)), (6, range(5))):
+        run.pause(70)
         run.spacing = period
-        run.offsets = [cycles[0], cycles[0]]
-        run.stream_to(start(first) + model.PILOTS)
         run.draw_cycle = lambda carrier: draw.choice(cycles)
-        run.stream_to(start(first + frames) + model.PILOTS)
-        run.draw_cycle = None
-        run.stream_to(len(run.tx.symbols) - 100 + 30)
-        for frame in range(first + 1, first + frames + 1):
-            run.read_list(run.frame_read(frame, skew, 120), [OFFSET, LOCK_LOSS_COUNT])
-            run.expect_search(frame, HALF)
-        run.expect_pairing(first, first + frames - 1)
-        run.pause(200)
-        run.read_list(run.now, [OFFSET, STATUS, LOCK_LOSS_COUNT])
-        run.now = run.control
-    run.default_channels = (Channel(), Channel())
+        run.stream(32)
+    run.draw_cycle = None
+    run.pause(70)
     run.spacing = 2
     run.offsets = [0, 0]
-
-
-def timed_gaps(run):
-    """One-word gaps of carriers whose words keep their cycles at a symbol period of 5, carrier 0
-    at cycle 1 and carrier 1 at cycle 3, four of each carrier in the data of a frame. Each takes
-    its place, so the other reads pair both carriers' words of one symbol and OFFSET stays at the
-    skew of 17.
-    """
-    skew = 17
-    first = order_segment(run, 8090, skew, 3)
-    start = run.frame_start
-    run.spacing = 5
-    run.offsets = [1, 3]
-    for number in range(4):
-        run.fade(0, start(first + 1) + 40 + 20 * number, 1)
-        run.fade(1, start(first + 1) + 50 + 20 * number + skew, 1)
-    run.stream_to(len(run.tx.symbols) - 100 + 30)
-    for frame in range(first + 1, first + 3):
-        run.read_list(run.frame_read(frame, skew, 150), [OFFSET, LOCK_LOSS_COUNT])
-        run.expect_search(frame, HALF)
-    run.expect_pairing(first + 2, first + 2)
-    run.pause(200)
-    run.read_list(run.now, [OFFSET, STATUS, LOCK_LOSS_COUNT])
-    run.now = run.control
-    run.spacing = 2
-    run.offsets = [0, 0]
-
-
-def moved_word(run):
-    """At full load with both carriers' words in one cycle and a skew of 12, carrier 1 moves its
-    word to the cycle after carrier 0's in the data of a frame. The moved word is no gap, so no
-    word takes a place ahead: the next frame pairs both carriers' words of one symbol, in lock at
-    the centre lag, and OFFSET stays 12.
-    """
-    skew = 12
-    first = order_segment(run, 8091, skew, 3)
-    start = run.frame_start
-    run.stream_to(start(first + 1) + 120)
+    run.stream_to(data + 120)
     run.offsets = [0, 1]
     run.stream_to(len(run.tx.symbols) - 100 + 30)
-    for frame in range(first + 1, first + 3):
-        run.read_list(run.frame_read(frame, skew, 150), [OFFSET, LOCK_LOSS_COUNT])
-        run.expect_search(frame, HALF)
-    run.expect_pairing(first + 2, first + 2)
+
+    run.expect_pairing(start(first), start(first) + 256, -HALF)
+    run.expect_pairing(start(first + 1), start(first + 1) + 256)
+    run.expect_search(first, 0)
+    run.expect_search(first + 1, HALF)
     run.pause(200)
-    run.read_list(run.now, [OFFSET, STATUS, LOCK_LOSS_COUNT])
+    run.read_list(run.now, [OFFSET, STATUS, LOCK_LOSS_COUNT, WEIGHTS])
     run.now = run.control
+    run.write(run.control + 40, CONTROL, 0x1000)
+    run.default_channels = (Channel(), Channel())
     run.offsets = [0, 0]
-
-
-def restart_in_another_order(run):
-    """At full load with both carriers' words in one cycle, both stop at a symbol boundary for
-    180 cycles, COARSE_OFFSET is loaded in the pause, and both restart with carrier 1's word a
-    cycle after carrier 0's.
-
-    At a skew of -120 the load is -128, an error of LAGS/2 that tracking takes back, so the
-    frames after the next one are in lock at the centre lag and OFFSET returns to -120. At a skew
-    of -510 the load is -510. No restarted word takes a place ahead in either.
-    """
-    for skew, load, seed in ((-120, -120 - HALF, 8092), (-510, -510, 8093)):
-        first = order_segment(run, seed, skew, 4, preroll=100 - skew, tail=100 - skew)
-        start = run.frame_start
-        run.stream_to(start(first + 1) + 100)
-        paused = run.now
-        run.pause(180)
-        run.offsets = [0, 1]
-        run.stream_to(len(run.tx.symbols) - 100 + skew + 30)
-        run.write(paused + 40, COARSE_OFFSET, load)
-        for frame in range(first + 2, first + 4):
-            run.read_list(run.frame_read(frame, skew, 150), [OFFSET, LOCK_LOSS_COUNT])
-        run.expect_search(first + 3, HALF)
-        run.expect_pairing(first + 3, first + 3)
-        run.pause(200)
-        run.read_list(run.now, [OFFSET, STATUS, LOCK_LOSS_COUNT])
-        run.now = run.control
-        run.offsets = [0, 0]
-
 
 def reset_handshakes(run):
     """Resets of one domain that meet the transfers after a reset of the other.
@@ -2454,7 +2369,6 @@ RUNS = {
     "skew": skew,
     "fades": fades,
     "absent": absent,
-    "orders": orders,
     "profiles": profiles,
     "overflow": overflow,
     "resets": resets,
