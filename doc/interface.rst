@@ -159,7 +159,8 @@ A word may fall at any cycle of its symbol period. A single missing word is
 compensated only when the carrier's words keep one cycle of the period before
 and after it, at a period of at most 31 cycles (specification, Absence and its
 compensation). Other single missing words move that carrier's stream by a
-symbol, which tracking takes into ``OFFSET``.
+symbol, which tracking takes into ``OFFSET``. A change of the symbol rate
+needs a pause of both carriers of at least 63 cycles.
 
 Decoder port
 ------------

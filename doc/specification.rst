@@ -997,6 +997,11 @@ Known limitations
   a move of the word to the side before the other carrier's word. The
   carrier's stream then moves by a symbol and tracking moves the offset by
   one.
+- The word timing assumes one symbol period. When the period changes while
+  both carriers deliver, a word can come exactly twice the old period after
+  the last one without a gap and take a place ahead. A change of the symbol
+  rate therefore needs a pause of both carriers of at least 63 cycles, after
+  which no period is held.
 - Alignment reaches 2 places. A carrier that returns further off, after its
   skew moved by more than 2 symbols during the fade, is combined from its
   frame start at the offset in use and tracked as before. A frame-start word
