@@ -992,3 +992,22 @@ against release 1.2's table.
 The timing models were written one corner a session, and the views check passed
 on the release 1.6 database. They were not compared arc by arc with release
 1.2's.
+
+Release 1.7
+-----------
+
+Release 1.7 is laid out again from synthesis. Its ports, register map, outline
+and pins are release 1.2's. What changes at the ports:
+
+- A word that falls on the other side of the other carrier's word of its
+  symbol period, without a gap, keeps its place. Release 1.6 took it for a
+  one-word gap, so that words at varying cycles of their periods walked a
+  carrier out of alignment (design review T1).
+- A single missing word takes its place only when the carrier's words keep one
+  cycle of a period of at most 31 cycles (specification, Absence and its
+  compensation). Other single missing words move that carrier's stream by a
+  symbol, which tracking takes into ``OFFSET``.
+- A change of the symbol rate needs a pause of both carriers of at least 63
+  cycles.
+- A word in the cycle after the other carrier's word that samples its relation
+  keeps its place (T2).

@@ -334,6 +334,24 @@ area without fill. The records beside this file give the cause and the fix.
      - 0
      - 0
      - 567,708
+   * - release 1.7 trial, placement without the virtual repair's buffers (``release-1.7/record.rst``)
+     - 7f7832d
+     - ECO repair round (stopped)
+     - -0.364 at global route; -1.852 on the coupling bound after the repair round
+     - -15.651 at global route
+     - +0.050
+     - 0
+     - 0
+     - 58.01% after the repair round
+   * - release 1.7 trial, placement only, keeping the second iteration's buffers (``release-1.7/record.rst``)
+     - 7f7832d, with -keep_resize_below_overflow 0.3
+     - placed (stopped)
+     - +0.008
+     - 
+     - 
+     - 
+     - 
+     - 55.87% placed
 
 Sign-off's own figures of the last recorded run are in ``signoff.csv``, which
 ``signoff run --record`` writes. The power-gating record (``power-gating/``) measured three clock-tree

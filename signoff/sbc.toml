@@ -54,14 +54,6 @@ scheme = "qualified"
 from = ["u_config_sync.held", "u_status_sync.held"]
 reason = "held data, loaded only at the start of a transfer and copied after the synchronized request toggles"
 
-# Two of the held bits run along the scan chain's end, where the ECO's slew repair put a
-# buffer (and on bit 21 synthesis an inverter) between the held register and its copy.
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_sync.held[21]_reg", "u_config_sync.held[23]_reg"]
-to = ["configuration[21]_reg", "configuration[23]_reg"]
-reason = "held data behind a buffer, loaded only at the start of a transfer and copied by the copy gate after the synchronized request toggles"
-
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
