@@ -876,6 +876,12 @@ document and the requirements at LAGS 16 and 32.
        crosstalk bound (-0.527 ns) and the fill bound (-0.208 ns), and the
        fresh-range proof fails.
      - serious
-     - See the release record of the next layout.
-     - ``make signoff``.
+     - Not closed. Release 1.7's layout, with the repairs of T1 and T2 and a
+       smaller spare set, misses utilization (58.41%), the partial-load ratio
+       (40.3%), the crosstalk bound (-0.398 ns) and the fill bound (-0.060 ns),
+       and sign-off's parasitics check fails on an open spare tie net. A trial
+       without the placer's kept buffers was stopped at the ECO. The fresh-range
+       proof still fails.
+     - ``make signoff`` parts on the release 1.7 build
+       (``runs/release-1.7/record.rst``).
 

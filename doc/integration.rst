@@ -1011,3 +1011,48 @@ and pins are release 1.2's. What changes at the ports:
   cycles.
 - A word in the cycle after the other carrier's word that samples its relation
   keeps its place (T2).
+
+The spare set is smaller again: 15 clusters (west 6, channel A 3, channel B 3,
+east 3), 315 cells and 5,035 um2, listed as before in ``views/sbc_spares.tsv``.
+The extraction cuts nine inputs of cluster 3 (its flops, ``nor0`` and
+``nand0``) off from the cluster's tie, while LVS finds them tied (see the
+README).
+
+Release 1.7 is not signed off (see the README), and release 1.2 remains the
+release for the chip. Its views are written under ``build/sbc/views/`` by a
+build of ``26a49bb``; the figures below are those of the release 1.7 run
+(``runs/release-1.7/record.rst``). The outline and pins pass ``make check-lef``
+against release 1.2's table.
+
+.. list-table:: Figures that change against release 1.6 (release 1.7 run)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.6
+     - release 1.7
+   * - ``core_clk`` skew, slow / typical / fast (ns)
+     - 0.221 / 0.135 / 0.087
+     - 0.234 / 0.158 / 0.108
+   * - ``core_clk`` registers' mean latency, slow / fast (ns)
+     - 1.603 / 0.667
+     - 1.458 / 0.646
+   * - ``cfg_clk`` registers' mean latency, slow / fast (ns)
+     - 1.067 / 0.453
+     - 1.072 / 0.458
+   * - worst clock-path slew, slow / typical / fast (ns)
+     - 0.179 / 0.114 / 0.082
+     - 0.171 / 0.111 / 0.100
+   * - standard-cell power, full / partial / idle (mW)
+     - 16.371 / 6.338 / 1.770
+     - 16.813 / 6.778 / 1.927
+   * - static IR drop
+     - 0.053%
+     - 0.082%
+   * - utilization
+     - 58.03%
+     - 58.41%
+
+The timing models were written one corner a session, and the views check passed
+on the release 1.7 database. They were not compared arc by arc with release
+1.2's.

@@ -765,7 +765,7 @@ floorplan script. The carrier ports are on the west edge, the decoder port on
 the east edge, the register port, clocks, resets and side-band on the north
 edge and the scan ports on the south edge.
 
-Spare cells for metal-only changes stand in 21 clusters of 21 cells on a 240 um
+Spare cells for metal-only changes stand in 15 clusters of 21 cells on a 320 um
 grid over the west and east regions and both channels, placed after global
 placement. A cluster holds the scan flop and clock gate that the design uses
 (2 ``sdfrbp_1``, 1 ``slgcp_1``), 4 ``inv_2``, 2 ``buf_4``, 3 ``nand2_1``, 3

@@ -353,6 +353,16 @@ area without fill. The records beside this file give the cause and the fix.
      - 
      - 55.87% placed
 
+   * - release 1.7 run, in a clean clone (``release-1.7/``)
+     - 26a49bb (flow, RTL and constraints of 1f425a3)
+     - GDS, sign-off (parasitics fails), own checks (utilization 58.41%, partial load 40.3%, bound -0.398 ns, fill bound -0.060 ns)
+     - +0.189
+     - 0
+     - +0.047
+     - 0
+     - 0
+     - 574,700
+
 Sign-off's own figures of the last recorded run are in ``signoff.csv``, which
 ``signoff run --record`` writes. The power-gating record (``power-gating/``) measured three clock-tree
 databases of the RTL as it was gated step by step.
