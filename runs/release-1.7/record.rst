@@ -171,7 +171,9 @@ same 13-step trace as before; ``quiet``, ``gate`` and ``cover`` pass, and both
 fault runs fail as they must. ``make stress`` passes 20 of 20 seeds and ``make
 stress-fault`` fails all 20 with the reverse patch regenerated. ``make
 ci-function`` in the working checkout passed lock, design, bench, coverage and
-mutants (96.7%; six control mutants survive, as on release 1.6).
+mutants, with six control mutants surviving; the record run's mutants check
+(96.7%) lists the same six and ``u_write1.related`` stuck at 0 in the relation
+gate's enable, the seven that survived on release 1.6.
 
 Before and after
 ----------------
@@ -231,3 +233,13 @@ bounds' worst paths now run from ``u_read.capture_bypass0`` through the framing
 of the captured symbol and the read decision into the relation registers.
 
 Not checked: glitch noise; the timing models against release 1.2's.
+
+Release verdict and CI
+----------------------
+
+``signoff run signoff/sbc.toml --release`` on the same build, from a clone of
+``edb343b`` beside the lock and with an output folder of its own, gave SIGNOFF
+FAIL: 29 passed, lock and record included, and the three parasitics items are
+marked open by ``signoff/pending`` (``release_verdicts.txt``). ``.ci/run`` in a
+fresh clone of ``5c397eb`` with an empty HOME passed 5 of 5 steps in 581 s, the
+floorplan check printing its planned utilization (58.06%) as open.
