@@ -3,8 +3,7 @@ Release 1.7 run
 
 Release 1.7 mends the two defects of release 1.6's one-place return that a test
 at the ports found (``doc/design_review.rst``, T1 and T2) and lays the block out
-again from synthesis, with global placement keeping none of its virtual
-repair's buffers and a smaller spare set, for the utilization target.
+again from synthesis with a smaller spare set, for the utilization target.
 
 Changes
 -------
@@ -36,16 +35,16 @@ can show an interval of exactly twice the old period; the specification now
 asks for a pause of 63 cycles at a change of the symbol rate. Two model tests
 cover the rule and fail on the release 1.6 model.
 
-Flow:
+Flow: ``flow/spares.tcl`` puts a cluster every 320 um, 15 clusters (was 21).
 
-- ``flow/place_global.tcl``: ``-keep_resize_below_overflow 0``. The timing-driven
-  iterations had kept the buffers of their virtual repair, sized at 63%
-  overflow: about 5,000 buffers. A trial on the mended synthesis placed the
-  design 10,600 um2 smaller and came out of the clock tree's repair 6,400 um2
-  smaller at +0.003 ns, against +0.057 ns. A trial that kept only the second
-  iteration's buffers (overflow below 0.3) placed it 13,400 um2 larger than
-  with all kept.
-- ``flow/spares.tcl``: a cluster every 320 um, 15 clusters (was 21).
+Global placement's timing-driven iterations keep the buffers of their virtual
+repair, sized at 63% overflow: about 5,000 buffers. With
+``-keep_resize_below_overflow 0`` (``7f7832d``) a trial on the mended synthesis
+placed the design 10,600 um2 smaller and came out of the clock tree's repair
+6,400 um2 smaller at +0.003 ns, against +0.057 ns, but it failed later (see
+Trials) and was reverted (``886d253``). A placement that kept only the second
+iteration's buffers (overflow below 0.3) was 13,400 um2 larger than with all
+kept.
 
 Trials
 ------
