@@ -34,13 +34,13 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
-# The outline is release 1.2's, so the macro is a drop-in replacement. Its core was
-# sized at 56% planned routed utilization from the release 1.1 scan netlist.
+# The core holds the frozen design's 1,033,348 um2 of cells and macros at 56%, 3:2,
+# in whole rows and sites (293 rows of 3,461) within the die limit of 1,906,000 um2.
 set site [[$db findLib sg13g2_stdcell] findSite CoreSite]
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-set core_width 1651.68
-set core_height 1099.98
+set core_width 1661.28
+set core_height 1107.54
 
 # The margins are whole numbers of sites and rows, so the rows and the pins stay on
 # the track grid.
@@ -118,8 +118,9 @@ foreach {inst y orient} [list $cwbuf1 $cwbuf1_y MX $cwbuf0 $cwbuf0_y R0 $deskew1
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # pins
-# Every pin keeps the layer and rectangle of the release 1.2 abstract, read from the
-# committed table of its LEF.
+# Every pin keeps the layer, size and place along its edge of the release 1.2
+# abstract, read from the committed table of its LEF. North and east pins move out
+# with their edges.
 set pin_table [open tests/lef_compare/release-1.2.tsv]
 set pins 0
 while {[gets $pin_table line] >= 0} {

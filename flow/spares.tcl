@@ -6,12 +6,13 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # cluster
-# Three rows of cells, bottom up, 335.7 um2 in all. The tie cells stand in the
-# middle row, so that the tie net reaches every input within one row height.
+# Three rows of cells, bottom up. Each row ties its inputs to a tielo of its own.
+# One tie net for the whole cluster, with 43 pins, was left by detailed routing
+# joined only through a flop's pin shape, which extraction does not see.
 set cluster_rows {
-  {sdfrbp_1 flop slgcp_1 gate inv_2 inv inv_2 inv}
+  {sdfrbp_1 flop slgcp_1 gate tielo tielo inv_2 inv inv_2 inv}
   {nand2_1 nand nor2_1 nor a21oi_1 aoi tiehi tiehi tielo tielo o21ai_1 oai xor2_1 xor mux2_1 mux nor2_1 nor nor2_1 nor buf_4 buf}
-  {sdfrbp_1 flop buf_4 buf inv_2 inv inv_2 inv nand2_1 nand nand2_1 nand}
+  {sdfrbp_1 flop buf_4 buf tielo tielo inv_2 inv inv_2 inv nand2_1 nand nand2_1 nand}
 }
 set site [[$db findLib sg13g2_stdcell] findSite CoreSite]
 set site_width [$site getWidth]
@@ -110,7 +111,7 @@ foreach {region box} $regions {
 }
 
 # cells and ties
-# Every input is tied low by the cluster's own tielo, so a spare flop is held in
+# Every input is tied low by the tielo of its row, so a spare flop is held in
 # reset with its clock stopped and is no clock sink. The tiehi output stays
 # unconnected for a later change.
 set number 0
@@ -119,10 +120,10 @@ foreach {region spot} $spots {
   incr number
   lassign $spot x y rows
   set prefix [format spare_%02d $number]
-  set low [odb::dbNet_create $block ${prefix}_low]
   set counts [dict create]
-  set inputs {}
-  foreach cells $cluster_rows row $rows {
+  foreach cells $cluster_rows row $rows line {0 1 2} {
+    set low [odb::dbNet_create $block ${prefix}_low$line]
+    set inputs {}
     set left $x
     foreach {kind name} $cells {
       set master [$db findMaster sg13g2_$kind]
@@ -143,9 +144,9 @@ foreach {region spot} $spots {
         }
       }
     }
-  }
-  foreach iterm $inputs {
-    $iterm connect $low
+    foreach iterm $inputs {
+      $iterm connect $low
+    }
   }
 }
 global_connect
