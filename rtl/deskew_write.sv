@@ -60,8 +60,6 @@ module deskew_write (
   logic        range_clk;
   logic        event_enable;
   logic        event_clk;
-  logic        interval_enable;
-  logic        interval_clk;
 
   logic        pending;
   logic [10:0] input_pointer;
@@ -216,21 +214,15 @@ module deskew_write (
   // A place one ahead is therefore taken only for a word exactly two periods late, and
   // only once the period has held for as many intervals as it has cycles, since no
   // drift of the words within their periods lasts that long.
-  assign interval_enable = rx_valid | (interval != 6'h3f);
-
-  clock_gate u_interval_gate (
-    .clk         (clk),
-    .enable      (interval_enable),
-    .test_enable (scan_en),
-    .gated_clk   (interval_clk)
-  );
-
-  always_ff @(posedge interval_clk or negedge rst_n) begin
+  // The count takes the free clock with an enable. A clock gate of its own is open
+  // at most edges while the carrier delivers, at partial load as at full load, and
+  // its branch of the tree drew more power than the enable.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       interval <= 6'h3f;
     end else if (rx_valid) begin
       interval <= 6'd1;
-    end else begin
+    end else if (interval != 6'h3f) begin
       interval <= interval + 6'd1;
     end
   end
