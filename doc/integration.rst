@@ -65,9 +65,12 @@ because LVS extracts them as devices.
 Outline and pins
 ----------------
 
-The die is 1,671.36 x 1,122.66 um (1.876 mm2) with its origin at the south-west
+The die is 1,681.44 x 1,130.22 um (1.900 mm2) with its origin at the south-west
 corner, and the core starts 10.08 um in from the west and east edges and
-11.34 um from the south and north edges. The abstract has 296 pins, 294 signal
+11.34 um from the south and north edges. Release 1.8 grew the die from
+release 1.2's 1,671.84 x 1,122.66 um. The pins keep their layers, sizes and
+positions along their edges, so only the north and east edges and their pins
+move out. The abstract has 296 pins, 294 signal
 pins and the two supplies. Every signal pin is a 0.20 um wide shape reaching
 0.72 um in from its edge, on Metal3 at the west and east edges (pitch 2.52 um)
 and on Metal2 at the north and south edges (pitch 2.88 um). Positions are
@@ -155,7 +158,7 @@ block and of the chip add. The block's share is 0.5% (6 mV) and the chip's
 Sign-off feeds each net over the whole length of its straps, which stands for
 crossings close together. A strap fed only at its two ends adds i r L^2 / 8,
 with the block's 27.4 mA spread over 28 straps (about 0.87 uA per um), the kit's
-0.021 ohm per square on a 2.2 um strap (9.5 mOhm per um) and L = 1,122.66 um,
+0.021 ohm per square on a 2.2 um strap (9.5 mOhm per um) and L = 1,130.22 um,
 which gives 1.3 mV (0.11%). The 0.5% share therefore holds for any crossing
 pitch, even with twice the mean current in one strap. The drop with feeds at
 actual crossings has not been analysed.
@@ -766,11 +769,12 @@ core are equal, with 0 differences. Only the obstructions may differ.
 
 Each cluster (``spare_NN``) holds 2 ``sdfrbp_1``, 1 ``slgcp_1``, 4 ``inv_2``,
 2 ``buf_4``, 3 ``nand2_1``, 3 ``nor2_1``, 1 ``a21oi_1``, 1 ``o21ai_1``, 1
-``xor2_1``, 1 ``mux2_1``, a ``tielo`` and a ``tiehi`` in three rows, 30.24 x
+``xor2_1``, 1 ``mux2_1``, three ``tielo`` and a ``tiehi`` in three rows, 32.16 x
 11.34 um. ``views/sbc_spares.tsv`` lists every spare instance with its region,
-cluster, master, place and orientation. Every input is tied to the cluster's
-``tielo`` (net ``spare_NN_low``), so the flops are held in reset with their
-clock stopped, and the ``tiehi`` output is free. The cells and their tie nets
+cluster, master, place and orientation. Every input is tied to the ``tielo`` of
+its row (nets ``spare_NN_low0`` to ``spare_NN_low2``, from the south), so the
+flops are held in reset with their clock stopped, and the ``tiehi`` output is
+free. The cells and their tie nets
 are dont_touch. A metal-only change that uses a spare clears dont_touch on the
 cell and on its tie net, disconnects the inputs that it needs from the tie net,
 and routes them on the metal and via layers only. A spare flop put into use is

@@ -653,7 +653,7 @@ test enable is ``scan_en``.
    * - unit
      - clocked
    * - deskew write side
-     - input register at each word of its carrier, lanes 2 to 9 in pairs and only
+     - input register, period and repeat count at each word of its carrier, lanes 2 to 9 in pairs and only
        for a data word whose write profile uses the pair; write pointer, its
        first-lap flag and pointer relation at words of either carrier, the write
        pointer also at a forced read that passes it, the pointer relation in every
@@ -690,8 +690,8 @@ test enable is ``scan_en``.
      - at the start of a status transfer
 
 The reset synchronizers, both handshakes, the first stage of the kept offset,
-the read-slot phase, each carrier's word valid and profile mismatch flag, and
-the commanded profile are clocked in every cycle. The later stages of the kept
+the read-slot phase, each carrier's word valid, interval count and profile
+mismatch flag, and the commanded profile are clocked in every cycle. The later stages of the kept
 offset are clocked only while their values differ or no load has been
 followed since a core reset. With no carrier, these with the branches of
 the gates held open that clock them, the integrated clock gates, the SRAM clock
@@ -750,30 +750,34 @@ drivers and the ping-pong select. West of the column lie the input registers,
 the write side and the correlator bank, east of it the packer, the codeword
 reader and the register file.
 
-The core was sized for release 1.0 from the standard-cell area of the scan
-netlist A_scan at the floorplan, times a growth of 1.24 measured from the scan
-netlist to the first routed design (476,289 to 592,478 um2), so that the routed
-utilization is 56%:
+The core holds the frozen design's cells and macros (1,033,348 um2) at 56%,
+with a width of 1.5 times its height, in whole rows and sites within the die
+limit of 1,906,000 um2: 1,661.28 x 1,107.54 um (293 rows of 3,461 sites) inside
+a die of 1,681.44 x 1,130.22 um (1,900,397 um2), with margins of 10.08 um west
+and east and 11.34 um south and north. The floorplan script plans the routed
+utilization from the standard-cell area of the scan netlist A_scan, times a
+growth of 1.19 from the scan netlist to the routed design:
 
-    core area = (1.24 A_scan + 486,566) / 0.56,  width = 1.5 height
+    planned utilization = (1.19 A_scan + 486,566) / core area
 
-The core has been fixed since at 1,651.68 x 1,099.98 um inside a die of
-1,671.84 x 1,122.66 um, and every pin keeps its layer and rectangle, so that
-the macro stays a drop-in replacement. The column's x position and the two
-channel heights are derived from the core height and the macro heights in the
-floorplan script. The carrier ports are on the west edge, the decoder port on
-the east edge, the register port, clocks, resets and side-band on the north
-edge and the scan ports on the south edge.
+Every signal pin keeps the layer, the size and the place along its edge that it
+has had since release 1.2, and the pins of the north and east edges lie on
+those edges. The column's x position and the two channel heights are derived
+from the core height and the macro heights in the floorplan script. The carrier
+ports are on the west edge, the decoder port on the east edge, the register
+port, clocks, resets and side-band on the north edge and the scan ports on the
+south edge.
 
-Spare cells for metal-only changes stand in 15 clusters of 21 cells on a 320 um
+Spare cells for metal-only changes stand in 15 clusters of 23 cells on a 320 um
 grid over the west and east regions and both channels, placed after global
 placement. A cluster holds the scan flop and clock gate that the design uses
 (2 ``sdfrbp_1``, 1 ``slgcp_1``), 4 ``inv_2``, 2 ``buf_4``, 3 ``nand2_1``, 3
-``nor2_1``, 1 ``a21oi_1``, 1 ``o21ai_1``, 1 ``xor2_1``, 1 ``mux2_1`` and a
-``tielo`` and ``tiehi``. Every input is tied low, so a spare flop is held in
-reset with its clock stopped and is no clock sink. The spares are named
-``spare_*``, fixed and dont_touch, and stay off the scan chains until used.
-They take 7,050 um2, 0.39 points of utilization.
+``nor2_1``, 1 ``a21oi_1``, 1 ``o21ai_1``, 1 ``xor2_1``, 1 ``mux2_1``, a
+``tiehi`` and a ``tielo`` in each of its three rows. Every input is tied low by
+the ``tielo`` of its row, so a spare flop is held in reset with its clock
+stopped and is no clock sink, and each tie net stays within one row. The spares are named ``spare_*``, fixed and
+dont_touch, and stay off the scan chains until used. They take 5,253 um2, 0.29
+points of utilization.
 
 Clock structure
 ~~~~~~~~~~~~~~~
