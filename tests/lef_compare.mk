@@ -2,7 +2,7 @@ BUILD ?= build
 OWN_CHECKS ?= $(BUILD)/ownchecks
 FINAL_ODB ?= $(BUILD)/sbc/final.odb
 VIEWS ?= $(BUILD)/sbc/views
-LEF_TABLE ?= tests/lef_compare/release-1.2.tsv
+LEF_TABLE ?= tests/lef_compare/release-1.8.tsv
 
 # the final stage writes the DEF beside the database, from the same block
 FINAL_DEF ?= $(FINAL_ODB:.odb=.def)
