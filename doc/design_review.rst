@@ -876,12 +876,13 @@ document and the requirements at LAGS 16 and 32.
        crosstalk bound (-0.527 ns) and the fill bound (-0.208 ns), and the
        fresh-range proof fails.
      - serious
-     - Not closed. Release 1.7's layout, with the repairs of T1 and T2 and a
-       smaller spare set, misses utilization (58.41%), the partial-load ratio
-       (40.3%), the crosstalk bound (-0.398 ns) and the fill bound (-0.060 ns),
-       and sign-off's parasitics check fails on an open spare tie net. A trial
-       without the placer's kept buffers was stopped at the ECO. The fresh-range
-       proof still fails.
-     - ``make signoff`` parts on the release 1.7 build
-       (``runs/release-1.7/record.rst``).
+     - Partly closed. The core is sized from the frozen design at 56% within
+       the die limit, each spare cluster row has a tie cell of its own, and the
+       interval counts take the free clock. Release 1.8 meets utilization
+       (57.08%) and sign-off's parasitics check. It misses the partial-load
+       ratio (40.3%), the crosstalk bound (-0.194 ns) and the fill bound's hold
+       (-0.0016 ns), and the fresh-range proof still fails.
+     - ``make signoff`` parts on the release 1.8 build
+       (``runs/release-1.8/record.rst``); release 1.7's in
+       ``runs/release-1.7/record.rst``.
 

@@ -1060,3 +1060,61 @@ against release 1.2's table.
 The timing models were written one corner a session, and the views check passed
 on the release 1.7 database. They were not compared arc by arc with release
 1.2's.
+
+Release 1.8
+-----------
+
+Release 1.8 is laid out again from synthesis on a larger die. Its ports and
+register map are release 1.7's, and its function at the ports is unchanged.
+What changes for the chip:
+
+- The die is 1,681.44 x 1,130.22 um (was 1,671.84 x 1,122.66 um). The core is
+  1,661.28 x 1,107.54 um with the same margins.
+- Every signal pin keeps its layer, size and position along its edge. The 82
+  pins of the north edge move 7.56 um north and the 64 pins of the east edge
+  9.60 um east with their edges. The west and south pins are as before. Each
+  supply keeps its 84 TopMetal1 pin shapes, at the edges of its straps, which
+  now reach the new north edge. ``tests/lef_compare/release-1.8.tsv`` is the
+  table of the new abstract.
+- Each spare cluster has a ``tielo`` in each of its three rows, and each row's
+  inputs are tied to it (nets ``spare_NN_low0`` to ``spare_NN_low2``, from the
+  south). 15 clusters (west 6, channel A 3, channel B 3, east 3), 345 cells and
+  5,253 um2, listed as before in ``views/sbc_spares.tsv``.
+
+Release 1.8 is not signed off (see the README), and release 1.2 remains the
+release for the chip. Its views are written under ``build/sbc/views/`` by a
+build of ``5bfb6bd``; the figures below are those of the release 1.8 run
+(``runs/release-1.8/record.rst``).
+
+.. list-table:: Figures that change against release 1.7 (release 1.8 run)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.7
+     - release 1.8
+   * - ``core_clk`` skew, slow / typical / fast (ns)
+     - 0.234 / 0.158 / 0.108
+     - 0.224 / 0.152 / 0.110
+   * - ``core_clk`` registers' mean latency, slow / fast (ns)
+     - 1.458 / 0.646
+     - 1.463 / 0.635
+   * - ``cfg_clk`` registers' mean latency, slow / fast (ns)
+     - 1.072 / 0.458
+     - 1.064 / 0.454
+   * - worst clock-path slew, slow / typical / fast (ns)
+     - 0.171 / 0.111 / 0.100
+     - 0.173 / 0.130 / 0.109
+   * - standard-cell power, full / partial / idle (mW)
+     - 16.813 / 6.778 / 1.927
+     - 16.532 / 6.664 / 2.017
+   * - static IR drop
+     - 0.082%
+     - 0.062%
+   * - utilization
+     - 58.41%
+     - 57.08%
+
+The timing models were written one corner a session, and the views check passed
+on the release 1.8 database. They were not compared arc by arc with release
+1.2's.

@@ -363,6 +363,16 @@ area without fill. The records beside this file give the cause and the fix.
      - 0
      - 574,700
 
+   * - release 1.8 run, in a clean clone (``release-1.8/``)
+     - 5bfb6bd
+     - GDS, sign-off, own checks (partial load 40.3%, bound -0.194 ns, fill bound hold -0.0016 ns)
+     - +0.355
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 563,667
+
 Sign-off's own figures of the last recorded run are in ``signoff.csv``, which
 ``signoff run --record`` writes. The power-gating record (``power-gating/``) measured three clock-tree
 databases of the RTL as it was gated step by step.
