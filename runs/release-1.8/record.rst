@@ -76,3 +76,135 @@ any longer::
 
 The rows went (``e2fff0c``), and the second run, with an output folder of its
 own, gave the verdict in ``signoff_verdicts.txt``.
+
+The own checks on the same build (``own_checks.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, four-state reset
+     - pass
+   * - utilization
+     - pass: 57.08% (36,579 cells, 563,667 um2)
+   * - power
+     - fail: partial load 40.3% of 16.532 mW, idle 12.2%
+   * - clock report
+     - pass: skew 0.224 / 0.152 / 0.110 ns, worst clock-path slew 0.173 ns
+   * - views, current density, density, scan enables
+     - pass
+   * - LEF compare
+     - pass, against the table written from this run's views, so it shows
+       only that the check reads them; the pins' moves against release 1.2
+       are in the integration notes
+   * - correlation
+     - pass, within 0.1 ps in every mode and corner (run again once sign-off's
+       report was written)
+   * - crosstalk bound
+     - fail: func setup -0.194 ns at 26 endpoints, hold +0.036 ns
+   * - fill load bound
+     - fail: hold -0.0016 ns on ``dec_ready`` to ``u_reader.ready_held_reg``
+       (func and shift, fast), setup +0.050 ns
+
+All 16 fault runs fail as they must. ``make stress`` passes 20 of 20 seeds and
+``make stress-fault`` fails all 20, once its reverse patch was regenerated for
+the interval change (``19ed2ce``; the old patch no longer applied). The
+fresh-range proof fails its ``trigger`` task on the same 13-step trace as on
+release 1.7, ``quiet``, ``gate`` and ``cover`` pass, and both fault runs fail.
+``signoff run --only lock,design,bench,coverage,mutants`` on the working
+checkout passed, with the seven survivors of release 1.7.
+
+Power by group, ``tests/power/power.py --groups`` on this build and on release
+1.7's (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.7, partial / full
+     - release 1.8, partial / full
+   * - interval counts (two gates; one branch held open)
+     - 0.160 / 0.158
+     - 0.124 / 0.124 (idle 0.101)
+   * - clock tree
+     - 2.458 / 4.398
+     - 2.432 / 4.383
+   * - units
+     - 4.319 / 12.415
+     - 4.232 / 12.149
+   * - standard cells
+     - 6.778 / 16.813 (40.3%)
+     - 6.664 / 16.532 (40.3%)
+
+An ungated register here is not free of a branch: the tree gives the ungated
+registers of each region a clock gate held open, with the same cells below it
+as a gated branch, so that every register sits at the same depth. The interval
+counts' open branch saved 0.036 mW at partial load and 0.034 mW at full load,
+and cost 0.101 mW at idle. The four branches held open draw 0.49 mW and the top
+of the ``core_clk`` tree 0.955 mW at every load.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.7
+     - release 1.8
+   * - core (um)
+     - 1,651.68 x 1,099.98
+     - 1,661.28 x 1,107.54
+   * - setup, func slow (ns)
+     - +0.189
+     - +0.355
+   * - hold, func fast (ns)
+     - +0.047
+     - +0.051
+   * - synthesized area (um2)
+     - 438,271
+     - 436,768
+   * - placed cells
+     - 36,981
+     - 36,579
+   * - utilization at global route / final
+     - 57.52% / 58.41%
+     - 56.64% / 57.08%
+   * - power full / partial / idle
+     - 16.813 mW / 40.3% / 11.5%
+     - 16.532 mW / 40.3% / 12.2%
+   * - ``core_clk`` skew, slow (ns)
+     - 0.234
+     - 0.224
+   * - coupling bound setup (ns)
+     - -0.398
+     - -0.194
+   * - fill bound setup / hold (ns)
+     - -0.060 / +0.023
+     - +0.050 / -0.0016
+   * - static IR drop
+     - 0.082%
+     - 0.062%
+   * - nets in pieces at sign-off
+     - 1
+     - 0
+
+What failed and why
+-------------------
+
+The partial-load ratio stays at 40.3%. The interval counts must count every
+cycle while their carrier delivers, and the tree's branches held open, its top
+and the relation gates' read-slot term draw the same power at both loads. A
+cheaper form of the count was not tried.
+
+The coupling bound improved with the room of the larger core (the ECO rounds
+added 0.44 points of utilization, against 0.89), but 26 endpoints still fail:
+the write-pointer and start-pointer paths of the read side and the framing of
+the captured symbol into the relation registers. Plain setup has 0.355 ns.
+
+The fill bound's setup now passes. Its hold misses by 1.6 ps on the decoder's
+ready input, whose capturing register's clock path the fill loads. No ECO was
+run for it.
+
+Not checked: glitch noise; the timing models against release 1.2's.
