@@ -208,3 +208,12 @@ ready input, whose capturing register's clock path the fill loads. No ECO was
 run for it.
 
 Not checked: glitch noise; the timing models against release 1.2's.
+
+Release verdict and CI
+----------------------
+
+``signoff run signoff/sbc.toml --release`` on the same build, from a clone of
+``22690c5`` beside the lock and with an output folder of its own, gave SIGNOFF
+PASS: 30 checks, lock and record included (``release_verdicts.txt``).
+``.ci/run`` in a fresh clone of ``62f458f`` with an empty HOME passed 5 of 5
+steps in 516 s; its floorplan check planned 57.30% against its bound of 57.7%.
