@@ -124,9 +124,9 @@ the live carrier's word of its symbol period, and such a word comes less than
 two symbol periods after c's last word. The block therefore times c's words.
 The interval is the number of cycles from c's last word to its next (63 at
 most, and 63 after a core reset). An interval equal to c's period counts as a
-repeat of it, an interval of exactly twice the period leaves the period and
-its repeats as they are, and any other interval becomes the new period with no
-repeats (no period when it is over 31 cycles). A place one ahead is taken only
+repeat of it, an interval of exactly twice the period whose word takes a place
+ahead leaves the period and its repeats as they are, and any other interval
+becomes the new period with no repeats (no period when it is over 31 cycles). A place one ahead is taken only
 when all of these hold:
 
 - c's word comes exactly twice the period after its last word.

@@ -26,6 +26,7 @@ Q_FLOOR = 1365
 DEFAULT_LIMIT = 16
 ALIGN_REACH = 2             # places a returning carrier's frame start may lie from its partner's
 INTERVAL_LIMIT = 63         # cycles since a carrier's last word, saturating
+OFFSET_LIMIT = 511          # largest offset magnitude
 PERIOD_LIMIT = 31           # longest symbol period for which one-word gaps take their places
 LANES = 10
 
@@ -137,7 +138,7 @@ def in_lock(peak, s2_0, s2_1):
 
 
 def clamp_offset(value):
-    return max(-511, min(511, value))
+    return max(-OFFSET_LIMIT, min(OFFSET_LIMIT, value))
 
 
 # missing ranges
@@ -513,6 +514,8 @@ class Segment:
         self.detections = [[], []]
         self.returns = [[], []]
         self.absences = [[], []]
+        # edges at which a carrier's words were placed by timing alone
+        self.timing_placements = [[], []]
         for t in sorted(cycles):
             before = [dict(item) for item in state]
             moves = [0, 0]
@@ -570,6 +573,8 @@ class Segment:
                 else:
                     following = w
                 new["w"] = following
+                if trigger or (rx and ahead) or follow or (rx and own_behind):
+                    self.timing_placements[carrier].append(t)
                 if rx and own_behind:
                     moves[carrier] = read + 1 - own_pointer
                 elif follow and not rx and not trigger:
@@ -606,7 +611,7 @@ class Segment:
                     new["absent"] = False
                     new["last"] = word_at[carrier][t]
                     new["cycle"] = t
-                    if not timed:
+                    if not (timed and ahead):
                         if interval == old["period"]:
                             new["settle"] = max(old["settle"] - 1, 0)
                         else:
@@ -856,6 +861,15 @@ class Segment:
         self.in_frame = False
         self.llrs = []
 
+    def _timing_placed(self, carrier, window):
+        """Whether the write side has placed words of the carrier by timing alone before the
+        read slot, whose edge lies in window."""
+        lo, hi = window
+        if any(lo <= edge < hi for edge in self.timing_placements[carrier]):
+            raise ModelError(f"carrier {carrier} is placed by timing at an edge in {lo}..{hi} of "
+                             f"a frame-start alignment")
+        return any(edge < lo for edge in self.timing_placements[carrier])
+
     def _frame_start_at(self, carrier, place):
         if not 0 <= place < self.places[carrier]:
             return False
@@ -924,7 +938,19 @@ class Segment:
                                                   t_read + self.data.read_slack, target)
                     self.offset = target
                     self.pending = None
-                self.shift = relation - self.offset
+                # A carrier with no word placed by timing alone since the reset has no word off
+                # its place, so the move takes out an error of the offset.
+                candidate = relation - self.shift
+                if not self._timing_placed(lone, plan[3]) and -OFFSET_LIMIT <= candidate <= OFFSET_LIMIT:
+                    if self.pending is not None:
+                        raise ModelError(f"alignment of carrier {lone} into the offset at {t_read} "
+                                         f"meets a waiting tracking update")
+                    if candidate != self.offset:
+                        self.status["offset"].set(t_read - self.data.read_slack,
+                                                  t_read + self.data.read_slack, candidate)
+                    self.offset = candidate
+                else:
+                    self.shift = relation - self.offset
                 self.alignments.append((t_read, lone, action, steps))
                 critical = True
         # a pending update applies at the read of the framing carrier's frame start
@@ -1079,7 +1105,16 @@ class Segment:
                 critical = True
 
         if action == "stall":
-            self.shift += 1 if plan[0] == 0 else -1
+            move = 1 if plan[0] == 0 else -1
+            if not self._timing_placed(plan[0], plan[3]) and -OFFSET_LIMIT <= self.offset + move <= OFFSET_LIMIT:
+                if self.pending is not None:
+                    raise ModelError(f"alignment of carrier {plan[0]} into the offset at {t_read} "
+                                     f"meets a waiting tracking update")
+                self.offset += move
+                self.status["offset"].set(t_read - self.data.read_slack,
+                                          t_read + self.data.read_slack, self.offset)
+            else:
+                self.shift += move
             critical = True
         self.steps.append(StepRecord(t_read, p0, p1, critical))
         self.t_last = t_read

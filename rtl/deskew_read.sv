@@ -9,6 +9,8 @@ module deskew_read (
   input  logic              rx1_valid,
   input  logic              absent0,
   input  logic              absent1,
+  input  logic              timing_placed0,
+  input  logic              timing_placed1,
   input  logic              bypass_hit0,
   input  logic              bypass_hit1,
   input  logic              range_hit0,
@@ -260,6 +262,11 @@ module deskew_read (
   logic               update_framing;
   logic        [10:0] shifted0_plus;
   logic        [10:0] shifted1_plus;
+  logic        [10:0] caught_offset;
+  logic               caught_in_range;
+  logic               offset_catch;
+  logic               offset_stall0;
+  logic               offset_stall1;
 
   logic               absent_now0;
   logic               absent_now1;
@@ -970,20 +977,45 @@ module deskew_read (
   assign pointer1_next = (advance & !stall1) ? pointer1_plus : read_pointer1;
 
   // offset and alignment shift
-  // An alignment moves one read pointer onto its carrier's frame start. The move
-  // goes into the shift, so that the offset stays the carriers' skew and the
-  // pointers keep r1 = r0 + offset + shift.
-  assign offset_next = update_apply ? update_target : offset;
-  assign caught_shift = update_apply ? catch_relation - {update_target[9], update_target}
-                                     : catch_relation - {offset[9], offset};
-  assign shift_held = (catch0 | catch1) ? caught_shift : align_shift;
+  // An alignment moves one read pointer onto its carrier's frame start. For a
+  // carrier whose words the write side has placed by timing alone since the core
+  // reset, the move goes into the shift, so that the offset stays the carriers'
+  // skew and the pointers keep r1 = r0 + offset + shift. For any other carrier no
+  // word lies off its place, so the move takes out an error of the offset and goes
+  // into the offset, unless that would leave -511 .. +511. Such a carrier is
+  // absent on the read side only for places that it has not written since the
+  // reset, where an offset load or an update put its pointer, so no frame of the
+  // two carriers in lock, and no tracking update, waits at that alignment.
+  assign caught_offset = catch_relation - align_shift;
+  assign caught_in_range = (caught_offset[10] == caught_offset[9]) & (caught_offset != 11'h600);
+  assign offset_catch = caught_in_range & ((catch0 & !timing_placed0) | (catch1 & !timing_placed1));
+  assign offset_stall0 = advance & stall0 & !timing_placed0 & (offset != 10'h1ff);
+  assign offset_stall1 = advance & stall1 & !timing_placed1 & (offset != 10'h201);
 
   always_comb begin
-    if (catch0 | catch1) begin
+    if (offset_catch) begin
+      offset_next = caught_offset[9:0];
+    end else if (offset_stall0) begin
+      offset_next = offset + 10'd1;
+    end else if (offset_stall1) begin
+      offset_next = offset - 10'd1;
+    end else if (update_apply) begin
+      offset_next = update_target;
+    end else begin
+      offset_next = offset;
+    end
+  end
+
+  assign caught_shift = update_apply ? catch_relation - {update_target[9], update_target}
+                                     : catch_relation - {offset[9], offset};
+  assign shift_held = ((catch0 | catch1) & !offset_catch) ? caught_shift : align_shift;
+
+  always_comb begin
+    if ((catch0 | catch1) & !offset_catch) begin
       shift_moved = caught_shift;
-    end else if (stall0) begin
+    end else if (stall0 & !offset_stall0) begin
       shift_moved = align_shift + 11'd1;
-    end else if (stall1) begin
+    end else if (stall1 & !offset_stall1) begin
       shift_moved = align_shift - 11'd1;
     end else begin
       shift_moved = align_shift;

@@ -39,6 +39,7 @@ module deskew_write (
   output logic        start_valid,
   output logic [10:0] start_pointer,
   output logic        absent,
+  output logic        timing_placed,
   output logic  [1:0] write_profile,
   output logic [15:0] absence_count,
   output logic [15:0] mismatch_count
@@ -213,7 +214,10 @@ module deskew_write (
   // relation of a one-word gap, but it comes less than two periods after the last one.
   // A place one ahead is therefore taken only for a word exactly two periods late, and
   // only once the period has held for as many intervals as it has cycles, since no
-  // drift of the words within their periods lasts that long.
+  // drift of the words within their periods lasts that long. An interval of twice
+  // the period leaves the period and its repeats alone only when its word takes a
+  // place ahead. Any other one is a new period, so that a word that drifts round
+  // its period and wraps cannot build up repeats.
   // The count takes the free clock with an enable. A clock gate of its own is open
   // at most edges while the carrier delivers, at partial load as at full load, and
   // its branch of the tree drew more power than the enable.
@@ -234,7 +238,7 @@ module deskew_write (
     if (!rst_n) begin
       period <= '0;
       settle <= '0;
-    end else if (rx_valid & !timed_gap) begin
+    end else if (rx_valid & !(timed_gap & return_ahead)) begin
       if (interval == {1'b0, period}) begin
         settle <= settle - {4'd0, settle != 5'd0};
       end else begin
@@ -337,14 +341,22 @@ module deskew_write (
     .gated_clk   (pointer_clk)
   );
 
+  // Words placed by timing alone, after a fade detection, a place taken ahead or a
+  // forced read that takes the pointer along, may lie a place or two off. The flag
+  // tells the read side's alignment that it may meet such a word. Until it is set,
+  // every word of this carrier lies where the pointer relation puts it.
   always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       became_absent <= 1'b0;
       relation_armed <= 1'b0;
+      timing_placed <= 1'b0;
     end else begin
       became_absent <= trigger;
       write_pointer <= pointer_next;
+      if (trigger | compensate | follow | (rx_valid & own_behind)) begin
+        timing_placed <= 1'b1;
+      end
       if (other_valid) begin
         relation_armed <= 1'b0;
       end else if (rx_valid) begin

@@ -92,6 +92,8 @@ module sbc #(
   logic        [10:0] start_pointer1;
   logic               absent0;
   logic               absent1;
+  logic               timing_placed0;
+  logic               timing_placed1;
   logic         [1:0] write_profile0;
   logic         [1:0] write_profile1;
   logic        [15:0] absence_count0;
@@ -269,6 +271,7 @@ module sbc #(
     .start_valid       (start_valid0),
     .start_pointer     (start_pointer0),
     .absent            (absent0),
+    .timing_placed     (timing_placed0),
     .write_profile     (write_profile0),
     .absence_count     (absence_count0),
     .mismatch_count    (mismatch_count0)
@@ -311,6 +314,7 @@ module sbc #(
     .start_valid       (start_valid1),
     .start_pointer     (start_pointer1),
     .absent            (absent1),
+    .timing_placed     (timing_placed1),
     .write_profile     (write_profile1),
     .absence_count     (absence_count1),
     .mismatch_count    (mismatch_count1)
@@ -346,6 +350,8 @@ module sbc #(
     .rx1_valid          (rx1_valid),
     .absent0            (absent0),
     .absent1            (absent1),
+    .timing_placed0     (timing_placed0),
+    .timing_placed1     (timing_placed1),
     .bypass_hit0        (bypass_hit0),
     .bypass_hit1        (bypass_hit1),
     .range_hit0         (range_hit0),

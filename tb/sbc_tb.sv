@@ -3,7 +3,7 @@
 module sbc_tb;
 
   localparam int MaxEvents = 4096;
-  localparam int MaxWords = 32768;
+  localparam int MaxWords = 65536;
   localparam int MaxCodewords = 160;
   localparam int MaxSegments = 64;
   localparam int CodewordWords = 192;
