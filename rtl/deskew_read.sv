@@ -11,6 +11,8 @@ module deskew_read (
   input  logic              absent1,
   input  logic              timing_placed0,
   input  logic              timing_placed1,
+  output logic              forcing_possible0,
+  output logic              forcing_possible1,
   input  logic              bypass_hit0,
   input  logic              bypass_hit1,
   input  logic              range_hit0,
@@ -418,6 +420,14 @@ module deskew_read (
   assign base_full1 = !base_distance1[10] & (base_distance1 > 11'd512);
   assign base_edge0 = base_distance0 == 11'd512;
   assign base_edge1 = base_distance1 == 11'd512;
+  // A read forced by one carrier's full buffer is the only read that can take the
+  // other carrier's write pointer along. Formed for every pointer the slot can read
+  // from, so that the other side's relation gate needs no late decision.
+  assign forcing_possible0 = base_full0 | base_edge0 | shifted_full0 | (shifted_distance0 == 11'd512)
+                           | catch_full0 | (catch_distance0 == 11'd512);
+  assign forcing_possible1 = base_full1 | base_edge1 | shifted_full1 | (shifted_distance1 == 11'd512)
+                           | catch_full1 | (catch_distance1 == 11'd512);
+
   assign base_go = slot_open & ((base_available0 & base_available1) | (base_available0 & base_full0) | (base_available1 & base_full1)
                               | (base_available0 & base_edge0 & arriving0) | (base_available1 & base_edge1 & arriving1));
   assign base_drain = drain_slot & (base_full0 | base_full1 | (base_edge0 & arriving0) | (base_edge1 & arriving1));

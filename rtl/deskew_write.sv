@@ -11,10 +11,12 @@ module deskew_write (
   input  logic [10:0] other_move_idle,
   input  logic        other_at_limit,
   input  logic        other_move_possible,
+  input  logic        forcing_possible,
   input  logic  [7:0] absence_limit,
   input  logic  [1:0] commanded_profile,
 
   input  logic        read_slot,
+  input  logic  [6:0] time_now,
   input  logic        read_enable,
   input  logic        read_done,
   input  logic        read_go,
@@ -94,6 +96,13 @@ module deskew_write (
   logic        relation_due;
   logic        related;
   logic        gap_seen;
+  logic  [6:0] stamp;
+  logic  [6:0] elapsed;
+  logic        stale_set;
+  logic        stale_clear;
+  logic        stale;
+  logic        stale_enable;
+  logic        stale_clk;
   logic  [5:0] interval;
   logic  [4:0] period;
   logic  [4:0] settle;
@@ -218,16 +227,39 @@ module deskew_write (
   // the period leaves the period and its repeats alone only when its word takes a
   // place ahead. Any other one is a new period, so that a word that drifts round
   // its period and wraps cannot build up repeats.
-  // The count takes the free clock with an enable. A clock gate of its own is open
-  // at most edges while the carrier delivers, at partial load as at full load, and
-  // its branch of the tree drew more power than the enable.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The interval is read off a shared time base against the time of the last word,
+  // so that no register of this unit clocks between words. The base wraps after 128
+  // cycles, and a stale flag, set at a time-base edge once 63 cycles have passed,
+  // holds the interval at 63 from then on. The flag is the difference of two bits,
+  // one set on the time base's clock and one cleared on the word's.
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
-      interval <= 6'h3f;
-    end else if (rx_valid) begin
-      interval <= 6'd1;
-    end else if (interval != 6'h3f) begin
-      interval <= interval + 6'd1;
+      stamp <= '0;
+      stale_clear <= 1'b0;
+    end else begin
+      stamp <= time_now;
+      stale_clear <= stale_set;
+    end
+  end
+
+  assign elapsed = time_now - stamp;
+  assign stale = stale_set ^ stale_clear;
+  assign interval = (stale | elapsed[6] | (elapsed[5:0] == 6'h3f)) ? 6'h3f : elapsed[5:0];
+
+  assign stale_enable = read_slot & !stale & !rx_valid & (elapsed[6] | (elapsed[5:0] == 6'h3f));
+
+  clock_gate u_stale_gate (
+    .clk         (clk),
+    .enable      (stale_enable | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stale_clk)
+  );
+
+  always_ff @(posedge stale_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale_set <= 1'b1;
+    end else begin
+      stale_set <= !stale_clear;
     end
   end
 
@@ -398,9 +430,11 @@ module deskew_write (
   // The other carrier's forced-read move is added at the edge that makes it, in
   // a sample as well. read_go settles too late for a gate enable, so the clock
   // opens in every read slot in which the other side's read pointer has reached
-  // its write pointer, the only slots with a move.
+  // its write pointer and this carrier's buffer can force the read, the only slots
+  // with a move.
   assign gap_seen = absent | (rx_valid & ((silence[7:1] != 7'd0) | (silence[0] & other_valid) | (relation_armed & !other_valid)));
-  assign relation_enable = other_valid | relation_due | (read_slot & other_move_possible) | (related & gap_seen);
+  assign relation_enable = other_valid | relation_due | (read_slot & other_move_possible & forcing_possible)
+                         | (related & gap_seen);
   assign relation_sample = other_pointer - write_pointer;
   assign relation_base = relation_due ? relation_sample : relation;
   assign relation_word = relation_base + other_move_word;

@@ -94,6 +94,11 @@ module sbc #(
   logic               absent1;
   logic               timing_placed0;
   logic               timing_placed1;
+  logic               forcing_possible0;
+  logic               forcing_possible1;
+  logic         [5:0] time_count;
+  logic         [6:0] time_now;
+  logic               time_clk;
   logic         [1:0] write_profile0;
   logic         [1:0] write_profile1;
   logic        [15:0] absence_count0;
@@ -224,6 +229,26 @@ module sbc #(
   assign core_handshake_reset_n = core_reset_n & cfg_reset_core_n;
   assign cfg_handshake_reset_n = cfg_reset_n & core_reset_cfg_n;
 
+  // time base of the word timing
+  // The low bit is the read slot, which toggles at every edge. The upper bits step
+  // at the edges that end a read slot, so their gate is open every other cycle.
+  clock_gate u_time_gate (
+    .clk         (core_clk),
+    .enable      (read_slot | !core_reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (time_clk)
+  );
+
+  always_ff @(posedge time_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      time_count <= '0;
+    end else begin
+      time_count <= time_count + 6'd1;
+    end
+  end
+
+  assign time_now = {time_count, read_slot};
+
   // acm side-band
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -249,6 +274,7 @@ module sbc #(
     .absence_limit     (configuration[24:17]),
     .commanded_profile (commanded_profile),
     .read_slot         (read_slot),
+    .time_now          (time_now),
     .read_enable       (read_enable0),
     .read_done         (read_done),
     .read_go           (read_go),
@@ -272,6 +298,7 @@ module sbc #(
     .start_pointer     (start_pointer0),
     .absent            (absent0),
     .timing_placed     (timing_placed0),
+    .forcing_possible  (forcing_possible0),
     .write_profile     (write_profile0),
     .absence_count     (absence_count0),
     .mismatch_count    (mismatch_count0)
@@ -292,6 +319,7 @@ module sbc #(
     .absence_limit     (configuration[24:17]),
     .commanded_profile (commanded_profile),
     .read_slot         (read_slot),
+    .time_now          (time_now),
     .read_enable       (read_enable1),
     .read_done         (read_done),
     .read_go           (read_go),
@@ -315,6 +343,7 @@ module sbc #(
     .start_pointer     (start_pointer1),
     .absent            (absent1),
     .timing_placed     (timing_placed1),
+    .forcing_possible  (forcing_possible1),
     .write_profile     (write_profile1),
     .absence_count     (absence_count1),
     .mismatch_count    (mismatch_count1)
@@ -352,6 +381,8 @@ module sbc #(
     .absent1            (absent1),
     .timing_placed0     (timing_placed0),
     .timing_placed1     (timing_placed1),
+    .forcing_possible0  (forcing_possible0),
+    .forcing_possible1  (forcing_possible1),
     .bypass_hit0        (bypass_hit0),
     .bypass_hit1        (bypass_hit1),
     .range_hit0         (range_hit0),
