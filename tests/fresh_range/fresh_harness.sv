@@ -17,7 +17,8 @@ module fresh_harness (
   input logic [10:0] read_pointer0_in,
   input logic [10:0] read_pointer1_in,
   input logic [10:0] base_pointer0_in,
-  input logic [10:0] base_pointer1_in
+  input logic [10:0] base_pointer1_in,
+  input logic  [6:0] time_now_in
 );
 
   logic first;
@@ -29,13 +30,13 @@ module fresh_harness (
   );
 
   // inputs move only in the step of a rising core clock edge, once per cycle
-  localparam int WIDTH = 1 + 1 + 1 + 1 + 64 + 64 + 8 + 2 + 1 + 2 + 1 + 1 + 1 + 1 + 11 * 4;
+  localparam int WIDTH = 1 + 1 + 1 + 1 + 64 + 64 + 8 + 2 + 1 + 2 + 1 + 1 + 1 + 1 + 11 * 4 + 7;
   logic [WIDTH-1:0] inputs;
   logic [WIDTH-1:0] held;
   assign inputs = {rst_n_in, scan_en_in, rx0_valid_in, rx1_valid_in, rx0_data_in, rx1_data_in,
                    absence_limit_in, commanded_profile_in, read_slot_in, read_enable_in, read_done_in, read_go_in,
                    read_step_in, read_jump_in, read_pointer0_in, read_pointer1_in, base_pointer0_in,
-                   base_pointer1_in};
+                   base_pointer1_in, time_now_in};
 
   logic [255:0] held_wide;
 
@@ -85,6 +86,19 @@ module fresh_harness (
   logic        absent0;
   logic        absent1;
 
+  // A read can be forced only by a buffer at or over 512 words, for the read
+  // pointers as given. The time base is free, so that the word timing may take
+  // any place ahead that its rules allow.
+  logic [10:0] fill0;
+  logic [10:0] fill1;
+  logic        forcing0;
+  logic        forcing1;
+
+  assign fill0 = write_pointer0 - read_pointer0_in;
+  assign fill1 = write_pointer1 - read_pointer1_in;
+  assign forcing0 = !fill0[10] & (fill0 >= 11'd512);
+  assign forcing1 = !fill1[10] & (fill1 >= 11'd512);
+
   // forced reads
   // read_go only in a read slot in which both carriers have a word or one must be
   // read, by the rule of deskew_read, with the read pointers free. Without
@@ -127,9 +141,11 @@ module fresh_harness (
     .other_move_idle   (move_idle1),
     .other_at_limit    (at_limit1),
     .other_move_possible (move_possible1),
+    .forcing_possible  (forcing0),
     .absence_limit     (absence_limit_in),
     .commanded_profile (commanded_profile_in),
     .read_slot         (read_slot_in),
+    .time_now          (time_now_in),
     .read_enable       (read_enable_in[0]),
     .read_done         (read_done_in),
     .read_go           (read_go_in),
@@ -152,6 +168,7 @@ module fresh_harness (
     .start_valid       (),
     .start_pointer     (),
     .absent            (absent0),
+    .timing_placed     (),
     .write_profile     (),
     .absence_count     (),
     .mismatch_count    ()
@@ -169,9 +186,11 @@ module fresh_harness (
     .other_move_idle   (move_idle0),
     .other_at_limit    (at_limit0),
     .other_move_possible (move_possible0),
+    .forcing_possible  (forcing1),
     .absence_limit     (absence_limit_in),
     .commanded_profile (commanded_profile_in),
     .read_slot         (read_slot_in),
+    .time_now          (time_now_in),
     .read_enable       (read_enable_in[1]),
     .read_done         (read_done_in),
     .read_go           (read_go_in),
@@ -194,6 +213,7 @@ module fresh_harness (
     .start_valid       (),
     .start_pointer     (),
     .absent            (absent1),
+    .timing_placed     (),
     .write_profile     (),
     .absence_count     (),
     .mismatch_count    ()
