@@ -8,6 +8,7 @@ that differs from the one a run expects is printed as a miss once the files are 
 script then exits with status 1.
 """
 
+import itertools
 import math
 import os
 import random
@@ -64,7 +65,7 @@ POWER_ON_NS = 100.0         # both resets are released here at the start of ever
 BENCH_CORE_NS = 8.334       # the bench's core_clk period, its half rounded up to whole picoseconds
 
 # array sizes of the testbench, which reads no more than these
-BENCH_LIMITS = {"events.hex": 4096, "rx0.hex": 32768, "rx1.hex": 32768, "codeword_info.hex": 160,
+BENCH_LIMITS = {"events.hex": 4096, "rx0.hex": 65536, "rx1.hex": 65536, "codeword_info.hex": 160,
                 "segments.hex": 64}
 
 
@@ -1194,6 +1195,7 @@ def fades():
     gaps_at_the_limit(run)
     returns_at_random_cycles(run)
     word_orders(run)
+    drifting_words(run)
     return run
 
 
@@ -1799,6 +1801,47 @@ def word_orders(run):
     run.default_channels = (Channel(), Channel())
     run.offsets = [0, 0]
 
+
+def drifting_words(run):
+    """One carrier's word comes a cycle earlier each symbol and wraps, while the other carrier's
+    word stays at cycle 1 of every symbol period.
+
+    At a period of P cycles the drifting word falls at cycles P - 2 down to 0, so its intervals
+    are P - 1, P - 2 times over, and 2(P - 1) at each wrap, where it passes the other carrier's
+    word and shows the pointer relation of a one-word gap. Both carriers deliver every symbol, so
+    no word may take a place ahead. Each case is a core segment at a skew of 18 with two frames
+    of one codeword, clean LLRs and override weights of 130 and 126. Every read must pair the
+    matching symbols, both frames are in lock at the centre lag, and OFFSET stays 18.
+    """
+    skew = 18
+    clean = (Channel(amplitude=12.0, sigma=0.0), Channel(amplitude=6.0, sigma=0.0))
+    run.default_channels = clean
+    run.phase = 0
+    for number, (period, drifting) in enumerate(((4, 0), (4, 1), (5, 0), (6, 1))):
+        run.write(max(run.control, run.now) + 40, WEIGHT_OVERRIDE, 126 << 8 | 130)
+        first = gap_segment(run, 6120 + number, skew, 2, preroll=100, tail=100, control=0x1001)
+        for frame in range(first, first + 3):
+            run.tx.frames[frame]["channels"] = clean
+        start = run.frame_start
+
+        drift = itertools.cycle(range(period - 2, -1, -1))
+        run.spacing = period
+        run.draw_cycle = lambda carrier, drift=drift, drifting=drifting: \
+            next(drift) if carrier == drifting else 1
+        run.stream_to(len(run.tx.symbols) - 100 + 30)
+        run.draw_cycle = None
+        run.spacing = 2
+
+        run.expect_pairing(start(first), start(first + 2))
+        run.expect_search(first, HALF)
+        run.expect_search(first + 1, HALF)
+        run.pause(200)
+        run.read_list(run.now, [STATUS, OFFSET, LOCK_LOSS_COUNT])
+        run.now = run.control
+    run.write(run.control + 40, CONTROL, 0x1000)
+    run.default_channels = (Channel(), Channel())
+
+
 def reset_handshakes(run):
     """Resets of one domain that meet the transfers after a reset of the other.
 
@@ -1920,6 +1963,52 @@ def leading_carrier1_long_fade(run):
     run.read_all(run.now + 1000)
 
 
+
+def loads_off_the_skew(run):
+    """COARSE_OFFSET written 1 or 2 off the skew of -181 before a core reset, so that the load
+    that follows the reset lands before the carriers' first words.
+
+    Both carriers then start at full load with their words in one cycle. Carrier 1 leads, and
+    its first reads fall on places that it has not written since the reset, so it is absent on
+    the read side until carrier 0's first frame start. A load of -182 or -183 leaves carrier 1's
+    frame start 1 or 2 places ahead, and its read pointer moves onto it. A load of -180 reads
+    carrier 1's frame start a slot early, and its read pointer holds for one slot. Carrier 1 has
+    no word placed by timing, so each of these moves goes into the offset, and OFFSET reads -181
+    in the frames that follow. After the case of -182 a core reset without a write sends the
+    tracked -181, which the next frames keep.
+    """
+    skew = -181
+
+    def frames(seed, reset):
+        run.continue_with(seed)
+        run.now = max(reset + 220, run.control)
+        base = len(run.tx.symbols)
+        run.tx.preroll(-skew + LAGS + 40)
+        first = len(run.tx.frames)
+        run.tx.frames_of([3, 3], codewords=1)
+        end = len(run.tx.symbols)
+        run.tx.tail(300)
+        run.set_cursors(base, skew)
+        start = run.frame_start
+        run.stream_to(end + 12)
+        run.read_list(run.frame_read(first + 1, skew, 200), [OFFSET, STATUS, LOCK_LOSS_COUNT])
+        run.pause(200)
+        run.read_list(run.now, [OFFSET, STATUS, CORRELATION, LOCK_LOSS_COUNT])
+        run.now = run.control
+        run.expect_pairing(start(first), start(first + 2))
+        run.expect_search(first, HALF)
+        run.expect_search(first + 1, HALF)
+
+    for number, error in enumerate((-1, -2, 1)):
+        run.write(max(run.control, run.now) + 40, CONTROL, 0x1000)
+        run.write(run.control, COARSE_OFFSET, skew + error)
+        frames(7081 + number, run.reset(run.control + 300, RESET_CORE))
+        if error == -1:
+            reset = run.reset(run.control + 300, RESET_CORE)
+            run.read_list(run.control + STATUS_SETTLE + 20, [OFFSET, STATUS])
+            frames(7091, reset)
+
+
 def absent():
     run = Run("absent", seed=707, phase=1)
     skew = 40
@@ -2003,6 +2092,7 @@ def absent():
     reset_handshakes(run)
     update_at_alignment(run)
     leading_carrier1_long_fade(run)
+    loads_off_the_skew(run)
     return run
 
 

@@ -234,6 +234,18 @@ class Segments(unittest.TestCase):
         self.assertEqual(case.returns, [[], []])
         self.assertEqual(case.places, [600, 600])
 
+    def test_drifting_word_takes_no_place(self):
+        # At a period of 4 carrier 1's word stays at cycle 1 and carrier 0's falls at cycles 2,
+        # 1, 0, 2, ... of successive periods, intervals of 3, 3 and 6. The interval of 6 takes no
+        # place ahead, so it starts a new period, and the period of 3 never holds.
+        stream = data_words(300)
+        cycles = [[102 + 4 * slot - slot % 3 for slot in range(300)],
+                  [101 + 4 * slot for slot in range(300)]]
+        case = timed_segment([stream, list(stream)], cycles)
+        self.assertEqual(case.returns, [[], []])
+        self.assertEqual(case.places, [300, 300])
+        self.assertEqual(case.timing_placements, [[], []])
+
     def test_one_word_gap_needs_a_held_period(self):
         # At a period of 5, carrier 0 at cycle 0 and carrier 1 at cycle 2. Carrier 1 misses slot
         # 4, after its period has repeated twice, and slot 40, after 30 repeats. Only the second
@@ -368,6 +380,23 @@ class Segments(unittest.TestCase):
         self.assertEqual(llrs[:60], [10] * 60)
         self.assertEqual(llrs[60:62], [10, 10])
         self.assertEqual(llrs[62:70], [5] * 8)
+
+    def test_alignment_after_a_load_moves_the_offset(self):
+        # Carrier 1 runs 3 symbols ahead, so its frame start lies at place 57 and carrier 0's at
+        # 60. Loads of -4 and -2 put carrier 1's first reads below place 0, so it is absent on
+        # the read side at the frame start. At -4 its read pointer moves from 56 onto 57, and at
+        # -2 it reaches 57 a slot early and holds. No word of carrier 1 was placed by timing,
+        # so each move goes into the offset, which becomes -3, and the shift stays 0.
+        pilots = [(11 * i, 11 * q) for i, q in signs(64, 7)]
+        words0, words1 = frame(pilots, pilots)
+        stream0 = data_words(60) + words0 + data_words(40)
+        stream1 = (data_words(60) + words1 + data_words(40))[3:] + data_words(3)
+        for load, action in ((-4, "catch"), (-2, "stall")):
+            case = segment(stream0, stream1, load)
+            self.assertEqual([alignment[1:] for alignment in case.alignments][:1], [(1, action, 1)])
+            self.assertEqual((case.offset, case.shift), (-3, 0))
+            self.assertEqual([change.value for change in case.status["offset"].changes], [load, -3])
+            self.assertEqual(case.epoch_results[0]["lag"], model.HALF)
 
     def test_faded_carrier_holds_offset(self):
         # carrier 1 at zero LLRs: every accumulator is 0, out of lock (DR4)
