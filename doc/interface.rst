@@ -158,8 +158,9 @@ and in the two cycles after ``core_rst_n`` rises.
 A word may fall at any cycle of its symbol period. A single missing word is
 compensated only when the carrier's words keep one cycle of the period before
 and after it, at a period of at most 31 cycles (specification, Absence and its
-compensation). Other single missing words move that carrier's stream by a
-symbol, which tracking takes into ``OFFSET``. A change of the symbol rate
+compensation), so a word that drifts round its period takes no place. Other
+single missing words move that carrier's stream by a symbol, which tracking
+takes into ``OFFSET``. A change of the symbol rate
 needs a pause of both carriers of at least 63 cycles.
 
 Decoder port
@@ -307,10 +308,12 @@ frame-start word. The absent bits are the write side's absence, set when the
 carrier becomes absent and cleared by its next word. A gap shorter than the
 absence limit sets neither the bit nor the count. ``WEIGHTS`` gives the weights in
 use for the current frame, so the weights computed from a frame's pilots appear
-there after the next frame start. ``OFFSET`` changes at an offset load and at
-the read slot where a tracking update is applied. A frame-start alignment does
-not change it, so it stays the carriers' skew through fades and compensated
-gaps.
+there after the next frame start. ``OFFSET`` changes at an offset load, at
+the read slot where a tracking update is applied, and at a frame-start
+alignment of a carrier that has had no fade, no compensated gap and no forced
+read since the core reset, which takes out the error of a coarse load. Any other
+alignment leaves it, so it stays the carriers' skew through fades and
+compensated gaps.
 
 Requests that meet
 ------------------

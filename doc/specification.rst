@@ -230,8 +230,8 @@ The read side has a read pointer for each carrier, ``r0`` and ``r1``, with
 ``r1 = r0 + offset + shift`` after every change. The offset is a signed value
 from -511 to +511, the skew of carrier 1 behind carrier 0 in symbols. The
 alignment shift is an 11-bit value that collects the moves of frame-start
-alignments (see below). A core reset clears it, and offset loads and tracking
-updates leave it. In each read slot
+alignments of misplaced words (see below). A core reset clears it, and offset
+loads and tracking updates leave it. In each read slot
 both buffers are read together, once both carriers have written the symbol.
 A word is available to the read side when ``w_c - r_c >= 1``. A word that is
 still in its input register is taken from there, so that the full skew of 511
@@ -264,7 +264,14 @@ c's read pointer moves onto c's next frame-start word when that lies 1 or 2
 places ahead of it. In a read slot that would read c's frame-start word while
 the other carrier's next frame-start word lies 1 or 2 places ahead, c's read
 pointer holds and c reads as missing, until both frame-start words are read in
-one slot. The shift changes with c's pointer, and the offset stays.
+one slot. If the write side has placed words of c by timing alone since the
+core reset (at a fade detection, a place taken ahead or a forced read that took
+its write pointer along), the shift changes with c's pointer and the offset
+stays. Otherwise no word of c lies off its place, and c was absent only for
+places that it has not written since the reset, where a load or an update put
+its pointer. The move then takes out an error of the offset, so the offset
+changes with c's pointer and the shift stays, unless the offset would leave
+-511 to +511.
 A tracking update due in the slot that reads the other carrier's frame-start
 word moves c's pointer first, and c's frame-start word is then sought from the
 moved pointer, so that a move of up to LAGS/2 and a misplacement of up to 2
