@@ -93,23 +93,27 @@ proc bound_buffers {margin} {
   puts "eco: $inserted buffers after weak drivers on the coupling bound"
 }
 
-# carrier data paths near their hold margin
-# Hold repair stays off the carrier port nets, which are dont_touch, and on release
+# input port paths near their hold margin
+# Hold repair stays off the input port nets, which are dont_touch, and on release
 # 1.3's second run left rx0_data[0] to input_word0[0]_reg at +0.038 ns, which the
 # fill's load on the capture clock, outside sign-off's extraction, took to
-# -0.0085 ns. In the last round every register input that a carrier data port
-# reaches with less hold slack than the margin gets a delay cell in front of it,
-# behind the valid mask. These paths have several nanoseconds of setup slack.
+# -0.0085 ns. Release 1.8 left dec_ready to u_reader.ready_held_reg at +0.051 ns,
+# -0.0016 ns with the fill. In the last round every register input that a data
+# input port reaches with less hold slack than the margin, and at least 1 ns of
+# setup slack, gets a delay cell in front of it.
 proc port_hold_delays {margin} {
   set inserted 0
   # the endpoints are read before any insertion, which leaves the found paths stale
   set pins {}
-  foreach path [find_timing_paths -path_delay min -from [get_ports {rx0_data* rx1_data*}] \
-                  -group_path_count 256 -endpoint_path_count 1 -slack_max $margin] {
+  set ports [get_ports {rx0_data* rx1_data* rx0_valid rx1_valid dec_ready acm_* reg_*}]
+  foreach path [find_timing_paths -path_delay min -from $ports \
+                  -group_path_count 512 -endpoint_path_count 1 -slack_max $margin] {
     lappend pins [get_property $path endpoint]
   }
   foreach pin $pins {
+    if {[get_property $pin slack_max] < 1.0} continue
     set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isDoNotTouch]} continue
     lassign [$iterm getAvgXY] found x y
@@ -121,7 +125,7 @@ proc port_hold_delays {margin} {
     }
     incr inserted
   }
-  puts "eco: $inserted delay cells on carrier data paths"
+  puts "eco: $inserted delay cells on input port paths"
 }
 
 # SRAM data inputs near their hold margin
