@@ -93,6 +93,37 @@ proc bound_buffers {margin} {
   puts "eco: $inserted buffers after weak drivers on the coupling bound"
 }
 
+# wider spacing on the nets of paths near the coupling bound
+# Sizing and buffers leave the paths whose delay is mostly coupling: release 1.8
+# ended its bound round at -0.194 ns on the read side's pointer paths, after each
+# earlier round's routing had moved the wires that the round before had judged.
+# Every signal net on a path under the margin takes a rule of double spacing on
+# Metal2 to Metal5, which the router keeps when the round routes the net again,
+# and which later rounds keep.
+proc coupling_spacing {margin} {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule coupling_space]
+  if {$rule eq "NULL"} {
+    create_ndr -name coupling_space -spacing {Metal2:Metal5 *2}
+    set rule [$block findNonDefaultRule coupling_space]
+  }
+  set spaced 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+                  -slack_max $margin -sort_by_slack] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set db_net [sta::sta_to_db_net $net]
+      if {[$db_net getSigType] ne "SIGNAL" || [$db_net getNonDefaultRule] ne "NULL"} continue
+      $db_net setNonDefaultRule $rule
+      incr spaced
+    }
+  }
+  puts "eco: $spaced nets under the coupling spacing rule"
+}
+
 # input port paths near their hold margin
 # Hold repair stays off the input port nets, which are dont_touch, and on release
 # 1.3's second run left rx0_data[0] to input_word0[0]_reg at +0.038 ns, which the
@@ -249,6 +280,9 @@ if {$round eq "repair"} {
 }
 bound_buffers 0.05
 repair_setup_swapping 0.05
+if {$round ne "repair"} {
+  coupling_spacing 0.15
+}
 if {$round eq "bound"} {
   port_hold_delays 0.08
   sram_hold_delays 0.08
