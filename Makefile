@@ -211,6 +211,19 @@ proof-fresh-range-fault:
 	grep -q 'DONE (FAIL' $(F)/gate_fault.log
 	grep -h 'Assert failed' $(F)/gate_fault.log | head -1
 
+# Both write sides and the read side as wired in sbc, with carrier 0 losing every
+# third word for 3,600 cycles and three offset loads after it. Passes when no fade
+# detection finds a fresh range over 513 words.
+.PHONY: fresh-range-drift
+fresh-range-drift:
+	mkdir -p $(BUILD)/fresh_drift
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module fresh_drift_tb \
+	  --Mdir $(BUILD)/fresh_drift tests/fresh_range/fresh_drift_tb.sv rtl/deskew_write.sv rtl/deskew_read.sv \
+	  rtl/clock_gate.sv tests/equivalence/sg13g2_slgcp_1.sv \
+	  > $(BUILD)/fresh_drift/build.log 2>&1 || (tail -20 $(BUILD)/fresh_drift/build.log; exit 1)
+	$(BUILD)/fresh_drift/Vfresh_drift_tb | grep -v '^-' | tee $(BUILD)/fresh_drift/run.log
+	grep -qx 'DRIFT PASS' $(BUILD)/fresh_drift/run.log
+
 
 # test inputs from the reference model
 cases:
