@@ -1025,9 +1025,13 @@ Known limitations
   over them reads words from the previous lap.
 - A forced read that moves a carrier's own write pointer is not added to its
   relation, so it shortens that carrier's next jump, which can then be negative.
-  With free read pointers the fresh-range proof finds own moves of 128 and 918
-  places of one carrier, after which its jump is 1,006 places. It is not shown
-  whether the read side can make such moves.
+  The read side can make such moves large enough for the next fade's range to
+  exceed 513 words, so that the clip of its start is taken and reads inside the
+  fade return words of an earlier lap. This needs the write pointers to drift
+  more than about 513 places from their relation, through one-word gaps that
+  take no place (600 in ``make fresh-range-drift``), and offset loads that leave
+  a read pointer outside -511 to +513 of its write pointer. A core reset clears
+  it.
 - The frame-start queue has four entries, enough for frames of at least 129
   symbols at a backlog of 513 words. A fifth unread frame start is dropped.
 - A fade longer than the absence limit leaves the live carrier up to one
