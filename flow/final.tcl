@@ -32,7 +32,7 @@ if {[info exists ::env(FINAL_MODE)]} {
   close $summary
 } else {
   read_views
-  read_db $design_dir/5_6_bound.odb
+  read_db $design_dir/5_7_whole.odb
   set_rc
   set_layers
 
