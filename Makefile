@@ -69,7 +69,7 @@ $(B)/5_6_bound.odb: $(B)/stamps/eco.sha1
 	env ECO_ROUND=hold $(OPENROAD) flow/eco.tcl > $(B)/logs/eco_hold.log 2>&1 || (tail -20 $(B)/logs/eco_hold.log; exit 1)
 	env ECO_STAGE=5_5_hold $(OPENROAD) flow/eco_extract.tcl > $(B)/logs/eco_extract_hold.log 2>&1 || (tail -20 $(B)/logs/eco_extract_hold.log; exit 1)
 	env ECO_ROUND=bound $(OPENROAD) flow/eco.tcl > $(B)/logs/eco_bound.log 2>&1 || (tail -20 $(B)/logs/eco_bound.log; exit 1)
-# nets that the extraction splits are routed again, up to twice
+# nets that the extraction splits are routed again, and slow nets buffered, up to twice
 $(eval $(call stage,whole,$(B)/5_6_bound.odb flow/whole_nets.tcl flow/split_nets.py $(COMMON) $(SDC)))
 $(B)/5_7_whole.odb: $(B)/stamps/whole.sha1
 	cp $(B)/5_6_bound.odb $@.new
@@ -77,8 +77,8 @@ $(B)/5_7_whole.odb: $(B)/stamps/whole.sha1
 	for pass in 1 2 3; do \
 	  env WHOLE_STEP=extract $(OPENROAD) flow/whole_nets.tcl > $(B)/logs/whole_extract_$$pass.log 2>&1 || { tail -20 $(B)/logs/whole_extract_$$pass.log; rm -f $@; exit 1; }; \
 	  python3 flow/split_nets.py $(B)/5_7_whole.spef > $(B)/5_7_whole_split.txt || { rm -f $@; exit 1; }; \
-	  if [ ! -s $(B)/5_7_whole_split.txt ]; then echo "whole_nets: no split net after pass $$pass"; exit 0; fi; \
-	  if [ $$pass -eq 3 ]; then echo "whole_nets: split nets remain:"; cat $(B)/5_7_whole_split.txt; rm -f $@; exit 1; fi; \
+	  if [ ! -s $(B)/5_7_whole_split.txt ] && [ ! -s $(B)/5_7_whole_slow.txt ]; then echo "whole_nets: no split or slow net after pass $$pass"; exit 0; fi; \
+	  if [ $$pass -eq 3 ]; then echo "whole_nets: split or slow nets remain:"; cat $(B)/5_7_whole_split.txt $(B)/5_7_whole_slow.txt; rm -f $@; exit 1; fi; \
 	  env WHOLE_STEP=route $(OPENROAD) flow/whole_nets.tcl > $(B)/logs/whole_route_$$pass.log 2>&1 || { tail -20 $(B)/logs/whole_route_$$pass.log; rm -f $@; exit 1; }; \
 	  if grep -q 'DRT-0206' $(B)/logs/whole_route_$$pass.log; then echo "whole_nets: the router broke a ruled net (DRT-0206)"; rm -f $@; exit 1; fi; \
 	done
