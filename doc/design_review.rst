@@ -886,3 +886,65 @@ document and the requirements at LAGS 16 and 32.
        (``runs/release-1.8/record.rst``); release 1.7's in
        ``runs/release-1.7/record.rst``.
 
+
+Findings at the ports of release 1.8
+------------------------------------
+
+Release 1.8 was tested at its ports against the specification, the interface
+document and the requirements at LAGS 16 and 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - Both carriers deliver every symbol at a period of 4 to 6 cycles. One
+       carrier's word comes a cycle earlier each symbol and wraps, so its
+       intervals run P - 1, P - 1, 2(P - 1). The interval of twice the period
+       left the period and its repeats alone, so the period counted as held
+       after two wraps and every later wrap took a place ahead: 495 to 735
+       moves in ten frames, every frame out of lock. Words at random cycles of
+       a period of 4 hold a period of 3 in the same way, and tracking then
+       moves OFFSET 3 to 4 off the skew.
+     - serious
+     - An interval of twice the period leaves the period and its repeats
+       alone only when its word takes a place ahead. Any other interval is a
+       new period with no repeats.
+     - ``fades``: ``drifting_words`` fails on the release 1.8 RTL (every word
+       of its eight codewords, loss of lock) and passes now.
+       ``tests/test_model.py``: ``test_drifting_word_takes_no_place``.
+   * - U2
+     - The layout of release 1.8 misses the partial-load ratio (40.3%), the
+       crosstalk bound (-0.194 ns), the fill bound's hold (-0.0016 ns) and the
+       fresh-range proof.
+     - serious
+     - The word timing reads its interval off a shared time base, and the
+       relation gates open for a forced-read move only where a full buffer can
+       force the read. The ECO's last two rounds give the nets of paths near
+       the coupling bound double spacing, the last round puts delay cells on
+       every data input port's paths near the hold margin, and a stage after
+       the ECO routes every net that the extraction splits again. The
+       fresh-range bound does not hold: the read side can drag a silent
+       carrier's write pointer past it (specification, Known limitations).
+     - ``make signoff`` on the release 1.9 build
+       (``runs/release-1.9/record.rst``). ``make fresh-range-drift`` shows a
+       fade range of 1,014 words.
+   * - U3
+     - After power-up, ``COARSE_OFFSET`` is written 1 off the skew before both
+       carriers start in one cycle. Carrier 1's first reads fall on places not
+       written since the reset, it is aligned at carrier 0's first frame start,
+       and the move goes into the alignment shift, so OFFSET keeps the load's
+       error for good.
+     - medium
+     - An alignment of a carrier whose words the write side has not placed by
+       timing alone since the core reset moves the offset, within -511 to
+       +511, and leaves the shift.
+     - ``absent``: ``loads_off_the_skew`` (loads of -182, -183 and -180 against
+       a skew of -181, and a core reset after the first) fails on the release
+       1.8 RTL on every OFFSET read and passes now.
+       ``tests/test_model.py``: ``test_alignment_after_a_load_moves_the_offset``.
