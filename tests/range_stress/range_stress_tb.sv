@@ -33,6 +33,17 @@ module range_stress_tb;
 
   always #1 clk = !clk;
 
+  // time base of the word timing, one step a cycle as in sbc
+  logic  [6:0] time_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_now <= '0;
+    end else begin
+      time_now <= time_now + 7'd1;
+    end
+  end
+
   deskew_write dut (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -45,9 +56,11 @@ module range_stress_tb;
     .other_move_idle   (11'd0),
     .other_at_limit    (1'b0),
     .other_move_possible (1'b0),
+    .forcing_possible  (1'b0),
     .absence_limit     (absence_limit),
     .commanded_profile (2'd3),
     .read_slot         (read_slot),
+    .time_now          (time_now),
     .read_enable       (read_done),
     .read_done         (read_done),
     .read_go           (read_done),
@@ -70,6 +83,7 @@ module range_stress_tb;
     .start_valid       (start_valid),
     .start_pointer     (start_pointer),
     .absent            (absent),
+    .timing_placed     (),
     .write_profile     (write_profile),
     .absence_count     (absence_count),
     .mismatch_count    (mismatch_count)
