@@ -1118,3 +1118,57 @@ build of ``5bfb6bd``; the figures below are those of the release 1.8 run
 The timing models were written one corner a session, and the views check passed
 on the release 1.8 database. They were not compared arc by arc with release
 1.2's.
+
+Release 1.9
+-----------
+
+Release 1.9 is laid out again from synthesis on release 1.8's floorplan. Its
+ports, register map, outline and pins are release 1.8's, and ``make check-lef``
+passes against ``tests/lef_compare/release-1.8.tsv``. What changes at the ports:
+
+- A carrier whose word drifts round its symbol period while both carriers
+  deliver every symbol takes no place ahead, so its codewords pair matching
+  symbols and its frames stay in lock (design review U1).
+- ``OFFSET`` also changes at a frame-start alignment of a carrier that has had
+  no fade, no compensated gap and no forced read since the core reset. After a
+  coarse load 1 or 2 off the skew, ahead of both carriers' first words, it reads
+  the skew from the first frame start (U3).
+
+Release 1.9 is not signed off (see the README), and release 1.2 remains the
+release for the chip. Its views are written under ``build/sbc/views/`` by the
+build of ``51b9807``; the figures below are those of the release 1.9 run
+(``runs/release-1.9/record.rst``). The mean ``core_clk`` latency rose by 0.134
+ns, which the views' port timing follows.
+
+.. list-table:: Figures that change against release 1.8 (release 1.9 run)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.8
+     - release 1.9
+   * - ``core_clk`` skew, slow / typical / fast (ns)
+     - 0.224 / 0.152 / 0.110
+     - 0.226 / 0.144 / 0.102
+   * - ``core_clk`` registers' mean latency, slow / fast (ns)
+     - 1.463 / 0.635
+     - 1.597 / 0.679
+   * - ``cfg_clk`` registers' mean latency, slow / fast (ns)
+     - 1.064 / 0.454
+     - 1.070 / 0.454
+   * - worst clock-path slew, slow / typical / fast (ns)
+     - 0.173 / 0.130 / 0.109
+     - 0.190 / 0.132 / 0.109
+   * - standard-cell power, full / partial / idle (mW)
+     - 16.532 / 6.664 / 2.017
+     - 17.004 / 6.724 / 1.851
+   * - static IR drop
+     - 0.062%
+     - 0.083%
+   * - utilization
+     - 57.08%
+     - 57.79%
+
+The timing models were written one corner a session, and the views check passed
+on the release 1.9 database. They were not compared arc by arc with release
+1.2's.

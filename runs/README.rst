@@ -373,6 +373,16 @@ area without fill. The records beside this file give the cause and the fix.
      - 0
      - 563,667
 
+   * - release 1.9 run, one clone built in stages (``release-1.9/``)
+     - 51b9807
+     - GDS, sign-off, own checks (fill bound setup -0.0016 ns, hold -0.0083 ns)
+     - +0.357
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 576,727
+
 Sign-off's own figures of the last recorded run are in ``signoff.csv``, which
 ``signoff run --record`` writes. The power-gating record (``power-gating/``) measured three clock-tree
 databases of the RTL as it was gated step by step.

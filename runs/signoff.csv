@@ -1,18 +1,18 @@
 name,figure,value
 sbc,bench_codeword_cycles,384
-sbc,cell_area_um2,563667
+sbc,cell_area_um2,576727
 sbc,core_area_um2,1.83993e+06
 sbc,die_area_um2,1.9004e+06
-sbc,excepted_endpoints,6331
+sbc,excepted_endpoints,6373
 sbc,exceptions,15
-sbc,hold_slack_ns,0.050981
+sbc,hold_slack_ns,0.037799
 sbc,max_delays_ns,48.333
 sbc,period_ns,8.333
-sbc,power_mw,33.3662
-sbc,setup_slack_ns,0.354937
-sbc,synth_cells,31295
-sbc,timed_endpoints,20971
-sbc,wire_length_um,1.81175e+06
+sbc,power_mw,33.8227
+sbc,setup_slack_ns,0.357437
+sbc,synth_cells,31703
+sbc,timed_endpoints,21075
+sbc,wire_length_um,1.91574e+06
 sbc_eco1,bench_codeword_cycles,384
 sbc_eco1,cell_area_um2,552750
 sbc_eco1,core_area_um2,1.81681e+06
