@@ -160,4 +160,9 @@ margins (0.03 ns of hold on register paths) are below the 0.046 ns that the fill
 takes from this link. The mean ``core_clk`` latency rose by 0.134 ns, which the
 port budgets follow (``doc/integration.rst``, Release 1.9).
 
+``signoff run signoff/sbc.toml --release`` on the same build, from a clone of
+``5e0c593`` beside the lock, gave SIGNOFF PASS, 30 checks with lock and record
+(``release_verdicts.txt``). ``.ci/run`` in a fresh clone of ``73dc2af`` passed 5
+of 5 steps in 302 s with an empty HOME.
+
 Not checked: glitch noise, and the timing models against release 1.2's.
