@@ -881,7 +881,8 @@ document and the requirements at LAGS 16 and 32.
        interval counts take the free clock. Release 1.8 meets utilization
        (57.08%) and sign-off's parasitics check. It misses the partial-load
        ratio (40.3%), the crosstalk bound (-0.194 ns) and the fill bound's hold
-       (-0.0016 ns), and the fresh-range proof still fails.
+       (-0.0016 ns), and the fresh-range proof still fails. Release 1.9 goes on
+       under U2.
      - ``make signoff`` parts on the release 1.8 build
        (``runs/release-1.8/record.rst``); release 1.7's in
        ``runs/release-1.7/record.rst``.
@@ -923,15 +924,19 @@ document and the requirements at LAGS 16 and 32.
        crosstalk bound (-0.194 ns), the fill bound's hold (-0.0016 ns) and the
        fresh-range proof.
      - serious
-     - The word timing reads its interval off a shared time base, and the
+     - Partly closed. The word timing reads its interval off a shared time
+       base, and the
        relation gates open for a forced-read move only where a full buffer can
        force the read. The ECO's last two rounds give the nets of paths near
        the coupling bound double spacing, the last round puts delay cells on
        every data input port's paths near the hold margin, and a stage after
-       the ECO routes every net that the extraction splits again. The
-       fresh-range bound does not hold: the read side can drag a silent
+       the ECO routes every net that the extraction splits again. Release 1.9
+       meets the partial-load ratio (39.5%) and the crosstalk bound (+0.027
+       ns), and release 1.8's fill miss on ``dec_ready`` passes. The fill
+       bound misses on two other paths (setup -0.0016 ns, hold -0.0083 ns).
+       The fresh-range bound does not hold: the read side can drag a silent
        carrier's write pointer past it (specification, Known limitations).
-     - ``make signoff`` on the release 1.9 build
+     - The parts of ``make signoff`` on the release 1.9 build
        (``runs/release-1.9/record.rst``). ``make fresh-range-drift`` shows a
        fade range of 1,014 words.
    * - U3
