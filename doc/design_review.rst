@@ -925,9 +925,8 @@ document and the requirements at LAGS 16 and 32.
        fresh-range proof.
      - serious
      - Partly closed. The word timing reads its interval off a shared time
-       base, and the
-       relation gates open for a forced-read move only where a full buffer can
-       force the read. The ECO's last two rounds give the nets of paths near
+       base, and the relation gates open for a forced-read move only where a
+       full buffer can force the read. The ECO's last two rounds give the nets of paths near
        the coupling bound double spacing, the last round puts delay cells on
        every data input port's paths near the hold margin, and a stage after
        the ECO routes every net that the extraction splits again. Release 1.9
