@@ -162,7 +162,7 @@ port budgets follow (``doc/integration.rst``, Release 1.9).
 
 ``signoff run signoff/sbc.toml --release`` on the same build, from a clone of
 ``5e0c593`` beside the lock, gave SIGNOFF PASS, 30 checks with lock and record
-(``release_verdicts.txt``). ``.ci/run`` in a fresh clone of ``73dc2af`` passed 5
-of 5 steps in 302 s with an empty HOME.
+(``release_verdicts.txt``). ``.ci/run`` in fresh clones of ``73dc2af`` and
+``64926d2`` passed 5 of 5 steps in 302 s and 309 s with an empty HOME.
 
 Not checked: glitch noise, and the timing models against release 1.2's.
